@@ -1,0 +1,507 @@
+Interface specification
+=======================
+
+The block ``crs`` holds conditional orders (stop, good-after-time and
+market-on-close) and releases each one when its trigger price or its release
+time is reached, whichever comes first. This document gives everything that is
+visible at the ports and registers. The bench and the reference model are
+written from it.
+
+Parameters and identifiers
+--------------------------
+
+``NUM_BANKS`` is the number of price banks, 4 to 8 (8 in this design). Each
+bank owns 32 instruments and 255 order handles.
+
+- An instrument is 8 bits, ``{bank[2:0], index[4:0]}``.
+- A handle is 11 bits, ``{bank[2:0], local[7:0]}``. Local handle 255 is never
+  allocated.
+- A generation is 12 bits. It is returned with the handle. The first
+  allocation of a handle after reset carries generation 0, and each later
+  allocation of the same handle one more (modulo 4096).
+- A bank hands out its free handles in rotation: each add takes the first free
+  local handle after the one that the bank allocated last (local handle 0
+  first after reset).
+- A tick is 10 us. The current tick is ``floor(exchange_time / 10000) mod
+  2**32``.
+
+Ports
+-----
+
+All functional ports are registered at the boundary. Every output comes from a
+flip-flop, except ``req_ready``, which is also forced low while ``rst_n`` is
+low (asynchronously).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.05 GHz (0.952 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - in, out, in
+     - 1, 1, 128
+     - clk
+     - add and cancel requests
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - out, in, out
+     - 1, 1, 48
+     - clk
+     - one ack per request, in request order
+   * - ``rel0_valid``, ``rel0_ready``, ``rel0_data``
+     - out, in, out
+     - 1, 1, 128
+     - clk
+     - releases of banks 0 to 3
+   * - ``rel1_valid``, ``rel1_ready``, ``rel1_data``
+     - out, in, out
+     - 1, 1, 128
+     - clk
+     - releases of banks 4 to 7
+   * - ``md_valid``, ``md_data``
+     - in, in
+     - 1, 64
+     - clk
+     - last-trade prices, one per cycle, no back-pressure
+   * - ``exchange_time``
+     - in
+     - 64
+     - clk
+     - nanoseconds since midnight
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - reg_clk
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - reg_clk
+     - register acknowledge and read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     - clk or reg_clk
+     - scan chains (``scan_out`` is 0 until scan insertion)
+
+A transfer on a valid/ready port happens on a rising ``clk`` edge at which both
+valid and ready are high. Once raised, ``ack_valid`` and ``relN_valid`` stay
+high with the same data until the transfer. The block never waits for
+``req_valid`` before raising ``req_ready``.
+
+Request format
+--------------
+
+``req_data[127:126]`` is the opcode: ``01`` add, ``10`` cancel. ``00`` and
+``11`` are rejected.
+
+Add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:126
+     - opcode ``01``
+   * - 125:124
+     - kind: 0 stop, 1 good-after-time, 2 market-on-close, 3 rejected
+   * - 123
+     - side: 0 buy, 1 sell
+   * - 122
+     - ``has_price``: the order has a trigger price
+   * - 121
+     - ``has_time``: the order has a release time
+   * - 120:113
+     - instrument
+   * - 112:81
+     - trigger price (unsigned)
+   * - 80:49
+     - release tick
+   * - 48:33
+     - quantity
+   * - 32
+     - reserved, ignored
+   * - 31:0
+     - client tag
+
+Cancel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:126
+     - opcode ``10``
+   * - 125:121
+     - ignored
+   * - 120:110
+     - handle
+   * - 109:98
+     - generation
+   * - 97:32
+     - ignored
+   * - 31:0
+     - client tag
+
+The kind is carried to the release and does not change how the order is
+triggered. An order is triggered by price when ``has_price`` is set, by time
+when ``has_time`` is set, and by whichever comes first when both are set.
+
+Ack format
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:46
+     - type: ``01`` add accepted, ``10`` cancel accepted, ``11`` rejected
+   * - 45:42
+     - reject code (0 when accepted)
+   * - 41:31
+     - handle (add accepted: the new handle; cancel: the request's handle;
+       add rejected: 0)
+   * - 30:19
+     - generation (as for the handle)
+   * - 18:0
+     - client tag bits 18:0 of the request
+
+Reject codes, checked in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 1
+     - ``BAD_OPCODE``
+     - opcode ``00`` or ``11``
+   * - 2
+     - ``BAD_KIND``
+     - add with kind 3, or with neither ``has_price`` nor ``has_time``
+   * - 3
+     - ``BAD_BANK``
+     - instrument or handle bank at or above ``NUM_BANKS``, or cancel of
+       local handle 255
+   * - 4
+     - ``BAND_OFF``
+     - add with ``has_price`` for an instrument whose band is not enabled
+   * - 5
+     - ``BAD_PRICE``
+     - add with ``has_price`` whose trigger price is not on a level of the band
+   * - 6
+     - ``BAD_TIME``
+     - add with ``has_time`` whose release tick is out of range (see below)
+   * - 7
+     - ``FULL``
+     - add to a bank with no free handle
+   * - 8
+     - ``NOT_LIVE``
+     - cancel of a handle that is free, released or already cancelled
+   * - 9
+     - ``STALE``
+     - cancel whose generation differs from the handle's current one
+   * - 10
+     - reserved
+     - kept for the close cutoff (rejects market-on-close adds); never sent by
+       this revision
+   * - 11 to 15
+     - reserved
+     - never sent
+
+Codes 1 to 3 are decided at the ingress and the others in the bank. A cancel
+with a live handle but a stale generation gets ``STALE``. A cancel whose
+handle is not live gets ``NOT_LIVE`` whatever its generation.
+
+Release format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:126
+     - reason: ``01`` price, ``10`` time
+   * - 125:124
+     - kind
+   * - 123
+     - side
+   * - 122:115
+     - instrument
+   * - 114:104
+     - handle
+   * - 103:92
+     - generation
+   * - 91:60
+     - trigger price (0 when the order has no price)
+   * - 59:44
+     - quantity
+   * - 43:32
+     - 0
+   * - 31:0
+     - client tag
+
+Every accepted add leaves exactly one release, unless it is cancelled with an
+accepted cancel. No release follows an accepted cancel. Lane 0 carries the
+releases of banks 0 to 3 and lane 1 those of banks 4 to 7. Within one bank,
+releases leave in the order that the bank makes them. Between banks the order
+on a lane is round robin.
+
+Market data
+-----------
+
+``md_data[63:56]`` is the instrument, ``md_data[55:32]`` is ignored and
+``md_data[31:0]`` is the last-trade price. Every cycle with ``md_valid`` high
+is taken. A price for an instrument in a bank at or above ``NUM_BANKS`` is
+ignored.
+
+Price bands and levels
+----------------------
+
+Each instrument has a band: a base price ``B`` (32 bits), a shift ``S`` (0 to
+15) and an enable. Level ``k`` (0 to 31) is the price ``B + k * 2**S``.
+
+A stop's trigger price ``P`` must lie on a level: ``P >= B``, ``(P - B) mod
+2**S = 0`` and ``(P - B) >> S <= 31``. Otherwise the add is rejected with
+``BAD_PRICE``. The computation uses unsigned 33-bit arithmetic, so no price
+wraps.
+
+A trade at price ``T`` is mapped without clamping:
+
+- ``below = T < B``; ``above = T > B + 31 * 2**S``
+- ``floor = (T - B) >> S`` and ``ceil = (T - B + 2**S - 1) >> S``, when not
+  below
+
+A buy stop triggers when the trade is at or above its price: a buy stop at
+level ``k`` is crossed by a trade with ``not below`` and ``k <= floor``. A
+sell stop triggers when the trade is at or below its price: a sell stop at
+level ``k`` is crossed by a trade with ``not above`` and ``k >= ceil`` (or with
+``below``, which crosses every sell level).
+
+The bank remembers the last trade of each instrument (none after reset, which
+crosses nothing).
+
+Price release
+-------------
+
+A trade that crosses levels releases every live order resting on them, with
+reason price. Orders of one level leave in the order that they were added.
+Levels leave nearest the trade price last: buy levels from level 0 upwards,
+sell levels from level 31 downwards. An add whose level is already crossed by
+the last trade of its instrument is released at once, after its accepted ack.
+
+An add whose level lies inside a range that an earlier trade crossed, and that
+the bank is still draining, waits until that drain ends and is then tested
+against the last trade. So an order is released on price only by a trade
+that arrives after the order was accepted, or by the last trade before it.
+
+Time release
+------------
+
+Let ``d = (release_tick - current_tick) mod 2**32`` when the bank takes the
+add.
+
+- ``1 <= d < 2**31``: the order waits for its tick (at most 5.96 hours ahead).
+- ``d = 0``, or ``d >= 2**32 - 2**20`` (at most 10.5 s in the past): the order
+  is due, and is released at once with reason time, after its accepted ack.
+- other values: rejected with ``BAD_TIME``.
+
+The wheel walks tick ``t`` once the current tick reaches ``t``, and releases
+every order whose release tick is ``t``. The current tick only advances, one
+tick at a time, so a forward jump of ``exchange_time`` makes the wheel walk
+every tick in between, in order. A backward jump is ignored until the time
+passes the current tick again. ``exchange_time`` is read only after reset ends
+and while the core runs.
+
+A release with reason time leaves within ``64 + 24 * N`` cycles of the start of
+its tick, where ``N`` is the number of orders that the wheel releases or moves
+to a lower level for that tick, as long as both lanes are ready.
+
+Register port
+-------------
+
+A four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees
+``reg_ack``. The block raises ``reg_ack`` when the access is done, with
+``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The host
+drops ``reg_req``, and the block then drops ``reg_ack``. The host raises the
+next ``reg_req`` only after ``reg_ack`` is low.
+
+``reg_ack`` stays low while either reset is asserted and while the core
+initializes. Addresses are byte addresses of 32-bit words. A read of an
+unlisted address returns 0, and a write to it is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - ``0x0000``
+     - ``ID``
+     - R
+     - ``0x43525300 + NUM_BANKS``
+   * - ``0x0004``
+     - ``CONTROL``
+     - R/W
+     - bit 0 reserved for the close cutoff, reads 0 in this revision; other
+       bits read 0
+   * - ``0x0008``
+     - ``STATUS``
+     - R, W1C
+     - bit 0 band write refused (sticky, cleared by writing 1)
+   * - ``0x0010``
+     - ``ADDS``
+     - R
+     - adds accepted
+   * - ``0x0014``
+     - ``CANCELS``
+     - R
+     - cancels accepted
+   * - ``0x0018``
+     - ``REJECTS``
+     - R
+     - requests rejected
+   * - ``0x001C``
+     - ``PRICE_RELEASES``
+     - R
+     - releases with reason price that left the block
+   * - ``0x0020``
+     - ``TIME_RELEASES``
+     - R
+     - releases with reason time that left the block
+   * - ``0x0024``
+     - ``PRICES_DROPPED``
+     - R
+     - prices that arrived while the core initialized
+   * - ``0x0028``
+     - ``BAND_REFUSED``
+     - R
+     - band commits refused
+   * - ``0x0100``
+     - ``BAND_BASE``
+     - R/W
+     - staged base price
+   * - ``0x0104``
+     - ``BAND_COMMIT``
+     - R/W
+     - bits 15:8 instrument, bit 4 enable, bits 3:0 shift; a write commits
+       the staged band
+
+Counters are 32 bits, wrap, and clear with the core reset.
+
+A band is written in two steps. ``BAND_BASE`` loads the staging register, and
+a write to ``BAND_COMMIT`` applies the staged base with the written shift and
+enable to the named instrument, as one change. Trades and adds between the two
+writes see the old band. A commit to an instrument that has resting orders with
+a price is refused: the band stays as it was, ``STATUS`` bit 0 is set and
+``BAND_REFUSED`` counts. A refused commit is still acknowledged.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register front end. Each is
+asserted asynchronously and released synchronously inside the block. The core
+clears its state and then initializes for 300 cycles, during which
+``req_ready`` is low and every price is counted in ``PRICES_DROPPED`` and
+otherwise ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``reg_clk`` cycles
+     - all orders, handles, bands, counters, ``CONTROL`` and ``STATUS`` are
+       cleared; ``req_ready``, ``ack_valid``, ``relN_valid`` fall; a pending
+       register access waits and completes after initialization
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles and 16 ``clk`` cycles
+     - ``reg_ack`` falls and the register front end clears; the core keeps its
+       orders and registers, and an access that the core has not yet
+       performed is dropped
+   * - both
+     - the longer of the two
+     - both of the above
+
+``req_ready`` falls as soon as ``rst_n`` falls, so no request is taken on the
+edge at which the core reset acts. A request that was not taken before that
+gets no ack. Acks and releases not yet transferred are lost.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - cancel and release of one order at the same time
+     - the bank decides. If it has already selected the order for release in
+       that cycle or earlier, the release leaves and the cancel gets
+       ``NOT_LIVE``. Otherwise the cancel is accepted and no release follows.
+       Exactly one of the two happens.
+   * - price and time release of one order together
+     - one release leaves, with the reason of the index that reached the bank
+       first; the other is dropped
+   * - add to a level that the last trade has crossed
+     - accepted, then released at once with reason price
+   * - cancel of an order in a level being drained
+     - accepted if the order has not left yet, and the order does not leave;
+       otherwise ``NOT_LIVE``
+   * - cancel with a stale generation
+     - ``STALE``, and the order stays
+   * - cancel after its handle has been allocated 4,096 more times
+     - free: the generation can match a later order of the same handle. With
+       rotation and at least 16 free handles that takes 65,536 adds to the
+       bank, over 1 ms at one add per 16 cycles
+   * - band commit with resting priced orders
+     - refused, as above
+   * - trade between the two writes of a band
+     - uses the old band
+   * - release tick due or out of range
+     - as in Time release
+   * - time jumps
+     - as in Time release
+   * - add and trade on one instrument that arrive together
+     - free: the bank takes the trade either before the add, which is then
+       tested against it, or after the add, which it then crosses
+   * - requests for one bank faster than it serves them
+     - ``req_ready`` falls once that bank's queue (4 requests) is full
+   * - ``md_valid`` during reset or initialization
+     - ignored, and counted in ``PRICES_DROPPED`` during initialization
