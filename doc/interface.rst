@@ -433,11 +433,13 @@ a price is refused: the band stays as it was, ``STATUS`` bit 0 is set and
 Resets
 ------
 
-``rst_n`` resets the core and ``reg_rst_n`` the register front end. Each is
-asserted asynchronously and released synchronously inside the block. The core
-clears its state and then initializes for 300 cycles, during which
-``req_ready`` is low and every price is counted in ``PRICES_DROPPED`` and
-otherwise ignored.
+``rst_n`` resets the core and ``reg_rst_n`` the register front end. Either
+may fall or rise at any time. Inside the block each is synchronized to its own
+clock in both edges, so the logic enters and leaves reset on a clock edge, two
+or three edges after the pin changes. Until then outputs behave as before the
+reset, and a transfer in those cycles is a normal transfer. The core clears
+its state and then initializes for 300 cycles, during which ``req_ready`` is
+low and every price is counted in ``PRICES_DROPPED`` and otherwise ignored.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +461,10 @@ otherwise ignored.
      - the longer of the two
      - both of the above
 
-``req_ready`` falls as soon as ``rst_n`` falls, so no request is taken on the
-edge at which the core reset acts. A request that was not taken before that
-gets no ack. Acks and releases not yet transferred are lost.
+``req_ready`` is the exception: it falls as soon as ``rst_n`` falls, so that
+no request is taken on an edge after the reset starts. A request offered after
+``rst_n`` falls is never acknowledged. Acks and releases not transferred
+before the core enters reset are lost.
 
 Where requests meet
 -------------------

@@ -1,0 +1,266 @@
+Integration notes
+=================
+
+The block ``crs`` is delivered as one hard macro for the order-entry ASIC,
+which holds four of them, one per market segment. Its ports, formats, codes
+and registers are given in the interface specification, and its floorplan and
+clocking in the design plan. These notes cover what the chip team needs to
+place, connect, time and power it, and how the two late changes will arrive.
+
+The outline is about 330.9 um by 206.8 um (1.6:1). That figure is an estimate
+and is fixed at RTL freeze from the first synthesis.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - functional mode
+     - shift mode
+   * - ``clk``
+     - south
+     - 0.952 ns (1.05 GHz)
+     - 10 ns
+   * - ``reg_clk``
+     - north
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+
+The two clocks need no phase relation. Their only crossing is the register
+port handshake inside the block, through two-flop synchronizers. Port budgets
+count from the mean clock arrival at the port registers, which the timing views
+give for each corner, and the chip tree must be balanced to that arrival.
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
+each scan chain stays in one clock domain. ``scan_en`` and ``test_mode`` are 0
+in functional use.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register front end. Both are
+active low and may be asserted and released asynchronously. Inside the block
+both edges of each are synchronized to their clock, so the logic enters and
+leaves reset two or three edges after the pin moves. The one exception is
+``req_ready``, which is forced low while the ``rst_n`` pin is low, without a
+clock. It can therefore fall at any point of the cycle in which ``rst_n`` falls,
+and the chip's request sender must treat that cycle's transfer as not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles and 16 ``clk`` cycles
+
+Both clocks must run during either reset. After ``rst_n`` the core initializes
+for 300 ``clk`` cycles, and ``req_ready`` and ``reg_ack`` stay low until it is
+done. Prices that arrive in that time are counted as dropped. In shift mode
+``test_mode`` takes both resets past their synchronizers, and both reset pins
+should be held high while the chains shift.
+
+Port timing
+-----------
+
+Every functional port is registered at the boundary, and every output comes
+from a flop except ``req_ready``. The chip must meet the external delays below,
+which are measured from the clock at the block's port registers. Each port is
+characterized with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - external delay (ns)
+   * - ``req_valid``, ``req_data``
+     - in
+     - ``clk``
+     - 0.380
+   * - ``req_ready``
+     - out
+     - ``clk``
+     - 0.380
+   * - ``md_valid``, ``md_data``
+     - in
+     - ``clk``
+     - 0.475
+   * - ``exchange_time``
+     - in
+     - ``clk``
+     - 0.340
+   * - ``ack_ready``
+     - in
+     - ``clk``
+     - 0.380
+   * - ``ack_valid``, ``ack_data``
+     - out
+     - ``clk``
+     - 0.380
+   * - ``rel0_ready``, ``rel1_ready``
+     - in
+     - ``clk``
+     - 0.430
+   * - ``rel0_valid``, ``rel0_data``, ``rel1_valid``, ``rel1_data``
+     - out
+     - ``clk``
+     - 0.430
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - 2.0
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - 2.0
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - in, out
+     - ``clk``, chain 23 on ``reg_clk``
+     - 2.0
+
+The path from the ``rst_n`` pin to ``req_ready`` is bounded to one ``clk``
+period. ``exchange_time`` is sampled on ``clk`` and must move monotonically in
+nanoseconds, but it need not be synchronous to anything else.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span
+   * - west
+     - requests, market data
+     - M4, M6
+     - the centre band, between the macro rows
+   * - east
+     - acks, releases
+     - M4, M6
+     - the centre band, between the macro rows
+   * - north
+     - register port, ``exchange_time``
+     - M5, M7
+     - the middle third of the edge
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - M5, M7
+     - the middle third of the edge
+
+The block uses M1 to M7 for its signals and M8 and M9 for its supply, so the
+chip can route over it only on M8 and M9, between the supply straps.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M8 (horizontal) and M9 (vertical) straps,
+1.6 um wide, one pair every 20 um, over the whole block. The chip grid lands on
+the M9 straps. Our static drop of 2% of the supply per rail is computed with
+the supply fed over those straps, so any drop in the chip grid up to them adds
+to ours and belongs to the chip's budget. Landing on each M9 strap at least
+every 50 um keeps the part along the strap under 2 mV (estimate).
+
+The block draws about 100 mW at the workload, 70 mW of it in the 28 SRAM
+macros at 2.5 mW each (estimate, to be replaced by the power run).
+
+Hand-off views
+--------------
+
+The Makefile builds each view from the checkout, for the base and the ECO
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed block, cells and macros merged
+   * - LEF
+     - outline, pins with their layers, obstructions on M1 to M7, supply
+       straps on M8 and M9
+   * - Liberty
+     - timing model of the ports, at the slow and fast corners, in functional
+       and shift modes
+   * - netlist
+     - the scan-inserted, routed netlist
+   * - SPEF
+     - parasitics of the routed block, per corner
+   * - SDC
+     - constraints by mode (functional and shift), as used for sign-off
+
+The SRAM timing comes from typical-only models at every corner, so figures
+that rest on them are estimates.
+
+Register port handshake
+-----------------------
+
+The register port is synchronous to ``reg_clk`` and uses a four-phase
+handshake:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata``, and holds all four until it sees ``reg_ack``.
+2. The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
+   valid for a read, and holds it until ``reg_req`` falls.
+3. The host drops ``reg_req``, and the block then drops ``reg_ack``.
+4. The host raises the next ``reg_req`` only after ``reg_ack`` is low.
+
+An access crosses into the core and back through two synchronizers, so it
+takes several ``reg_clk`` cycles, and a band commit waits up to 8 more
+``clk`` cycles for the bank. The host must not assume a fixed latency.
+
+``reg_ack`` stays low while either reset is asserted and while the core
+initializes. An access pending during a core reset waits and completes after
+initialization. An access during a front-end reset that the core has not yet
+performed is dropped, and the host must issue it again after the reset.
+
+ECO plan
+--------
+
+Two changes go in after netlist freeze, by ECO on the routed database. Both
+revisions are delivered, and the chip team can take either one. The first
+change waits for regulator approval of a rulebook change, and the second for
+sign-off from market operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - base revision
+     - ECO revision
+   * - cancel wins
+     - a cancel for a handle that its bank selects for release in the same
+       cycle gets ``NOT_LIVE``, and the order is released
+     - the cancel suppresses the release and gets a cancel ack
+   * - close cutoff
+     - ``CONTROL`` bit 0 reads 0, and code 10 is never sent
+     - with ``CONTROL`` bit 0 set, a new market-on-close add is rejected with
+       code 10
+
+Cancel wins sits on the path from the bank's priority select to its release
+register. The base layout keeps at least 60 ps of slack on that path for the
+added handle compare. Close cutoff adds one flop to the register file and a
+kind check at the ingress reject logic.
+
+The base revision is prepared for both:
+
+- ``CONTROL`` bit 0 and reject code 10 are reserved.
+- Spare gates stand in each bank and at the ingress reject logic.
+- The new ``CONTROL`` flop joins an existing clock leaf and an existing scan
+  chain.
+
+The ECO keeps the clock tree and the SRAM placement frozen, adds or moves
+cells with at most 1% of instances moved, and is proven equivalent to its
+changed RTL. It is signed off again against the same targets. The RTL and test
+changes stand as patches on a copy, so the base revision still builds as
+frozen.
