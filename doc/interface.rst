@@ -10,8 +10,9 @@ written from it.
 Parameters and identifiers
 --------------------------
 
-``NUM_BANKS`` is the number of price banks, 4 to 8 (8 in this design). Each
-bank owns 32 instruments and 255 order handles.
+``NUM_BANKS`` is the number of price banks, 4 to 8. This design has 4, the
+count that the first synthesis allowed (see the run records). Each bank owns 32
+instruments and 255 order handles.
 
 - An instrument is 8 bits, ``{bank[2:0], index[4:0]}``.
 - A handle is 11 bits, ``{bank[2:0], local[7:0]}``. Local handle 255 is never
@@ -64,12 +65,12 @@ low (asynchronously).
      - out, in, out
      - 1, 1, 128
      - clk
-     - releases of banks 0 to 3
+     - releases of the lower half of the banks (0 and 1)
    * - ``rel1_valid``, ``rel1_ready``, ``rel1_data``
      - out, in, out
      - 1, 1, 128
      - clk
-     - releases of banks 4 to 7
+     - releases of the upper half of the banks (2 and 3)
    * - ``md_valid``, ``md_data``
      - in, in
      - 1, 64
@@ -275,7 +276,7 @@ Release format
 
 Every accepted add leaves exactly one release, unless it is cancelled with an
 accepted cancel. No release follows an accepted cancel. Lane 0 carries the
-releases of banks 0 to 3 and lane 1 those of banks 4 to 7. Within one bank,
+releases of banks 0 to ``NUM_BANKS/2 - 1`` and lane 1 those of the others. Within one bank,
 releases leave in the order that the bank makes them. Between banks the order
 on a lane is round robin.
 

@@ -1,0 +1,61 @@
+// Release egress: lane 0 serves the lower half of the banks and lane 1 the upper half.
+module crs_egress #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Bank releases
+  input  logic [NUM_BANKS-1:0]        bank_rel_valid,
+  output logic [NUM_BANKS-1:0]        bank_rel_ready,
+  input  logic [NUM_BANKS-1:0][127:0] bank_rel_data,
+
+  // Lane ports
+  output logic                        rel0_valid,
+  input  logic                        rel0_ready,
+  output logic [127:0]                rel0_data,
+  output logic                        rel1_valid,
+  input  logic                        rel1_ready,
+  output logic [127:0]                rel1_data,
+
+  // Counter events, one bit per lane
+  output logic [1:0]                  price_release,
+  output logic [1:0]                  time_release
+);
+
+  localparam int LANE_BANKS = NUM_BANKS / 2;
+  localparam int LANE1_BANKS = NUM_BANKS - LANE_BANKS;
+
+  // LANE 0
+  crs_egress_lane #(
+    .PORTS (LANE_BANKS)
+  ) u_lane0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bank_valid    (bank_rel_valid[LANE_BANKS-1:0]),
+    .bank_ready    (bank_rel_ready[LANE_BANKS-1:0]),
+    .bank_data     (bank_rel_data[LANE_BANKS-1:0]),
+    .lane_valid    (rel0_valid),
+    .lane_ready    (rel0_ready),
+    .lane_data     (rel0_data),
+    .price_release (price_release[0]),
+    .time_release  (time_release[0])
+  );
+
+  // LANE 1
+  crs_egress_lane #(
+    .PORTS (LANE1_BANKS)
+  ) u_lane1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bank_valid    (bank_rel_valid[NUM_BANKS-1:LANE_BANKS]),
+    .bank_ready    (bank_rel_ready[NUM_BANKS-1:LANE_BANKS]),
+    .bank_data     (bank_rel_data[NUM_BANKS-1:LANE_BANKS]),
+    .lane_valid    (rel1_valid),
+    .lane_ready    (rel1_ready),
+    .lane_data     (rel1_data),
+    .price_release (price_release[1]),
+    .time_release  (time_release[1])
+  );
+
+endmodule

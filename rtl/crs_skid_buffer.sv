@@ -1,0 +1,48 @@
+// Output register with a skid entry, so that ready only enables flops.
+module crs_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic out_free;
+
+  assign in_ready = !skid_valid;
+  assign out_free = out_ready | !out_valid;
+
+  // VALID
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid | in_valid;
+      skid_valid <= 1'b0;
+    end else if (in_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && !skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
