@@ -232,7 +232,8 @@ then. A ``WHEEL_CASCADE`` for a handle that is retiring counts exactly as a
 dropped ``WHEEL_TIME_RELEASE``: the handle is freed once the ``NOT_LINKED``
 answer to its unlink has also arrived, in either order. The crossbar always
 accepts a re-insert, whatever ``wheel_req_ready`` says, and the bank sends it
-only in answer to a cascade. The wheel holds back the next cascade to a bank
+only in answer to a cascade. The bank answers a cascade (re-insert, release or
+drop) before it takes its next completion out of the FIFO. The wheel holds back the next cascade to a bank
 until it has room for that bank's re-inserts, so the re-inserts never wait and
 a completion never waits for a request. An insert that arrives after its slot
 was walked for the current tick is released at once with

@@ -1,0 +1,731 @@
+// Level engine: one list operation at a time on the slot lists of one wheel level.
+module crs_wheel_level
+  import crs_pkg::*;
+#(
+  parameter logic [1:0] LEVEL = 2'd0
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  output logic                      init_done,
+  // operations from the dispatcher
+  input  logic                      push_valid,
+  input  logic                      push_unlink,
+  input  logic [7:0]                push_slot,
+  input  logic [10:0]               push_handle,
+  input  logic [10:0]               push_prev,
+  input  logic [10:0]               push_next,
+  input  logic                      push_dirty,
+  output logic                      room,
+  // sweep of one slot for a tick
+  input  logic                      sweep_valid,
+  input  logic [7:0]                sweep_slot,
+  output logic                      sweep_free,
+  // writes seen at the link RAM ports
+  input  logic [MAX_BANKS-1:0]      port_write,
+  input  logic [MAX_BANKS-1:0][7:0] port_addr,
+  // slot RAM of this level
+  output logic                      slot_ce,
+  output logic                      slot_we,
+  output logic [7:0]                slot_addr,
+  output logic [31:0]               slot_wdata,
+  input  logic [31:0]               slot_rdata,
+  // link RAM lane
+  output logic                      lane_valid,
+  output logic                      lane_we,
+  output logic [10:0]               lane_handle,
+  output logic [31:0]               lane_wdata,
+  input  logic                      lane_grant,
+  input  logic                      lane_return,
+  input  logic [31:0]               lane_data,
+  // completion to the element's bank
+  output logic                      cpl_valid,
+  output logic [2:0]                cpl_bank,
+  output logic [1:0]                cpl_kind,
+  output logic [7:0]                cpl_local,
+  input  logic                      cpl_ready,
+  // inserts not yet written: the two queue entries and the current operation
+  output logic [2:0]                pending_insert,
+  output logic [2:0][10:0]          pending_handle
+);
+
+  localparam slot_t EMPTY_SLOT = '{zero: 10'd0, head: NULL_HANDLE, tail: NULL_HANDLE};
+  localparam logic [1:0] SWEEP_KIND = (LEVEL == 2'd0) ? WHEEL_TIME_RELEASE : WHEEL_CASCADE;
+
+  typedef enum logic [4:0] {
+    CLEAR,
+    IDLE,
+    INSERT_SLOT,
+    INSERT_READ_TAIL,
+    INSERT_WRITE,
+    INSERT_WAIT,
+    INSERT_LINK_TAIL,
+    UNLINK_REREAD,
+    UNLINK_REREAD_WAIT,
+    UNLINK_START,
+    UNLINK_READ_PREV,
+    UNLINK_READ_NEXT,
+    UNLINK_WRITE_SELF,
+    UNLINK_WAIT_PREV,
+    UNLINK_WRITE_PREV,
+    UNLINK_WAIT_NEXT,
+    UNLINK_WRITE_NEXT,
+    UNLINK_ANSWER,
+    UNLINK_NOT_LINKED,
+    SWEEP_SLOT,
+    SWEEP_READ_HEAD,
+    SWEEP_WAIT_HEAD,
+    SWEEP_READ_NEXT,
+    SWEEP_WAIT_NEXT,
+    SWEEP_READ_AHEAD,
+    SWEEP_WRITE_NEXT,
+    SWEEP_WRITE_HEAD,
+    SWEEP_COMPLETE
+  } state_t;
+
+  // QUEUE
+  // Entries marked before_sweep were queued ahead of the requested sweep and
+  // are carried out before it starts.
+  logic        queue_unlink [2];
+  logic [7:0]  queue_slot [2];
+  logic [10:0] queue_handle [2];
+  logic [10:0] queue_prev [2];
+  logic [10:0] queue_next [2];
+  logic        queue_dirty [2];
+  logic        queue_before_sweep [2];
+  logic [1:0]  queue_hit;
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
+  logic        queue_head_before;
+  logic        head_dirty;
+  logic        head_one_end;
+  state_t      head_first;
+
+  // SWEEP
+  // A sweep takes the head of its slot one order at a time and leaves the
+  // list whole after each order. While the completion of an order waits for
+  // a credit or for cascade room, the sweep pauses and queued operations run,
+  // because the re-inserts that free that room may need this engine.
+  logic        sweep_requested;
+  logic        sweep_active;
+  logic [7:0]  sweep_target;
+  logic [10:0] sweep_tail;
+  logic        sweep_paused;
+  logic [10:0] sweep_handle;
+  logic        sweep_last;
+  logic        sweep_done;
+
+  // CURRENT OPERATION
+  state_t      state;
+  logic [7:0]  clear_count;
+  logic [10:0] handle;
+  logic [7:0]  slot;
+  logic [10:0] prev;
+  logic [10:0] next;
+  logic [10:0] prev_link;                   // previous element's own prev
+  logic [9:0]  prev_place;                  // and its level and slot
+  logic [10:0] next_link;                   // next element's own next
+  logic [9:0]  next_place;
+  logic [10:0] slot_keep;                   // the end of the slot that stays
+  logic        slot_capture;
+  logic        wait_prev;
+  logic        wait_next;
+
+  logic        pop;
+  logic        pop_allowed;
+  logic        start_sweep;
+  logic        resume_sweep;
+  logic        one_end;
+  logic        slot_read;
+  state_t      unlink_first;
+  state_t      unlink_after_self;
+  state_t      unlink_after_prev;
+  link_t       read_word;
+  slot_t       slot_old;
+  link_t       self_word;
+  logic        sweeping;
+  logic [10:0] ahead_next;
+  logic [9:0]  ahead_place;
+
+  assign room = (queue_count != 2'd2);
+  assign sweep_free = !sweep_requested;
+
+  // SCHEDULING
+  assign queue_head_before = queue_before_sweep[queue_read];
+  assign resume_sweep = sweep_active && !sweep_paused;
+  assign start_sweep = sweep_requested && !sweep_active && !(queue_count != 2'd0 && queue_head_before);
+
+  always_comb begin
+    if (!sweep_requested) begin
+      pop_allowed = 1'b1;
+    end else if (!sweep_active) begin
+      pop_allowed = queue_head_before;
+    end else begin
+      pop_allowed = sweep_paused;
+    end
+  end
+
+  assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (queue_count != 2'd0);
+
+  // QUEUE STORAGE
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign queue_hit[entry] = port_write[queue_handle[entry][10:8]]
+                              && (port_addr[queue_handle[entry][10:8]] == queue_handle[entry][7:0]);
+
+    always_ff @(posedge clk) begin
+      if (push_valid && queue_write == 1'(entry)) begin
+        queue_unlink[entry] <= push_unlink;
+        queue_slot[entry] <= push_slot;
+        queue_handle[entry] <= push_handle;
+        queue_prev[entry] <= push_prev;
+        queue_next[entry] <= push_next;
+        queue_dirty[entry] <= push_dirty;
+      end else if (queue_hit[entry]) begin
+        queue_dirty[entry] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_before_sweep[entry] <= 1'b0;
+      end else if (sweep_valid) begin
+        queue_before_sweep[entry] <= 1'b1;
+      end else if (push_valid && queue_write == 1'(entry)) begin
+        queue_before_sweep[entry] <= 1'b0;
+      end else if (pop && queue_read == 1'(entry)) begin
+        queue_before_sweep[entry] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      if (push_valid) begin
+        queue_write <= !queue_write;
+      end
+      if (pop) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + {1'b0, push_valid} - {1'b0, pop};
+    end
+  end
+
+  // UNLINK STEPS
+  // A slot word is read only when the element is at exactly one end of its list;
+  // at both ends the slot simply becomes empty.
+  assign head_dirty = queue_dirty[queue_read] || queue_hit[queue_read];
+  assign head_one_end = (queue_prev[queue_read] == NULL_HANDLE) != (queue_next[queue_read] == NULL_HANDLE);
+  assign one_end = (prev == NULL_HANDLE) != (next == NULL_HANDLE);
+
+  always_comb begin
+    if (queue_prev[queue_read] != NULL_HANDLE) begin
+      head_first = UNLINK_READ_PREV;
+    end else if (queue_next[queue_read] != NULL_HANDLE) begin
+      head_first = UNLINK_READ_NEXT;
+    end else begin
+      head_first = UNLINK_WRITE_SELF;
+    end
+  end
+
+  always_comb begin
+    if (prev != NULL_HANDLE) begin
+      unlink_first = UNLINK_READ_PREV;
+    end else if (next != NULL_HANDLE) begin
+      unlink_first = UNLINK_READ_NEXT;
+    end else begin
+      unlink_first = UNLINK_WRITE_SELF;
+    end
+  end
+
+  always_comb begin
+    if (prev != NULL_HANDLE) begin
+      unlink_after_self = (!wait_prev || lane_return) ? UNLINK_WRITE_PREV : UNLINK_WAIT_PREV;
+    end else if (next != NULL_HANDLE) begin
+      unlink_after_self = (!wait_next || lane_return) ? UNLINK_WRITE_NEXT : UNLINK_WAIT_NEXT;
+    end else begin
+      unlink_after_self = UNLINK_ANSWER;
+    end
+  end
+
+  always_comb begin
+    if (next != NULL_HANDLE) begin
+      unlink_after_prev = (!wait_next || lane_return) ? UNLINK_WRITE_NEXT : UNLINK_WAIT_NEXT;
+    end else begin
+      unlink_after_prev = UNLINK_ANSWER;
+    end
+  end
+
+  assign read_word = link_t'(lane_data);
+  assign ahead_next = (lane_return && wait_prev) ? read_word.next : prev_link;
+  assign ahead_place = (lane_return && wait_prev) ? {read_word.level, read_word.slot} : prev_place;
+  assign sweeping = (state == SWEEP_READ_AHEAD) || (state == SWEEP_WRITE_NEXT)
+                    || (state == SWEEP_WRITE_HEAD) || (state == SWEEP_COMPLETE);
+  assign slot_old = slot_t'(slot_rdata);
+  assign self_word = '{prev: handle, next: handle, level: 2'd0, slot: 8'd0};
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= CLEAR;
+      clear_count <= 8'd0;
+      init_done <= 1'b0;
+    end else begin
+      case (state)
+        CLEAR: begin
+          clear_count <= clear_count + 8'd1;
+          if (clear_count == 8'd255) begin
+            init_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        IDLE: begin
+          if (resume_sweep || start_sweep) begin
+            state <= SWEEP_SLOT;
+          end else if (pop) begin
+            if (!queue_unlink[queue_read]) begin
+              state <= INSERT_SLOT;
+            end else begin
+              state <= head_dirty ? UNLINK_REREAD : head_first;
+            end
+          end
+        end
+        INSERT_SLOT: begin
+          state <= (slot_old.tail == NULL_HANDLE) ? INSERT_WRITE : INSERT_READ_TAIL;
+        end
+        INSERT_READ_TAIL: begin
+          if (lane_grant) begin
+            state <= INSERT_WRITE;
+          end
+        end
+        INSERT_WRITE: begin
+          if (lane_grant) begin
+            if (prev == NULL_HANDLE) begin
+              state <= IDLE;
+            end else if (!wait_prev || lane_return) begin
+              state <= INSERT_LINK_TAIL;
+            end else begin
+              state <= INSERT_WAIT;
+            end
+          end
+        end
+        INSERT_WAIT: begin
+          if (!wait_prev || lane_return) begin
+            state <= INSERT_LINK_TAIL;
+          end
+        end
+        INSERT_LINK_TAIL: begin
+          if (lane_grant) begin
+            state <= IDLE;
+          end
+        end
+        UNLINK_REREAD: begin
+          if (lane_grant) begin
+            state <= UNLINK_REREAD_WAIT;
+          end
+        end
+        UNLINK_REREAD_WAIT: begin
+          if (lane_return) begin
+            state <= (read_word.next == handle) ? UNLINK_NOT_LINKED : UNLINK_START;
+          end
+        end
+        UNLINK_START: begin
+          state <= unlink_first;
+        end
+        UNLINK_READ_PREV: begin
+          if (lane_grant) begin
+            state <= (next != NULL_HANDLE) ? UNLINK_READ_NEXT : UNLINK_WRITE_SELF;
+          end
+        end
+        UNLINK_READ_NEXT: begin
+          if (lane_grant) begin
+            state <= UNLINK_WRITE_SELF;
+          end
+        end
+        UNLINK_WRITE_SELF: begin
+          if (lane_grant) begin
+            state <= unlink_after_self;
+          end
+        end
+        UNLINK_WAIT_PREV: begin
+          if (!wait_prev || lane_return) begin
+            state <= UNLINK_WRITE_PREV;
+          end
+        end
+        UNLINK_WRITE_PREV: begin
+          if (lane_grant) begin
+            state <= unlink_after_prev;
+          end
+        end
+        UNLINK_WAIT_NEXT: begin
+          if (!wait_next || lane_return) begin
+            state <= UNLINK_WRITE_NEXT;
+          end
+        end
+        UNLINK_WRITE_NEXT: begin
+          if (lane_grant) begin
+            state <= UNLINK_ANSWER;
+          end
+        end
+        UNLINK_ANSWER, UNLINK_NOT_LINKED: begin
+          if (cpl_ready) begin
+            state <= IDLE;
+          end
+        end
+        SWEEP_SLOT: begin
+          state <= (slot_old.head == NULL_HANDLE) ? IDLE : SWEEP_READ_HEAD;
+        end
+        SWEEP_READ_HEAD: begin
+          if (lane_grant) begin
+            state <= SWEEP_WAIT_HEAD;
+          end
+        end
+        SWEEP_WAIT_HEAD: begin
+          if (lane_return) begin
+            state <= (read_word.next == NULL_HANDLE) ? SWEEP_WRITE_HEAD : SWEEP_READ_NEXT;
+          end
+        end
+        SWEEP_READ_NEXT: begin
+          if (lane_grant) begin
+            state <= SWEEP_WAIT_NEXT;
+          end
+        end
+        SWEEP_WAIT_NEXT: begin
+          if (lane_return) begin
+            state <= (read_word.next == NULL_HANDLE) ? SWEEP_WRITE_NEXT : SWEEP_READ_AHEAD;
+          end
+        end
+        SWEEP_READ_AHEAD: begin
+          if (lane_grant) begin
+            state <= SWEEP_WRITE_NEXT;
+          end
+        end
+        SWEEP_WRITE_NEXT: begin
+          if (lane_grant) begin
+            state <= SWEEP_WRITE_HEAD;
+          end
+        end
+        SWEEP_WRITE_HEAD: begin
+          if (lane_grant) begin
+            state <= SWEEP_COMPLETE;
+          end
+        end
+        SWEEP_COMPLETE: begin
+          if (cpl_ready) begin
+            if (next == NULL_HANDLE) begin
+              state <= IDLE;
+            end else if (next_link == NULL_HANDLE) begin
+              state <= SWEEP_WRITE_HEAD;
+            end else if (ahead_next == NULL_HANDLE) begin
+              state <= SWEEP_WRITE_NEXT;
+            end else begin
+              state <= SWEEP_READ_AHEAD;
+            end
+          end else if (queue_count != 2'd0) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // SWEEP STATE
+  assign sweep_done = (state == SWEEP_SLOT && slot_old.head == NULL_HANDLE)
+                      || (state == SWEEP_COMPLETE && cpl_ready && next == NULL_HANDLE)
+                      || (state == IDLE && sweep_paused && cpl_ready && sweep_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_requested <= 1'b0;
+      sweep_active <= 1'b0;
+      sweep_paused <= 1'b0;
+    end else begin
+      if (sweep_valid) begin
+        sweep_requested <= 1'b1;
+      end else if (sweep_done) begin
+        sweep_requested <= 1'b0;
+      end
+      if (sweep_done) begin
+        sweep_active <= 1'b0;
+      end else if (state == IDLE && start_sweep) begin
+        sweep_active <= 1'b1;
+      end
+      if (state == SWEEP_COMPLETE && !cpl_ready && queue_count != 2'd0) begin
+        sweep_paused <= 1'b1;
+      end else if (state == IDLE && cpl_ready) begin
+        sweep_paused <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_valid) begin
+      sweep_target <= sweep_slot;
+    end
+    if (state == SWEEP_SLOT) begin
+      sweep_tail <= slot_old.tail;
+    end
+    if (state == SWEEP_COMPLETE) begin
+      sweep_handle <= handle;
+      sweep_last <= (next == NULL_HANDLE);
+    end
+  end
+
+  // OPERATION REGISTERS
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        handle <= queue_handle[queue_read];
+        slot <= queue_slot[queue_read];
+        prev <= queue_prev[queue_read];
+        next <= queue_next[queue_read];
+      end
+      INSERT_SLOT: begin
+        prev <= slot_old.tail;
+      end
+      UNLINK_REREAD_WAIT: begin
+        prev <= read_word.prev;
+        next <= read_word.next;
+        slot <= read_word.slot;
+      end
+      SWEEP_SLOT: begin
+        handle <= slot_old.head;
+      end
+      SWEEP_WAIT_HEAD: begin
+        next <= read_word.next;
+      end
+      SWEEP_COMPLETE: begin
+        if (cpl_ready) begin
+          handle <= next;
+          next <= next_link;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // The read ahead of a sweep returns by the cycle its order completes, so
+  // the next order's word moves over then, from the lane or the prev registers.
+
+  // READ RETURNS
+  // Reads come back in the order they were granted, and an unlink reads its
+  // previous element before its next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_prev <= 1'b0;
+      wait_next <= 1'b0;
+    end else begin
+      if (lane_return) begin
+        if (wait_prev) begin
+          wait_prev <= 1'b0;
+        end else begin
+          wait_next <= 1'b0;
+        end
+      end
+      if (lane_grant && !lane_we) begin
+        if (state == INSERT_READ_TAIL || state == UNLINK_READ_PREV || state == SWEEP_READ_AHEAD) begin
+          wait_prev <= 1'b1;
+        end else begin
+          wait_next <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_return && wait_prev) begin
+      prev_link <= sweeping ? read_word.next : read_word.prev;
+      prev_place <= {read_word.level, read_word.slot};
+    end
+    if (lane_return && !wait_prev) begin
+      next_link <= read_word.next;
+      next_place <= {read_word.level, read_word.slot};
+    end else if (state == SWEEP_COMPLETE && cpl_ready) begin
+      next_link <= ahead_next;
+      next_place <= ahead_place;
+    end
+  end
+
+  // SLOT RAM
+  always_comb begin
+    slot_read = 1'b0;
+    if (state == IDLE) begin
+      if (resume_sweep || start_sweep) begin
+        slot_read = 1'b1;
+      end else if (pop) begin
+        slot_read = !queue_unlink[queue_read] || (!head_dirty && head_one_end);
+      end
+    end
+    if (state == UNLINK_START) begin
+      slot_read = one_end;
+    end
+  end
+
+  always_comb begin
+    slot_ce = slot_read;
+    slot_we = 1'b0;
+    slot_addr = slot;
+    slot_wdata = EMPTY_SLOT;
+    if (state == IDLE) begin
+      slot_addr = (resume_sweep || start_sweep) ? sweep_target : queue_slot[queue_read];
+    end
+    case (state)
+      CLEAR: begin
+        slot_ce = 1'b1;
+        slot_we = 1'b1;
+        slot_addr = clear_count;
+      end
+      INSERT_SLOT: begin
+        slot_ce = 1'b1;
+        slot_we = 1'b1;
+        slot_wdata = slot_t'{zero: 10'd0,
+                             head: (slot_old.head == NULL_HANDLE) ? handle : slot_old.head,
+                             tail: handle};
+      end
+      UNLINK_WRITE_SELF: begin
+        slot_ce = (prev == NULL_HANDLE) || (next == NULL_HANDLE);
+        slot_we = 1'b1;
+        slot_wdata = slot_t'{zero: 10'd0,
+                             head: (prev == NULL_HANDLE) ? next : slot_keep,
+                             tail: (next == NULL_HANDLE) ? prev : slot_keep};
+      end
+      SWEEP_WRITE_HEAD: begin
+        slot_ce = 1'b1;
+        slot_we = 1'b1;
+        slot_addr = sweep_target;
+        slot_wdata = slot_t'{zero: 10'd0,
+                             head: next,
+                             tail: (next == NULL_HANDLE) ? NULL_HANDLE : sweep_tail};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_capture <= 1'b0;
+    end else begin
+      slot_capture <= slot_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_capture) begin
+      slot_keep <= (prev == NULL_HANDLE) ? slot_old.tail : slot_old.head;
+    end
+  end
+
+  // LINK RAM LANE
+  always_comb begin
+    lane_valid = 1'b0;
+    lane_we = 1'b0;
+    lane_handle = handle;
+    lane_wdata = self_word;
+    case (state)
+      INSERT_READ_TAIL: begin
+        lane_valid = 1'b1;
+        lane_handle = prev;
+      end
+      INSERT_WRITE: begin
+        lane_valid = 1'b1;
+        lane_we = 1'b1;
+        lane_wdata = link_t'{prev: prev, next: NULL_HANDLE, level: LEVEL, slot: slot};
+      end
+      INSERT_LINK_TAIL: begin
+        lane_valid = 1'b1;
+        lane_we = 1'b1;
+        lane_handle = prev;
+        lane_wdata = {prev_link, handle, prev_place};
+      end
+      UNLINK_REREAD, SWEEP_READ_HEAD: begin
+        lane_valid = 1'b1;
+      end
+      UNLINK_READ_PREV: begin
+        lane_valid = 1'b1;
+        lane_handle = prev;
+      end
+      UNLINK_READ_NEXT, SWEEP_READ_NEXT: begin
+        lane_valid = 1'b1;
+        lane_handle = next;
+      end
+      SWEEP_READ_AHEAD: begin
+        lane_valid = 1'b1;
+        lane_handle = next_link;
+      end
+      UNLINK_WRITE_SELF, SWEEP_WRITE_HEAD: begin
+        lane_valid = 1'b1;
+        lane_we = 1'b1;
+      end
+      UNLINK_WRITE_PREV: begin
+        lane_valid = 1'b1;
+        lane_we = 1'b1;
+        lane_handle = prev;
+        lane_wdata = {prev_link, next, prev_place};
+      end
+      UNLINK_WRITE_NEXT: begin
+        lane_valid = 1'b1;
+        lane_we = 1'b1;
+        lane_handle = next;
+        lane_wdata = {prev, next_link, next_place};
+      end
+      SWEEP_WRITE_NEXT: begin
+        lane_valid = 1'b1;
+        lane_we = 1'b1;
+        lane_handle = next;
+        lane_wdata = {NULL_HANDLE, next_link, next_place};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // PENDING INSERTS
+  // An unlink of the same handle waits until its element word is written.
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      pending_insert[entry] = !queue_unlink[entry]
+                              && (queue_count == 2'd2 || (queue_count == 2'd1 && queue_read == 1'(entry)));
+      pending_handle[entry] = queue_handle[entry];
+    end
+    pending_insert[2] = (state == INSERT_SLOT) || (state == INSERT_READ_TAIL) || (state == INSERT_WRITE);
+    pending_handle[2] = handle;
+  end
+
+  // COMPLETIONS
+  // A paused sweep offers its completion whenever the engine is idle.
+  always_comb begin
+    cpl_valid = 1'b0;
+    cpl_bank = handle[10:8];
+    cpl_local = handle[7:0];
+    cpl_kind = SWEEP_KIND;
+    case (state)
+      UNLINK_ANSWER: begin
+        cpl_valid = 1'b1;
+        cpl_kind = WHEEL_UNLINKED;
+      end
+      UNLINK_NOT_LINKED: begin
+        cpl_valid = 1'b1;
+        cpl_kind = WHEEL_NOT_LINKED;
+      end
+      SWEEP_COMPLETE: begin
+        cpl_valid = 1'b1;
+      end
+      IDLE: begin
+        cpl_valid = sweep_paused;
+        cpl_bank = sweep_handle[10:8];
+        cpl_local = sweep_handle[7:0];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+endmodule

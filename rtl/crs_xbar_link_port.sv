@@ -1,0 +1,125 @@
+// Arbiter and registered port of one bank's wheel link RAM.
+module crs_xbar_link_port #(
+  parameter int ENGINES = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  // initialization writes
+  input  logic                     init_valid,
+  input  logic [7:0]               init_addr,
+  input  logic [31:0]              init_wdata,
+  // level engines
+  input  logic [ENGINES-1:0]       engine_valid,
+  input  logic [ENGINES-1:0]       engine_we,
+  input  logic [ENGINES-1:0][7:0]  engine_addr,
+  input  logic [ENGINES-1:0][31:0] engine_wdata,
+  output logic [ENGINES-1:0]       engine_grant,
+  // front stage of this bank (reads only)
+  input  logic                     front_valid,
+  input  logic [7:0]               front_addr,
+  output logic                     front_grant,
+  // RAM port
+  output logic                     link_ce,
+  output logic                     link_we,
+  output logic [7:0]               link_addr,
+  output logic [31:0]              link_wdata,
+  input  logic [31:0]              link_rdata,
+  // read returns, one per lane
+  output logic [ENGINES-1:0]       engine_return,
+  output logic                     front_return,
+  output logic [31:0]              return_data
+);
+
+  localparam int LANES = ENGINES + 1;
+
+  logic [LANES-1:0] request;
+  logic [LANES-1:0] grant;
+  logic [LANES-1:0] issued_read;
+  logic [LANES-1:0] ram_read;
+  logic [LANES-1:0] data_ready;
+  logic [LANES-1:0] returned;
+  logic             selected_we;
+  logic [7:0]       selected_addr;
+  logic [31:0]      selected_wdata;
+
+  // FIXED PRIORITY, LOWER LEVELS FIRST
+  // No lane is granted while the initialization writes run.
+  assign request = {front_valid, engine_valid};
+
+  always_comb begin
+    grant = '0;
+    if (!init_valid) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (request[lane]) begin
+          grant = '0;
+          grant[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign engine_grant = grant[ENGINES-1:0];
+  assign front_grant = grant[ENGINES];
+
+  always_comb begin
+    selected_we = init_valid;
+    selected_addr = init_addr;
+    selected_wdata = init_wdata;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      if (grant[lane]) begin
+        selected_we = engine_we[lane];
+        selected_addr = engine_addr[lane];
+        selected_wdata = engine_wdata[lane];
+      end
+    end
+    if (grant[ENGINES]) begin
+      selected_we = 1'b0;
+      selected_addr = front_addr;
+    end
+  end
+
+  // PORT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_ce <= 1'b0;
+      link_we <= 1'b0;
+    end else begin
+      link_ce <= init_valid || (grant != '0);
+      link_we <= selected_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_addr <= selected_addr;
+    link_wdata <= selected_wdata;
+  end
+
+  // READ RETURN PIPELINE
+  always_comb begin
+    issued_read = grant;
+    if (selected_we) begin
+      issued_read = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_read <= '0;
+      data_ready <= '0;
+      returned <= '0;
+    end else begin
+      ram_read <= issued_read;
+      data_ready <= ram_read;
+      returned <= data_ready;
+    end
+  end
+
+  // The RAM output is taken every cycle; the lane flags say when it counts.
+  always_ff @(posedge clk) begin
+    return_data <= link_rdata;
+  end
+
+  assign engine_return = returned[ENGINES-1:0];
+  assign front_return = returned[ENGINES];
+
+endmodule
