@@ -429,7 +429,9 @@ a write to ``BAND_COMMIT`` applies the staged base with the written shift and
 enable to the named instrument, as one change. Trades and adds between the two
 writes see the old band. A commit to an instrument that has resting orders with
 a price is refused: the band stays as it was, ``STATUS`` bit 0 is set and
-``BAND_REFUSED`` counts. A refused commit is still acknowledged.
+``BAND_REFUSED`` counts. A refused commit is still acknowledged. An accepted commit clears the
+instrument's last trade, so that no level counts as crossed until the next
+trade under the new band.
 
 Resets
 ------

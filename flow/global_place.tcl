@@ -1,0 +1,19 @@
+source flow/config.tcl
+set_thread_count $thread_count
+
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/scan_swap/$design.odb
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# OUTPUT
+file mkdir $build_dir/global_place
+write_db $build_dir/global_place/$design.odb
+write_def $build_dir/global_place/$design.def

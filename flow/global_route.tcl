@@ -1,0 +1,63 @@
+source flow/config.tcl
+source flow/timing.tcl
+set_thread_count $thread_count
+
+set ::clock_tree_built 1
+load_design $build_dir/repair/$design.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# LAYER ADJUSTMENTS
+# Part of each layer is held back for the detailed router, most of M2,
+# whose tracks the cell pins and the rails crowd. Larger shares left gcell
+# edges at the macro edges over capacity after the repair.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3-M7 0.05
+
+# GLOBAL ROUTE
+# Overflow stops the stage here: detailed routing runs only on a clean
+# global route.
+set reports $build_dir/global_route/reports
+file mkdir $reports
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Routed wires are longer than the placement estimate, so setup, hold and
+# the electrical limits are repaired once more, and the touched nets are
+# routed again.
+set hold_margin 5
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+set cell_count [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]
+puts "Hold cells added on global routes: $hold_cells"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 -scenes func_slow > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt
+report_design_area > $reports/area.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+# Each gcell edge over its adjusted capacity is one entry of the last
+# congestion report.
+set overflow [report_entries $reports/congestion_repaired.rpt]
+puts "Global route overflow: $overflow gcell edges"
+write_metrics $build_dir/global_route/metrics.txt \
+  [dict merge [slack_metrics] [layout_metrics] [dict create hold_cells $hold_cells overflow $overflow]]
+
+# OUTPUT
+write_db $build_dir/global_route/$design.odb
+write_def $build_dir/global_route/$design.def

@@ -1,0 +1,160 @@
+# MODES AND CORNERS
+# Both modes are timed at the slow and the fast corner, as sign-off times
+# them: the resets and the scan ports keep hold checks in shift alone. The
+# SRAM views are typical only and serve both corners.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set shift_sdc_file constraints/crs_shift.sdc
+if {[info exists ::env(SHIFT_SDC_FILE)]} {
+  set shift_sdc_file $::env(SHIFT_SDC_FILE)
+}
+
+proc read_modes {} {
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+}
+
+proc load_design {odb} {
+  foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {
+    read_liberty $lib
+  }
+  read_db $odb
+  read_modes
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::macro_libs]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::macro_libs]
+  }
+  source $::rc_script
+}
+
+# STAGE METRICS
+# A stage ends by writing its figures as "key value" lines, all taken from
+# the tool in the same session, for the flow gate of CI. Slack is in ps,
+# the worst of all scenes and then each scene's.
+proc slack_metrics {} {
+  set metrics [dict create \
+    setup_wns_ps [sta::worst_slack -max] \
+    setup_tns_ps [sta::total_negative_slack -max] \
+    hold_wns_ps [sta::worst_slack -min] \
+    hold_tns_ps [sta::total_negative_slack -min]]
+  foreach {name suffix} {func_slow ss func_fast ff shift_slow shift_ss shift_fast shift_ff} {
+    set scene [sta::find_scene $name]
+    foreach {check path_delay} {setup max hold min} {
+      dict set metrics ${check}_wns_ps_$suffix [expr {1e12 * [sta::worst_slack_scene $scene $path_delay]}]
+      dict set metrics ${check}_tns_ps_$suffix [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $path_delay]}]
+    }
+  }
+  return $metrics
+}
+
+# The counts of check_setup and report_design_area are read from their
+# reports, which give them only as text.
+proc report_number {command pattern} {
+  close [file tempfile path]
+  eval $command > $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  file delete $path
+  if {[regexp $pattern $text -> number]} {
+    return $number
+  }
+  return 0
+}
+
+proc layout_metrics {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set unplaced 0
+  set unconnected 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+
+  # A macro is illegal outside the core or over another macro.
+  set illegal 0
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set box [lindex $macros $i]
+    set bad [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
+    for {set j 0} {$j < [llength $macros]} {incr j} {
+      set other [lindex $macros $j]
+      if {$j != $i && [$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] \
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        set bad 1
+      }
+    }
+    incr illegal $bad
+  }
+
+  return [dict create \
+    unplaced_instances $unplaced \
+    unconnected_supply_pins $unconnected \
+    illegal_macros $illegal \
+    utilization_pct [report_number report_design_area {([0-9.]+)% utilization}] \
+    unconstrained_endpoints [report_number {check_setup -unconstrained_endpoints} {There are ([0-9]+) unconstrained}]]
+}
+
+# Signal nets with two pins or more and no wire.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc write_metrics {path metrics} {
+  set handle [open $path w]
+  dict for {key value} $metrics {
+    if {![string is integer -strict $value]} {
+      set value [format %.1f $value]
+    }
+    puts $handle "$key $value"
+  }
+  close $handle
+}
+
+# A figure that an earlier stage wrote, such as the overflow of the global
+# route, carried into a later stage's file.
+proc stage_metric {path key} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[lindex $line 0] eq $key} {
+      return [lindex $line 1]
+    }
+  }
+  error "$path has no $key"
+}
+
+# Entries of a congestion or violation report of the router.
+proc report_entries {path} {
+  set count 0
+  if {[file exists $path]} {
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
+}
