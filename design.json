@@ -75,11 +75,14 @@
       "+test=workload",
       "+test=drain",
       "+test=latency",
-      "+test=wheel +seed=1",
+      "+test=wheel",
       "+test=wrap",
-      "+test=handles +seed=2",
-      "+test=resets +seed=3",
-      "+test=random +seed=4"
+      "+test=handles",
+      "+test=resets",
+      "+test=stress",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,358 @@
+// Walker that drains the crossed levels of one instrument side and releases their orders.
+module crs_bank_walker
+  import crs_pkg::*;
+#(
+  parameter logic [2:0] BANK_ID = 3'd0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  // walk request
+  input  logic         start_valid,
+  input  logic [5:0]   start_row,
+  input  logic [5:0]   start_count,
+  input  logic         start_allowed,
+  output logic         start_take,
+  // shared band read port
+  output logic         band_request,
+  output logic [4:0]   band_index,
+  input  logic         band_grant,
+  input  logic [31:0]  band_base,
+  input  logic [3:0]   band_shift,
+  // drain in progress, for the engine and the trigger state
+  output logic         active,
+  output logic [5:0]   row,
+  output logic [31:0]  mask,
+  // head RAM
+  input  logic         engine_head_busy,
+  output logic         head_ce,
+  output logic         head_we,
+  output logic [5:0]   head_addr,
+  output logic [4:0]   level,
+  input  logic [255:0] head_rdata,
+  output logic         head_write,
+  // record RAM
+  input  logic         record_allowed,
+  output logic         record_want,
+  output logic         record_ce,
+  output logic [7:0]   record_addr,
+  input  logic [127:0] record_rdata,
+  // handle state, through the engine's port in the DATA cycle
+  output logic         data,
+  output logic [7:0]   state_handle,
+  input  logic         state_live,
+  input  logic         state_skip,
+  output logic         clear_live,
+  output logic         set_unlink,
+  output logic         clear_skip,
+  // release register
+  input  logic         release_free,
+  output logic         release_reserve,
+  output logic         release_load,
+  output logic [127:0] release_data,
+  // wheel requests
+  input  logic [2:0]   wheel_count,
+  output logic         wheel_push,
+  output wheel_req_t   wheel_push_data,
+  // resting priced orders, through the engine's port in the DATA cycle
+  output logic         count_down,
+  output logic [4:0]   count_index
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    READ,
+    DATA,
+    LEVEL_END
+  } walk_state_t;
+
+  walk_state_t state;
+  logic        side;
+  logic [31:0] base;
+  logic [3:0]  shift;
+  logic [7:0]  level_head;
+  logic [7:0]  current;
+  logic        first;
+  logic        write_back;
+  logic [19:0] offset;
+  logic [31:0] price;
+  logic        band_valid;
+  logic [7:0]  read_handle;
+  logic [4:0]  read_level;
+
+  assign side = row[0];
+
+  assign active = state != IDLE;
+
+  // BAND
+  // The base and shift for the release price are read after the start, in the SCAN
+  // cycle or later when the engine holds the shared band port. The first record read
+  // waits for them.
+  assign band_request = active && !band_valid;
+
+  assign band_index = row[5:1];
+
+  // START
+  logic [31:0] start_mask;
+  logic [31:0] low_mask;
+
+  assign low_mask = start_count[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << start_count[4:0]);
+
+  // Buy stops cross from level 0 up, sell stops from level 31 down.
+  always_comb begin
+    if (start_row[0]) begin
+      start_mask = {<<{low_mask}};
+    end else begin
+      start_mask = low_mask;
+    end
+  end
+
+  assign start_take = state == IDLE && start_valid && start_allowed;
+
+  // SCAN OF THE HEAD ROW
+  // The first candidate of each group of eight levels and its head are registered from
+  // the RAM output; the read that follows picks the group. Sell groups and the levels
+  // in them are searched from the top, by reversing the candidates.
+  localparam int GROUPS = 4;
+
+  logic [31:0] non_empty;
+  logic [31:0] candidates;
+  logic [GROUPS-1:0] group_found_next;
+  logic [2:0]  group_index_next [GROUPS];
+  logic [7:0]  group_head_next [GROUPS];
+  logic [GROUPS-1:0] group_found;
+  logic [2:0]  group_index [GROUPS];
+  logic [7:0]  group_head [GROUPS];
+
+  always_comb begin
+    for (int k = 0; k < LEVELS; k++) begin
+      non_empty[k] = head_rdata[8*k +: 8] != NULL_LOCAL;
+    end
+  end
+
+  assign candidates = non_empty & mask & ~(write_back ? (32'd1 << level) : 32'd0);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [7:0] ordered;
+    logic [7:0] lowest;
+    logic [7:0] select;
+    logic [2:0] position;
+
+    assign ordered = side ? {<<{candidates[8*g +: 8]}} : candidates[8*g +: 8];
+
+    crs_bank_find_first #(
+      .WIDTH      (8),
+      .INDEX_BITS (3)
+    ) u_level_first (
+      .bits   (ordered),
+      .found  (group_found_next[g]),
+      .lowest (lowest),
+      .index  (position)
+    );
+
+    assign select = side ? {<<{lowest}} : lowest;
+
+    assign group_index_next[g] = side ? ~position : position;
+
+    always_comb begin
+      group_head_next[g] = 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        group_head_next[g] = group_head_next[g] | ({8{select[k]}} & head_rdata[8*(8*g+k) +: 8]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SCAN) begin
+      group_found <= group_found_next;
+      group_index <= group_index_next;
+      group_head <= group_head_next;
+    end
+  end
+
+  // Buy levels leave from level 0 up, sell levels from level 31 down.
+  logic       found;
+  logic [1:0] found_group;
+  logic [4:0] found_level;
+  logic [7:0] found_head;
+
+  always_comb begin
+    found = 1'b0;
+    found_group = 2'd0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_found[side ? GROUPS - 1 - g : g]) begin
+        found = 1'b1;
+        found_group = 2'(side ? GROUPS - 1 - g : g);
+      end
+    end
+  end
+
+  assign found_level = {found_group, group_index[found_group]};
+
+  assign found_head = group_head[found_group];
+
+  // RECORD READ
+  record_t record;
+  logic    record_issue;
+  logic    releasing;
+
+  assign record = record_t'(record_rdata);
+
+  // The first read of a level takes its head from the scan registers.
+  assign read_handle = first ? found_head : current;
+
+  assign read_level = first ? found_level : level;
+
+  assign record_want = state == READ && !(first && !found) && band_valid && release_free
+                       && wheel_count <= 3'd2;
+
+  assign record_issue = record_want && record_allowed;
+
+  assign state_handle = current;
+
+  assign data = state == DATA;
+
+  assign releasing = data && state_live && !state_skip;
+
+  // STATE MACHINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      write_back <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_take) begin
+            state <= SCAN;
+            write_back <= 1'b0;
+          end
+        end
+        SCAN: begin
+          state <= READ;
+        end
+        READ: begin
+          if (first && !found) begin
+            state <= IDLE;
+          end else if (record_issue) begin
+            state <= DATA;
+          end
+        end
+        DATA: begin
+          if (record.next == level_head) begin
+            state <= LEVEL_END;
+          end else begin
+            state <= READ;
+          end
+        end
+        LEVEL_END: begin
+          if (!engine_head_busy) begin
+            state <= SCAN;
+            write_back <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      band_valid <= 1'b0;
+    end else if (band_request) begin
+      band_valid <= band_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_request && band_grant) begin
+      base <= band_base;
+      shift <= band_shift;
+    end
+    if (start_take) begin
+      row <= start_row;
+      mask <= start_mask;
+    end
+    if (state == SCAN) begin
+      first <= 1'b1;
+    end
+    if (record_issue) begin
+      first <= 1'b0;
+      level <= read_level;
+      current <= read_handle;
+      offset <= 20'(read_level) << shift;
+    end
+    if (record_issue && first) begin
+      level_head <= read_handle;
+    end
+    if (state == DATA) begin
+      current <= record.next;
+    end
+  end
+
+  // HEAD RAM
+  // A finished level is cleared by a read and a write of the row in the next cycle, so
+  // the engine, which waits for that write, always finds the row up to date.
+  assign head_write = state == SCAN && write_back;
+
+  always_comb begin
+    head_ce = 1'b0;
+    head_we = 1'b0;
+    head_addr = row;
+    if (start_take) begin
+      head_ce = 1'b1;
+      head_addr = start_row;
+    end else if (head_write) begin
+      head_ce = 1'b1;
+      head_we = 1'b1;
+    end else if (state == LEVEL_END && !engine_head_busy) begin
+      head_ce = 1'b1;
+    end
+  end
+
+  // RECORD RAM
+  assign record_ce = record_issue;
+
+  assign record_addr = read_handle;
+
+  // RELEASE
+  release_t message;
+
+  assign price = base + 32'(offset);
+
+  always_comb begin
+    message.reason = REASON_PRICE;
+    message.kind = record.kind;
+    message.side = record.side;
+    message.instrument = {BANK_ID, record.index};
+    message.handle = {BANK_ID, current};
+    message.generation = record.generation;
+    message.price = price;
+    message.quantity = record.quantity;
+    message.zero = 12'd0;
+    message.client_tag = record.client_tag;
+  end
+
+  assign release_reserve = record_issue;
+
+  assign release_load = releasing;
+
+  assign release_data = message;
+
+  assign clear_live = releasing;
+
+  assign set_unlink = releasing && record.has_time;
+
+  assign clear_skip = data && state_skip;
+
+  assign wheel_push = releasing && record.has_time;
+
+  assign wheel_push_data = '{op: WHEEL_UNLINK, reinsert: 1'b0, local_handle: current,
+                            release_tick: 32'd0};
+
+  assign count_down = releasing;
+
+  assign count_index = row[5:1];
+
+endmodule
