@@ -1,0 +1,54 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl, which takes its settings from the environment.
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_THREADS = 4
+UNIT_PERIOD = 952
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS = 16
+
+# The platform bars the smallest cells to ease congestion. Flops keep to
+# DFFHQN, whose scan twin is SDFH, and flops and clock gates stay out of SLVT.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* DFFHQN*_SL ICG*_SL
+
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(UNIT_PERIOD) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(SYNTH_DONT_USE)
+
+# $(call synthesize,TOP,PARAMETERS,SDC,FOLDER): an empty SDC times the unit at UNIT_PERIOD.
+synthesize = env SYNTH_TOP=$(1) SYNTH_PARAMETERS='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT=$(4) \
+	SYNTH_PERIOD=$(UNIT_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
+	CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	RTL_FILES='$(RTL_FILES)' CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	gatesyn tools/synth.tcl > $(4)/synth.log 2>&1
+
+# the summary line of a synthesis log
+synthesis_summary = grep -h 'FLOW-040' $(1)
+
+# EQUIVALENCE
+# eqcheck runs in the real folder under build/, with its inputs one folder below.
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_BUDGET_S = 3600
+
+# Both resets held low for 8 ticks set every register that has a reset (1,955
+# at four banks); without them the search finds no relation in its budget.
+EQUIV_RESET = {rst_n: 0, reg_rst_n: 0}
+EQUIV_RESET_CYCLES = 8
+EQUIV_SCRIPTS = tools/eqcheck/prove.sh tools/eqcheck/job.yaml.in
+EQUIV_SETTINGS = $(EQUIV_VERSION) $(EQUIV_BUDGET_S) $(EQUIV_RESET) $(EQUIV_RESET_CYCLES)
+
+# $(call prove,TOP,PARAMETERS,NETLIST,HINTS,FOLDER,CLOCKS)
+prove = env RTL_FILES='$(RTL_FILES)' CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_RESET='$(EQUIV_RESET)' EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) \
+	tools/eqcheck/prove.sh $(1) '$(2)' $(3) $(4) $(5) '$(6)'
+
+# PLACE AND ROUTE
+# laypnr takes OpenROAD's Tcl; a stage runs as $(PNR) flow/STAGE.tcl.
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR_THREADS = 4
+PNR = laypnr -threads $(PNR_THREADS) -exit
+PNR_SETTINGS = $(PNR_VERSION) $(PNR_THREADS)
+
+# SIMULATION
+SIMULATOR = poppy
+
+# FOUR-STATE SIMULATION
+include tools/poppy.mk
