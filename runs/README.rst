@@ -1,0 +1,120 @@
+Placement runs
+==============
+
+Each row is one run of the flow on a synthesized netlist, judged at the slow
+corner with the functional SDC and ideal clocks. Hold, overflow and DRC wait
+for the clock tree and routing. Area counts every cell and macro after
+detailed placement. A record of each run that decided something stands
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001_first_netlist.rst>`_
+     - 223,000 cells, 48,473 flops
+     - global placement; scan stitching refused
+     - -208.5
+     - -209.4
+     - not timed
+     - not routed
+     - not routed
+     - 65,043
+   * - `002 <002_sram_grid.rst>`_
+     - as 001
+     - global placement
+     - -206.5
+     - -209.4
+     - not timed
+     - not routed
+     - not routed
+     - 65,043
+   * - `003 <003_synthesis.rst>`_
+     - 109,330 cells, 25,753 flops, four banks (one bank 23,495)
+     - synthesis
+     - -16.9
+     - -0.9
+     - -2.2, ideal clocks
+     - not routed
+     - not routed
+     - 30,259
+   * - `004 <004_four_banks.rst>`_
+     - 106,959 cells, 25,073 flops, four banks
+     - detailed placement
+     - -131.3
+     - -38.2
+     - not timed
+     - not routed
+     - not routed
+     - 32,827
+   * - `005 <005_synthesis_netlist.rst>`_
+     - 107,370 cells, 25,077 flops, four banks
+     - detailed placement
+     - -145.2
+     - -20.4
+     - not timed
+     - not routed
+     - not routed
+     - 32,850
+   * - 006
+     - 108,296 cells, 25,657 flops, four banks
+     - detailed placement
+     - -100.1
+     - -8.5
+     - not timed
+     - not routed
+     - not routed
+     - 32,936
+   * - `007 <007_timing_repair.rst>`_
+     - as 006
+     - detailed placement with timing repair
+     - 0.0
+     - 0.0
+     - not timed
+     - 0 (trial global route)
+     - not routed
+     - 32,961
+   * - `008 <008_clock_gate_enables.rst>`_
+     - as 006
+     - detailed placement with timing repair
+     - -67.8
+     - -4.2
+     - not timed
+     - not routed
+     - not routed
+     - 32,911
+   * - `009 <008_clock_gate_enables.rst>`_
+     - as 006, density 0.60
+     - detailed placement with timing repair
+     - -0.4
+     - -0.0004
+     - not timed
+     - not routed
+     - not routed
+     - 32,959
+   * - `010 <008_clock_gate_enables.rst>`_
+     - as 006, density 0.75
+     - detailed placement with timing repair
+     - 0.0
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 32,903
+   * - `011 <011_latest_netlist.rst>`_
+     - 109,146 cells, 25,753 flops, four banks
+     - detailed placement with timing repair
+     - 0.0
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 33,166
