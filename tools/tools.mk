@@ -40,6 +40,10 @@ prove = env RTL_FILES='$(RTL_FILES)' CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACR
 	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_RESET='$(EQUIV_RESET)' EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) \
 	tools/eqcheck/prove.sh $(1) '$(2)' $(3) $(4) $(5) '$(6)'
 
+# the same for a netlist with scan chains, compared in functional mode
+prove_scan = env EQUIV_SCAN=1 $(prove)
+EQUIV_SCRIPTS += tools/eqcheck/drop_port.py
+
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's Tcl; a stage runs as $(PNR) flow/STAGE.tcl.
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)

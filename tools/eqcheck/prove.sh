@@ -23,7 +23,13 @@ overrides=()
 for parameter in $parameters; do
   overrides+=(-G "$parameter")
 done
-gatesyn ref --top "$top" "${overrides[@]}" "${libraries[@]}" \
+# A netlist with scan chains is compared in functional mode: the scan
+# outputs leave both designs and scan_en and test_mode are held at 0.
+removed=()
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+  removed=(--remove-port scan_out)
+fi
+gatesyn ref --top "$top" "${overrides[@]}" "${libraries[@]}" "${removed[@]}" \
   --findings "$folder/in/reference.findings" -o "$folder/in/reference.v" $RTL_FILES \
   > "$folder/reference.log" 2>&1 || { tail -20 "$folder/reference.log"; exit 4; }
 
@@ -35,7 +41,13 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/reference.findi
 fi
 
 # NETLIST AND HINTS
-cp "$netlist" "$folder/in/netlist.v"
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+  python3 "$(dirname "$template")/drop_port.py" scan_out < "$netlist" > "$folder/in/netlist.v"
+  constants='constants: {scan_en: 0, test_mode: 0}'
+else
+  cp "$netlist" "$folder/in/netlist.v"
+  constants=''
+fi
 cp -r "$hints" "$folder/in/hints"
 
 # JOB
@@ -47,6 +59,7 @@ sed -e "s|@TOP@|$top|" \
     -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@RESET@|$EQUIV_RESET|" \
     -e "s|@RESET_CYCLES@|$EQUIV_RESET_CYCLES|" \
+    -e "s|@CONSTANTS@|$constants|" \
     "$template" > "$folder/job.yaml"
 
 cd "$folder"
