@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth synth-bank synth-timing equivalence floorplan place cts route final FORCE
+.PHONY: ci synth synth-bank synth-timing equivalence equivalence-layout floorplan place cts route final FORCE
 
 include tools/tools.mk
 
@@ -100,6 +100,20 @@ $(EQUIV)/passed: $(EQUIV)/inputs.sha
 	@$(call prove,crs,NUM_BANKS=$(NUM_BANKS),$(SYNTH)/crs.v,$(SYNTH)/hints,$(@D)/run,clk reg_clk)
 	@touch $@
 
+# The routed netlist, with its scan chains held off, against the RTL.
+EQUIV_LAYOUT = $(BUILD)/equivalence_layout
+
+equivalence-layout: $(EQUIV_LAYOUT)/passed
+
+$(EQUIV_LAYOUT)/inputs.sha: $(BUILD)/final/crs.odb FORCE
+	$(call stamp,$(RTL_FILES) $(BUILD)/final/crs.v $(EQUIV_SCRIPTS),NUM_BANKS=$(NUM_BANKS) $(EQUIV_SETTINGS) $(CELL_LIBS) $(MACRO_LIBS))
+
+$(EQUIV_LAYOUT)/passed: $(EQUIV_LAYOUT)/inputs.sha
+	@rm -f $@
+	@echo "equivalence of $(BUILD)/final/crs.v and the RTL, in $(@D)/run"
+	@$(call prove_scan,crs,NUM_BANKS=$(NUM_BANKS),$(BUILD)/final/crs.v,$(SYNTH)/hints,$(@D)/run,clk reg_clk)
+	@touch $@
+
 # PLACE AND ROUTE
 # Each stage is a script in flow/, run by $(PNR) with its inputs from the
 # stage before, and writes into $(BUILD)/STAGE/.
@@ -187,7 +201,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds: $(BUILD)/final/crs.gds
+gds: final $(BUILD)/final/crs.gds
 
 # The SRAMs have no layout in the kit and stay empty cells (black boxes).
 $(BUILD)/final/crs.gds: $(BUILD)/final/crs.odb flow/gds.py
@@ -201,3 +215,9 @@ $(BUILD)/final/crs.gds: $(BUILD)/final/crs.odb flow/gds.py
 # signoff/crs.toml names.
 signoff: synth final gds
 	signoff run signoff/crs.toml --out build/signoff/crs
+
+# CONTINUOUS INTEGRATION
+# Function, the flow through detailed routing with its gate, equivalence of
+# the routed netlist and the early sign-off check; see scripts/ci.sh.
+ci:
+	scripts/ci.sh

@@ -7,8 +7,14 @@ and registers are given in the interface specification, and its floorplan and
 clocking in the design plan. These notes cover what the chip team needs to
 place, connect, time and power it, and how the two late changes will arrive.
 
-The outline is about 330.9 um by 206.8 um (1.6:1). That figure is an estimate
-and is fixed at RTL freeze from the first synthesis.
+The block has four price banks and 16 SRAM macros. Its outline is derived
+from the synthesized netlist at 58% utilization and is fixed at RTL freeze.
+The current layout (runs/013) is 290.1 um by 181.2 um (1.6:1).
+
+Releases leave on two lanes by halves of the banks. ``rel0_*`` carries the
+releases of banks 0 and 1 (instruments 0 to 63), and ``rel1_*`` those of
+banks 2 and 3 (instruments 64 to 127). A lane that is held off stalls only
+its own banks.
 
 Clocks
 ------
@@ -32,7 +38,10 @@ Clocks
 The two clocks need no phase relation. Their only crossing is the register
 port handshake inside the block, through two-flop synchronizers. Port budgets
 count from the mean clock arrival at the port registers, which the timing views
-give for each corner, and the chip tree must be balanced to that arrival.
+give for each corner, and the chip tree must be balanced to that arrival. In
+the current layout the registers of ``clk`` are reached 315.9 to 400.1 ps
+after the pin at the slow corner and 176.3 to 230.0 ps at the fast corner, on
+extracted wires with the 5% derates (runs/013).
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
 each scan chain stays in one clock domain. ``scan_en`` and ``test_mode`` are 0
@@ -142,11 +151,11 @@ Pins
    * - west
      - requests, market data
      - M4, M6
-     - the centre band, between the macro rows
+     - between the macros at that edge, y 89.2 to 129.2 um
    * - east
      - acks, releases
      - M4, M6
-     - the centre band, between the macro rows
+     - between the macros at that edge, y 52.0 to 92.0 um
    * - north
      - register port, ``exchange_time``
      - M5, M7
@@ -157,8 +166,10 @@ Pins
      - M5, M7
      - the middle third of the edge
 
-The block uses M1 to M7 for its signals and M8 and M9 for its supply, so the
-chip can route over it only on M8 and M9, between the supply straps.
+The spans are those of the current outline, and the pins stand on every
+second track of their layers. The block uses M1 to M7 for its signals and M8
+and M9 for its supply, so the chip can route over it only on M8 and M9,
+between the supply straps.
 
 Supply
 ------
@@ -170,8 +181,9 @@ the supply fed over those straps, so any drop in the chip grid up to them adds
 to ours and belongs to the chip's budget. Landing on each M9 strap at least
 every 50 um keeps the part along the strap under 2 mV (estimate).
 
-The block draws about 100 mW at the workload, 70 mW of it in the 28 SRAM
-macros at 2.5 mW each (estimate, to be replaced by the power run).
+The block draws about 63 mW by an estimate at default activity (runs/005),
+40 mW of it in the 16 SRAM macros at 2.5 mW each. The power at the workload's
+activity has not been measured yet.
 
 Hand-off views
 --------------

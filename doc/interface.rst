@@ -22,7 +22,9 @@ instruments and 255 order handles.
   allocation of the same handle one more (modulo 4096).
 - A bank hands out its free handles in rotation: each add takes the first free
   local handle after the one that the bank allocated last (local handle 0
-  first after reset).
+  first after reset). A handle freed in the last two cycles before the add may
+  be passed over, so the add can take a later handle, or get ``FULL`` if it
+  was the only free one.
 - A tick is 10 us. The current tick is ``floor(exchange_time / 10000) mod
   2**32``.
 
@@ -331,12 +333,14 @@ that arrives after the order was accepted, or by the last trade before it.
 Time release
 ------------
 
-Let ``d = (release_tick - current_tick) mod 2**32`` when the bank takes the
-add.
+Let ``d = (release_tick - current_tick) mod 2**32`` when the bank checks the
+add, a few cycles before it takes it.
 
 - ``1 <= d < 2**31``: the order waits for its tick (at most 5.96 hours ahead).
 - ``d = 0``, or ``d >= 2**32 - 2**20`` (at most 10.5 s in the past): the order
   is due, and is released at once with reason time, after its accepted ack.
+  An add that is also on a level crossed by the last trade leaves with reason
+  price.
 - other values: rejected with ``BAD_TIME``.
 
 The wheel walks tick ``t`` once the current tick reaches ``t``, and releases

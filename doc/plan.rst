@@ -10,8 +10,9 @@ how it is clocked, tested, placed and powered.
 
 The block is built around two indexes of the same orders:
 
-- Eight price banks. Each bank owns 32 instruments and 255 order handles, and
-  keeps its priced orders in one list per price level and side.
+- Four price banks (``NUM_BANKS`` = 4). Each bank owns 32 instruments and 255
+  order handles, and keeps its priced orders in one list per price level and
+  side.
 - A timing wheel of four levels of 256 slots at 10 us per tick, which keeps the
   timed orders of all banks in one list per slot.
 
@@ -20,12 +21,16 @@ its instrument (add) or handle (cancel). Market data is broadcast to every bank,
 and the bank that owns the instrument releases the orders that the trade
 crosses. The wheel follows ``exchange_time`` tick by tick and hands every order
 that falls due back to its bank. Whichever index releases an order first also
-removes it from the other index, through the crossbar at the die centre. Releases
-leave on two lanes, and acks leave in request order.
+removes it from the other index, through the crossbar at the die centre.
+Releases leave on two lanes, lane 0 for banks 0 and 1 and lane 1 for banks 2
+and 3, and acks leave in request order.
 
-At eight banks the block has 28 SRAM macros and about 97,000 synthesized cells.
-All cell counts in this document are estimates, and they will be replaced by
-the figures of the first synthesis.
+At four banks the block has 16 SRAM macros (three per bank and four in the
+wheel) and 109,330 synthesized cells with 25,753 flops (runs/003). The sizing
+parameter allows 4 to 8 banks. Eight banks would give 210,385 cells, about
+twice what sign-off fits in one level on this machine, so we build the
+smallest size. Its cost is the request rate, which misses its goal (see
+Throughput).
 
 Normal operation
 ----------------
@@ -34,8 +39,9 @@ Add
    The ingress rejects bad opcodes, bad kinds and banks out of range (codes 1
    to 3) and sends every other add to the bank of its instrument. The bank
    checks the band, the price and the release tick (codes 4 to 7), allocates a
-   handle and writes the order record. A priced order is appended at the tail
-   of its level's list. A timed order is sent to the wheel with
+   handle and writes the order record. The time check uses ``current_tick`` as
+   the bank samples it when it checks the add. A priced order is appended at
+   the tail of its level's list. A timed order is sent to the wheel with
    ``WHEEL_INSERT``. An order with both a price and a time is in both indexes.
    The bank then acks with the handle and its generation.
 
@@ -53,30 +59,34 @@ Price release
    levels that were not crossed before, the walker reads the head row of that
    instrument side, picks the first crossed level that holds orders, and
    follows its list, one record read per order. Every order of a crossed list
-   leaves, so no links are rewritten during the walk, and the row is written
-   once when the walk of that side ends. A timed order that leaves by price
+   leaves, so no links are rewritten during the walk. When a level is done,
+   the walker reads the row again and writes it back with that level empty, so
+   each drained level costs one head write. A timed order that leaves by price
    sends ``WHEEL_UNLINK`` to the wheel.
 
 Time release
-   The wheel advances the current tick one tick at a time and walks the slot
-   list of that tick. Each order is taken out of the list and handed to its
-   bank with ``WHEEL_TIME_RELEASE``. The bank reads the record, unlinks a priced
-   order from its price list, and releases it with reason time. When a level-0
-   rotation completes, the wheel empties the next slot of the level above into
-   the levels below, as described under Pipelines.
+   The wheel advances the current tick one tick at a time and sweeps the slot
+   of that tick at each level whose lower bytes have just wrapped to zero. A
+   sweep takes the head of the slot list one order at a time and hands it to
+   its bank with ``WHEEL_TIME_RELEASE`` (level 0) or ``WHEEL_CASCADE``
+   (levels 1 to 3). The bank reads the record, unlinks a priced order from its
+   price list, and releases it with reason time. A cascaded order is sent back
+   by the bank as a re-insert, which lands at a lower level.
 
 Egress and acks
-   Each bank puts its releases into its release FIFO. Lane 0 takes banks 0 to
-   3 and lane 1 banks 4 to 7, round robin among the banks that have a release.
-   The ingress records the source of every accepted request in the order FIFO,
-   and the ack merge takes each ack from the FIFO of the source that the order
-   FIFO names next.
+   Each bank has one release register, loaded by its walker or its engine.
+   Lane 0 takes banks 0 to ``NUM_BANKS/2 - 1`` (0 and 1) and lane 1 the others
+   (2 and 3), round robin among the banks that have a release. The ingress
+   records the source of every accepted request in the order FIFO, and the ack
+   merge takes each ack from the FIFO of the source that the order FIFO names
+   next.
 
 Register port
    The register front end runs on ``reg_clk`` and passes each access to the
    register file on ``clk`` by a four-phase handshake. Band commits go from the
-   register file to the owning bank, which answers within 8 cycles. Counters
-   count at the ports that the interface specification names.
+   register file to the owning bank, which answers within 8 cycles. An
+   accepted commit clears the instrument's last trade. Counters count at the
+   ports that the interface specification names.
 
 Special cases
 -------------
@@ -92,7 +102,7 @@ Cancel against release
 
 Cancel of an order in a list being drained
    The walker owns the list while it drains it. The cancel is accepted, the
-   handle is marked cancelled, and the ack leaves at once. When the walker
+   handle is marked to be skipped, and the ack leaves at once. When the walker
    reaches the order it skips the release and carries on. A time release of an
    order in a list being drained is dropped, because the price index reached
    the bank first, and the order leaves with reason price.
@@ -102,39 +112,49 @@ Add to a crossed level
    not in a range still being drained, is acked and released at once with
    reason price. It is not linked into any list and not sent to the wheel. An
    add whose release tick is due is acked and released at once with reason
-   time.
+   time. An add that is both crossed and due leaves with reason price.
 
 Add inside a pending range
-   A trade that crosses further levels sets a pending range for the walker. An
-   add whose level lies inside the range that the walker has not finished is
-   held at the head of the bank's request queue until that drain ends. It is
-   then tested against the last trade, so that a later trade that fell back
-   below the order's price does not release it. Requests behind the held add
-   wait, and ``bank_req_ready`` falls when the queue is full.
+   A trade that crosses further levels marks a pending range on its side for
+   the walker. An add is held at the head of the bank's request queue only if
+   its level lies inside the pending or draining range of its side. Adds to
+   other levels of the side link at once, because the walker reads only the
+   lists in its range. A held add is then tested against the last trade, so
+   that a later trade that fell back below the order's price does not release
+   it. Requests behind the held add wait, and ``bank_req_ready`` falls when
+   the queue is full.
 
 Retiring handles
    A handle whose order has left or been cancelled is retiring until both
    indexes are done with it. The price index is done as soon as the bank has
    unlinked it. The wheel index is done at ``WHEEL_UNLINKED``, or when both the
    ``WHEEL_NOT_LINKED`` answer and the dropped ``WHEEL_TIME_RELEASE`` (or
-   ``WHEEL_CASCADE``) have arrived. These two are recorded in separate bits of
-   the handle state, so they can arrive in either order. A message for a
-   retiring handle never makes a release.
+   ``WHEEL_CASCADE``) have arrived. One bit per handle toggles on each of these
+   two, so they can arrive in either order and the bit is clear again once
+   both have come. A message for a retiring handle never makes a release.
 
-Wheel insert behind the walk
-   An insert is checked against the walk only after it holds the slot word in
-   the in-flight table, because the walk can move while the insert waits. If
-   its tick has been walked it is released at once with
-   ``WHEEL_TIME_RELEASE``. If its slot at a higher level has already been
-   emptied for the current rotation, it goes to the level below instead. No
-   order waits a full rotation (2.56 ms at level 0, 11.9 hours at level 3)
-   because it arrived late.
+Unlink during a cascade
+   A cascaded order is in no wheel list between its removal and its
+   re-insert, so an unlink then answers ``WHEEL_NOT_LINKED``. The bank keeps
+   the handle retiring, drops the ``WHEEL_CASCADE`` when it arrives instead of
+   re-inserting, and frees the handle then.
+
+Wheel insert behind the sweep
+   An insert is placed against the last tick whose sweeps have started, not
+   against the current tick. An insert whose tick is not after that tick is
+   due and is released at once with ``WHEEL_TIME_RELEASE``. Every other insert
+   goes to the level of the highest byte in which its tick differs from that
+   tick. So no order waits a full rotation (2.56 ms at level 0, 11.9 hours at
+   level 3) because it arrived late.
 
 Handle reuse
    A bank hands out its free handles in rotation, and the generation of a
    handle is 12 bits. A cancel that carries an old generation is rejected with
    ``STALE`` while the handle is live. The interface specification gives the
    number of allocations after which a late cancel can match a later order.
+   The allocator's candidate lags the handle state by two cycles. A handle
+   freed in the last two cycles can therefore be passed over, and an add can
+   get ``FULL`` in the cycle in which a handle frees.
 
 Band writes
    A band is staged in the register file and committed whole by the write of
@@ -144,8 +164,8 @@ Band writes
 Units and internal channels
 ---------------------------
 
-Field layouts and codes are in the package ``crs_pkg``. Every channel below is on
-``clk``. A valid/ready channel transfers on an edge where both are high. A
+Field layouts and codes are in the package ``crs_pkg``. Every channel below is
+on ``clk``. A valid/ready channel transfers on an edge where both are high. A
 completion channel is valid only and is always accepted.
 
 Hierarchy and instance names (the floorplan script finds macros by these):
@@ -220,8 +240,8 @@ accepted. The bank holds them in an 8-entry completion FIFO, and returns a
 credit to the crossbar with a one-cycle ``wheel_cpl_pop`` for each entry that
 it takes out. The crossbar sends a completion only while it holds a credit for
 that bank. The bank processes completions ahead of requests and walks, and a
-completion never waits for a wheel request. Requests of one bank are carried out in the order that they were
-sent, per handle.
+completion never waits for a wheel request. Requests of one bank are carried
+out in the order that they were sent, per handle.
 
 Cascade. The release tick of an order is kept only in its record, which
 belongs to the bank. When the wheel empties a slot of level 1 to 3 it takes
@@ -232,34 +252,40 @@ then. A ``WHEEL_CASCADE`` for a handle that is retiring counts exactly as a
 dropped ``WHEEL_TIME_RELEASE``: the handle is freed once the ``NOT_LINKED``
 answer to its unlink has also arrived, in either order. The crossbar always
 accepts a re-insert, whatever ``wheel_req_ready`` says, and the bank sends it
-only in answer to a cascade. The bank answers a cascade (re-insert, release or
-drop) before it takes its next completion out of the FIFO. The wheel holds back the next cascade to a bank
-until it has room for that bank's re-inserts, so the re-inserts never wait and
-a completion never waits for a request. An insert that arrives after its slot
-was walked for the current tick is released at once with
+only in answer to a cascade, from a register of its own that goes ahead of
+its queued wheel requests. The bank answers a cascade (re-insert, release or
+drop) before it takes its next completion out of the FIFO. The crossbar keeps
+two re-insert entries per bank and holds back the next cascade to a bank until
+it has room for that bank's re-inserts, so the re-inserts never wait and a
+completion never waits for a request. An insert that is due against the last
+tick whose sweeps have started is released at once with
 ``WHEEL_TIME_RELEASE``.
 
 Link RAM of bank ``b``: the RAM stands inside ``crs_bank`` for the floorplan,
 but the crossbar owns its port: ``link_ce``, ``link_we``, ``link_addr`` (8),
 ``link_wdata`` (32) in, ``link_rdata`` (32) out, straight to and from the
-macro. Read data appears one cycle after the access.
+macro. The port registers that drive these stand in the crossbar, and the
+crossbar registers ``link_rdata`` on its side. Read data appears at the macro
+one cycle after the access, and the macro is on the bank's free clock.
 
 Bank ``b`` to egress: ``rel_valid``, ``rel_ready``, ``rel_data`` (128 bits)
-from the bank's release FIFO. Lane 0 takes banks 0 to 3 and lane 1 banks 4 to
-7, round robin, through an output skid register.
+from the bank's release register. Lane 0 takes banks 0 to ``NUM_BANKS/2 - 1``
+and lane 1 the others, round robin, through an output skid register.
 
 Initialization: each bank clears its head RAM (64 rows of 255s) and writes
-every record with generation 4095, so that the first allocation gives 0, and the wheel
-clears its four slot RAMs (256 words of null head and tail). Each raises
+every record with generation 4095, so that the first allocation gives 0. The
+crossbar writes every link word to point to itself, and the wheel clears its
+four slot RAMs (256 words of null head and tail). Each raises
 ``init_done``. The ingress holds ``req_ready`` low until all are done and
 ``INIT_CYCLES`` have passed since reset.
 
 Clock gating. Each bank has one ``crs_clock_gate`` (test enable on
 ``scan_en``). The bank's input registers (request queue write port, market
-data register, wheel completion register, band write register, link RAM port
-registers) run on the free clock. Everything else in the bank runs on the
-gated clock, whose enable is registered from those input registers' valid
-bits and the bank's own busy state, one cycle ahead of use.
+data register, completion FIFO write port, band write register) and its link
+RAM run on the free clock. Everything else in the bank runs on the gated
+clock. The enable is decoded from flops only, the input registers' valid bits
+and the busy flags of the bank's units, so the latch in the gate has it half
+a cycle early.
 
 Data structures
 ---------------
@@ -308,26 +334,32 @@ and tail in the slot word. A handle that is in no wheel list has a link word
 that points to itself, and an unlink that finds it so answers
 ``WHEEL_NOT_LINKED``.
 
-Flops per bank:
+Flops per bank (5,128 in all in runs/003, most of them in the first three
+items):
 
 - Band table of 32 entries, each a base price (32 bits), a shift (4) and an
-  enable.
-- Trigger state. For each instrument, the last trade as floor level, ceiling
-  level and the two band flags (none after reset). For each instrument side,
-  the pending flag and the limit of the range still to be drained.
-- Handle state of 255 entries (free, live, in a price list, in the wheel,
-  cancelled, retiring), with two more bits that record a ``WHEEL_NOT_LINKED``
-  answer and a dropped time release.
-- Allocator registers for the last allocated local handle and the next free
-  one.
-- Head row cache (256 bits) for the row that the walker drains.
+  enable (1,442 flops).
+- Handle state of 255 entries, four bits each: live, skip (a cancelled order
+  in a list that the walker drains), unlink (a wheel unlink awaits its answer)
+  and time (toggled by the ``WHEEL_NOT_LINKED`` answer and by the dropped time
+  release or cascade). A handle is free when no bit is set (1,130 flops).
+- Trigger state (829 flops). For each instrument side, the last trade as a
+  count of crossed levels (a buy count n crosses the levels below n, a sell
+  count n the top n levels), and the mark up to which trades have crossed,
+  with a pending flag while the walker has not reached it.
+- Count of resting priced orders per instrument, for the band commit.
+- Allocator registers for the last allocated local handle and the prepared
+  candidate.
+
+The head row is not cached. The walker and the engine each change the row by
+a read followed in the next cycle by a write of the same row, as a locked
+sequence on the head RAM, so the row is always current in the RAM.
 
 The allocator keeps the next free handle ready so that an add never waits for
-a search. The search over 255 handles is split into two steps of 16 groups of
-16 and runs in the cycles after each allocation. A handle freed between the
-last allocated handle and the prepared one, in rotation order, replaces the
-prepared one, because the interface specification fixes which handle an add
-gets.
+a search. The search over 255 handles is split into two steps, the first free
+handle in each group of 16 and then the first group after the last allocated
+handle, wrapping. The candidate lags the handle state by two cycles, and the
+next allocation waits two cycles after an allocation or a handle going live.
 
 Levels
    A stop order's level is ``(price - base) >> shift``, and its price must lie
@@ -336,11 +368,11 @@ Levels
    sell stop. The arithmetic is unsigned and 33 bits wide.
 
 Wheel levels and slots
-   An order with release tick ``r`` and current tick ``c`` goes to the level of
-   the highest byte in which ``r`` and ``c`` differ, at the slot given by that
-   byte of ``r``. Level 0 holds the next 256 ticks, and level 3 reaches 2**32
-   ticks ahead, which covers the 2**31 ticks that the interface specification
-   accepts.
+   An order with release tick ``r`` and wheel position ``p`` (the last tick
+   whose sweeps have started) goes to the level of the highest byte in which
+   ``r`` and ``p`` differ, at the slot given by that byte of ``r``. Level 0
+   holds the next 256 ticks, and level 3 reaches 2**32 ticks ahead, which
+   covers the 2**31 ticks that the interface specification accepts.
 
 Operations and RAM accesses
 ---------------------------
@@ -381,17 +413,19 @@ below must fit.
    * - wheel unlink (cancel or price release)
      -
      -
-     - 1 read, 2 reads and 2 writes of the neighbours, 1 write of itself
-     - 1 read and 1 write at an end of the list
+     - 1 read in the front stage, reads and writes of the neighbours, 1 write
+       of itself
+     - 1 read and 1 write at one end of the list, 1 write at both
    * - price release in a walk
-     - row held in the cache, written once at the end
+     - 1 read per level scanned, 1 read and 1 write per level drained
      - 1 read
      - wheel unlink sent to the wheel
      -
    * - time release of a slot's head
      -
      - 1 read, then price unlink
-     - 1 read, 1 read and 1 write of the next, 1 write of itself
+     - 1 read of the next (ahead of time), 1 write of the next, 1 write of
+       itself
      - 1 write
    * - cascade of one order
      -
@@ -411,148 +445,110 @@ Tick to release
 ~~~~~~~~~~~~~~~
 
 The path from a trade to its first release, with the bank idle and the lanes
-ready. Edge 0 is the edge that samples ``md_valid`` at the west edge.
+ready. Edge 0 is the edge that samples ``md_valid`` at the west edge. In
+order, the stages are:
 
-.. list-table::
-   :header-rows: 1
+- input register at the west edge (edge 0)
+- bank input register, after transport across the die (edge 1)
+- band lookup and subtraction of the base
+- shift to floor and ceiling levels with the band flags, then the trigger
+  state update and the registered walk request
+- head RAM read of the instrument side's row
+- per group of eight levels, the first crossed non-empty level and its head,
+  registered from the RAM output
+- choice of the group, and record RAM read of that head
+- release register in the bank, loaded from the record RAM output
+- lane output register, ``relN_valid`` high
 
-   * - edge
-     - stage
-   * - 0
-     - input register at the west edge
-   * - 1
-     - bank input register, after transport across the die
-   * - 2
-     - band lookup and subtraction of the base
-   * - 3
-     - shift to floor and ceiling levels with the band flags, trigger state
-       update, walker request
-   * - 4
-     - head RAM samples the row address
-   * - 5
-     - non-empty and crossed fields of the row, priority select registered as
-       32 one-hot bits, row registered into the cache
-   * - 6
-     - record RAM samples the handle, selected from the cache by the one-hot
-       bits
-   * - 7
-     - release message registered in the bank
-   * - 8
-     - lane output register, ``relN_valid`` high
+The limit is 9 cycles. The latency run of the bench
+(``+test=latency``) measures 8 edges in five of its six cases and 9 in the
+sixth, a sell stop on an instrument that has seen no trade since its band
+commit. Such a first trade is new on both sides. The walker reads the sell
+row in the first scan cycle of the buy walk and takes the sell side in the
+next cycle if the buy row holds no crossed order, one edge later than the
+plan's 8. Reaching 8 there would need a resting count per side, 256 more
+flops a bank.
 
-That is 8 of the 9 cycles allowed, which leaves one cycle for a path that does
-not close.
-
-The priority select is split over edges 5 and 6 because the head RAM output
-takes most of the cycle. The budget of the cycle that ends at edge 5, at the
-slow corner:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - ps
-   * - period
-     - 952
-   * - setup uncertainty
-     - 30
-   * - RAM clock to output (typical-only model)
-     - 218
-   * - flop setup
-     - 25
-   * - left for logic and wire
-     - 679
-   * - non-empty and crossed (3 levels) and 32-way priority (6 levels), at
-       about 57 ps a level
-     - 513
-   * - slack (estimate)
-     - 166
-
-The 8-bit selection from the cache and its wire to the record RAM take about
-five levels in the next cycle. The late cancel-wins change compares the
-cancel's handle with the selected one on this path, so the path from the
-priority select to the release register keeps at least 60 ps of slack.
+The priority select over the 256-bit row is split over two cycles because the
+head RAM output takes most of the cycle (218 ps clock to output in the
+typical-only model). The first cycle finds, for each group of eight levels,
+the first crossed non-empty level and selects its 8-bit head. The next
+cycle picks the group and drives the record RAM address. The late
+cancel-wins change compares the cancel's handle with the selected one on the
+path to the release register, so that path must keep at least 60 ps of
+slack. It has not yet been measured on its own. The worst path of the whole
+routed block had +28.1 ps at the slow corner (runs/013).
 
 Wheel engines
 ~~~~~~~~~~~~~
 
-The wheel has one engine per level, because a slot list never leaves its
-level, and each engine owns its slot RAM. A front stage reads the element's
-link word to find its level and steers the operation to that engine. The
-engines share one arbiter on the port of each bank's link RAM.
+The wheel has one engine per level, and each engine owns its slot RAM. A
+front stage per bank takes that bank's requests in order and, for an unlink,
+reads the element's link word to find its level. A dispatcher places each
+operation in the queue of its level's engine. The engines reach the link RAMs
+through one arbiter per bank's link RAM port, with fixed priority to the lower
+levels.
 
-Each operation is a short sequence of reads and writes of link words and one
-slot word. An insert writes the new element, then reads and rewrites the old
-tail, then the slot word. An unlink reads the element, reads and rewrites both
-neighbours, rewrites the slot word if the element was at an end, and points
-the element to itself.
+Each engine carries out one list operation at a time. An insert writes the
+new element, then reads and rewrites the old tail, then the slot word. An
+unlink reads both neighbours and rewrites them, rewrites the slot word if the
+element was at an end, and points the element to itself. A slot word is read
+only when the element is at exactly one end of its list, because at both ends
+the slot simply becomes empty.
 
 The link RAM of a bank sits in the bank's cluster, while the crossbar that
 drives its port sits at the die centre. The port registers are in the
-crossbar, and the macro's clock pin is on the bank's free clock. Read data
-crosses back to the centre in the cycle after the access.
+crossbar, the access reaches the macro a cycle later, and the read data is
+registered back in the crossbar in the cycle after the access. A read
+therefore returns three edges after its grant.
 
-In-flight table
-~~~~~~~~~~~~~~~
+Single writer per level
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The engines share one in-flight table. An operation enters each handle that it
-will touch (the element and both neighbours) and its slot word at its first
-read, and each entry stays until the last write to it lands. The table keeps
-the order in which operations entered.
+The wheel has no table of operations in flight and no forwarding across the
+bank array. Neither is needed, because a slot list never leaves its level:
 
-- An operation that needs an entry held by an older operation waits until
-  that write lands. It never waits for a younger one, so two unlinks of
-  neighbouring elements cannot wait for each other.
-- After a wait the operation reads its own link word again, because the older
-  operation may have rewritten its neighbours.
-- When a write lands in the cycle before a read of the same word, the crossbar
-  compares the 11-bit handle and selects the written value, so no cycle is
-  lost. This forwarding is one cycle by design and spans the bank array, which
-  is why the crossbar and the engines sit at the die centre.
-
-An insert compares its tick with the walk position only once it holds its slot
-word, as described under Special cases.
+- The slot words of a level and the link words of every element in that
+  level's lists are written only by that level's engine.
+- The engine finishes one operation before it starts the next, and its
+  accesses reach a RAM port in the order in which it issues them. So two
+  unlinks of neighbours in one list run one after the other and the second
+  reads what the first wrote. No forwarding is needed.
+- The front stage reads an unlink's link word before the operation reaches
+  its engine. If a later write to that handle reaches the bank's link RAM
+  port in the meantime, the copy is marked stale, and the engine reads the
+  word again before it uses it.
+- An unlink waits only for a pending insert of the same handle, so that the
+  element word is written before it is read.
 
 Walk and cascade
 ~~~~~~~~~~~~~~~~
 
-The tick tracker keeps the next tick boundary in nanoseconds and advances the
-current tick by one whenever ``exchange_time`` has passed it, so the wheel
-walks every tick in order after a forward jump. The start value is taken once
-during initialization.
+The tick tracker finds the first tick by division during initialization and
+then advances the current tick by one whenever ``exchange_time`` passes the
+next 10 us boundary, so the wheel walks every tick in order after a forward
+jump.
 
-For each tick the level-0 engine walks the slot list of that tick, head first.
-When level 0 completes a rotation, the slot of level 1 that covers the next 256
-ticks is emptied, and each of its orders goes to its bank with
-``WHEEL_CASCADE``. The bank answers with a re-insert, which lands at level 0.
-Levels 2 and 3 cascade alike at their own rotations. The walk of a level-0
-slot waits for the cascade into it, and walk and cascade stall on the credits
-of one bank without blocking the others.
+For each tick the dispatcher starts a sweep of that tick's slot on the level
+0 engine, and on each higher level whose lower bytes have just wrapped to
+zero. An engine starts a sweep only after the operations queued ahead of it.
+A sweep takes the head of the slot one order at a time, reading the next
+element ahead, and leaves the list whole after each order, at about four
+cycles per order. A swept order of level 1 to 3 goes to its bank with
+``WHEEL_CASCADE``, and the bank answers with a re-insert at a lower level.
+
+While the completion of an order waits for a credit of its bank or for
+cascade room, the sweep pauses and the engine runs its queued operations,
+because the re-inserts that free that room may need this engine. A paused
+sweep still holds its level's engine for the other banks.
 
 The interface specification bounds the lateness of a time release by ``64 +
 24 * N`` cycles after the start of its tick, where ``N`` counts the orders that
-the wheel releases or moves for that tick. Our budget for it, with every order
-in one bank (estimate):
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cycles
-   * - tick detection, slot read, completion to the bank, record read, price
-       unlink, release FIFO and lane (fixed)
-     - about 30 of the 64
-   * - wheel removal of one order (link read round trip through the crossbar)
-     - about 6
-   * - bank work for one order (record read, price unlink, release)
-     - about 8
-   * - re-insert of a cascaded order (bank round trip and insert)
-     - about 10
-   * - per order, the larger of a release and a move
-     - 24 allowed
-
-The bench measures it with a full slot of 2,040 orders, cascaded at a wrap of
-several levels.
+the wheel releases or moves for that tick. The wrap run of the bench
+(``+test=wrap``) fills all four banks (1,020 orders) into one level-2 slot and
+cascades them through levels 1 and 0 at the wrap to tick 0x10000. The last
+release left 4,578 cycles after the wrap tick began, and the latest release
+relative to its own bound left 88 cycles inside it.
 
 Crossbar channels
 ~~~~~~~~~~~~~~~~~
@@ -566,9 +562,9 @@ sent, per handle.
 Throughput
 ----------
 
-The three bench figures are measured by the workload runs of the bench under
-the traffic mixes below. Acks and both lanes are ready in every cycle, and each
-bank starts with about half of its handles live, so no add is refused with
+The three bench figures are measured by runs of the bench under the traffic
+mixes below. Acks and both lanes are ready in every cycle, and each bank
+starts with about half of its handles live, so no add is refused with
 ``FULL``.
 
 .. list-table::
@@ -577,23 +573,26 @@ bank starts with about half of its handles live, so no add is refused with
    * - figure
      - goal
      - definition
+     - measured
    * - ``requests_per_cycle``
      - at least 1.0
      - requests accepted per cycle over the window in which ``req_valid`` is
        held high
+     - 0.565 (``+test=workload``), missed
    * - ``drain_cycles_per_order``
      - at most 8
      - cycles from the crossing trade to the last release of the drain,
        divided by the orders that one bank releases
+     - 4.578 (``+test=drain``)
    * - ``tick_to_release_cycles``
      - at most 9
      - edges from the edge that samples ``md_valid`` to the first edge with
        ``relN_valid`` high, bank idle, one order on the crossed level
+     - 9, worst of six cases (``+test=latency``)
 
 Mix for ``requests_per_cycle``:
 
-- One request every cycle, to the banks in turn, so each bank receives one
-  request per 8 cycles.
+- One request every cycle, to the banks in turn.
 - Adds and cancels alternate. Every add has a trigger price that no trade of
   the run crosses. Half of the adds also carry a release time, spread evenly
   over the four wheel levels.
@@ -604,15 +603,21 @@ Mix for ``drain_cycles_per_order``:
 
 - Every bank holds the same number of orders on levels that one trade crosses,
   and half of those orders also carry a release time.
-- One trade per instrument crosses them in all eight banks at once, and no
-  request is offered during the drain.
+- One trade per instrument crosses them in every bank at once, and no request
+  is offered during the drain.
 
-Per bank and per 8 cycles, the requests cost about five record RAM accesses and
-the drain one. Together they use 6 of the 8 cycles of the record RAM port, so
-both mixes can run at once. The wheel link RAMs see about 2.3 accesses a cycle
-over eight RAMs in the request mix (a quarter of an insert and a quarter of an
-unlink per cycle), and about 3 in the drain mix (half a wheel unlink per
-cycle).
+The request goal of one per cycle was set for eight banks, each taking one
+request per eight cycles. A bank does take about one request per eight
+cycles, mainly because its engine runs one operation at a time over
+single-port RAMs and a request costs about five record RAM accesses. With
+four banks the block can therefore accept only about 0.5 requests per cycle,
+and the workload run measured 0.565. Eight banks would be needed to reach
+1.0, and they do not fit sign-off on this machine (see Cells and bank count).
+
+The drain uses one record read per order, and a bank releases an order in
+about 4.6 cycles. By our estimate the requests of one bank take about five of
+every 8 cycles of its record RAM port and a drain about two more, so both mixes
+can run at once.
 
 A burst to one bank or one wheel level is served at that resource's rate, and
 ``req_ready`` falls when the target queue is full. The market-data port has no
@@ -622,70 +627,48 @@ trigger state in flops and never waits for a RAM.
 Cells and bank count
 --------------------
 
+The first synthesis counted one bank and then the block (runs/003):
+
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - cells (estimate)
-   * - ingress
-     - 2,500
-   * - ack merge
-     - 1,500
-   * - bank, each of 8
-     - 10,000 (about 3,700 flops)
-   * - wheel
-     - 5,000
-   * - crossbar
-     - 3,500
-   * - egress
-     - 1,500
-   * - register front end and register file
-     - 3,000
-   * - total at 8 banks
-     - about 97,000 (30,000 flops, 67,000 other cells)
+   * - design
+     - cells
+     - flops
+     - clock gates
+     - area (um2, with SRAMs)
+   * - one bank
+     - 23,495
+     - 5,128
+     - 193
+     - 6,518
+   * - block, four banks
+     - 109,330
+     - 25,753
+     - 993
+     - 30,259
+   * - block, eight banks
+     - 210,385
+     - 48,097
+     - 1,842
+     - 57,604
 
-The non-bank units are likely under-estimated. The ack merge's nine 4-entry
-FIFOs of 48 bits alone hold 1,728 flops.
+A bank adds about 25,300 cells to the block, against 10,000 in the first
+estimate, and the units outside the banks about 8,300. Sign-off fits about
+110,000 synthesized cells in one level on this machine, so ``NUM_BANKS`` is 4,
+the lowest value of its range. The placed count stays above the 85,000 that
+the plan aimed for: 117,186 cells after placement in run 005, before the
+clock tree and hold cells.
 
 Wide registers with an enable (band table, trigger state, queue entries) are
-clock gated by synthesis instead of taking a hold multiplexer on each scan
-flop. Placement adds hold buffers, because the fakeram inputs need 50 ps of
-hold at every corner. A bank has 444 SRAM inputs and the wheel 168, and we
-count one and a half buffers for each. The SRAM clock pins hang on the tree of
-the registers that drive them, not on a macro tree, to keep that number down.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``NUM_BANKS``
-     - synthesized
-     - hold buffers
-     - clock tree
-     - placed (estimate)
-     - macros
-   * - 8
-     - 97,000
-     - 5,600
-     - 1,000
-     - 103,600
-     - 28
-   * - 7
-     - 87,000
-     - 4,900
-     - 900
-     - 92,800
-     - 25
-   * - 6
-     - 77,000
-     - 4,200
-     - 800
-     - 82,000
-     - 22
-
-``NUM_BANKS`` is set to the value whose placed count comes nearest 85,000. The
-first synthesis counts one bank and then the block, and at these estimates the
-choice would be six. The macro count is three per bank plus four. Taps and
-fillers are not counted.
+clock gated by synthesis from 16 bits up, instead of taking a hold
+multiplexer on each scan flop. The fakeram inputs need 50 ps of hold at every
+corner, so the SRAM clock pins hang on the register tree, each on a leaf
+buffer of its own beside the nearest register leaf. The routed layout of
+run 013 added 4,626 hold cells at repair after the clock tree and 294 at
+global route: 3,079 on scan links, 817 on register data inputs, 264 on SRAM
+inputs and 467 before logic gates (a cell is counted under each kind of end
+it pads).
 
 Clocks
 ------
@@ -706,18 +689,27 @@ Clocks
      - 10 ns on both clocks (``scan_en`` = 1, ``test_mode`` = 1)
      - scan chains
 
-The core clock enters on the south edge, runs up the south wheel channel to
-the die centre, and spreads along the centre band. It feeds one clock gate per
-bank (``crs_clock_gate``, test enable on ``scan_en``), placed at the mouth of
-the bank's channel, and the ungated logic. Each bank's enable is registered one
-cycle ahead from everything that can reach the bank, as given under Units and
-internal channels. The head and record RAMs of a bank are on its gated clock,
-and its link RAM on its free clock, each on the branch of the registers that
-drive it. We aim the tree at 40 ps of skew at the slow corner, which is our
-own target and not the specification's.
+The core clock enters on the south edge, in the middle third, and is
+distributed by a buffer tree. It feeds one clock gate per bank
+(``crs_clock_gate``, test enable on ``scan_en``), the clock gates that
+synthesis infers, and the ungated logic. The tree builder places the bank
+gates by their loads, and moving them to the die centre beforehand gave the
+same tree (runs/012). The head and record RAMs of a bank are on its gated
+clock and its link RAM on its free clock. Each SRAM clock pin is taken off
+before the tree is built and then gets a leaf buffer of its own, fed by the
+net that feeds the nearest register leaf behind the same driver, so that it
+is clocked like the registers around it.
+
+The tree is built with buffers only, a skew bound of 25 ps and a sink slew
+bound of 50 ps, which are our own targets and not the specification's. In
+run 013 the tree of ``clk`` has 2,228 buffers and 16 SRAM leaf buffers in 10
+levels. On extracted wires its registers are reached between 315.9 and
+400.1 ps at the slow corner, and the worst clock pin slew is 52.2 ps at the
+typical corner.
 
 ``reg_clk`` enters on the north edge and drives only the register front end,
-which sits in the centre band below the north pins.
+which sits in the centre band below the north pins (13 buffers in 3 levels in
+run 013).
 
 Crossings
 ~~~~~~~~~
@@ -808,17 +800,21 @@ We assume about 1 ps per um of buffered wire at the slow corner (estimate).
      - length
      - plan
    * - market data and requests, west register to every bank input register
-     - up to 330 um
+     - up to 290 um
      - a whole cycle of transport (edge 0 to 1)
-   * - bank release FIFO to lane register, with the round-robin select
-     - up to 300 um
-     - a whole cycle (edge 7 to 8)
-   * - link RAM read data to the crossbar compare and select
-     - up to 200 um
-     - macro output at 218 ps, wire, 11-bit compare and select, in one cycle
+   * - bank release register to lane register, with the round-robin select
+     - up to 290 um
+     - a whole cycle
+   * - crossbar port registers to a link RAM, and its read data back to the
+       crossbar
+     - up to 150 um
+     - a whole cycle each way
    * - head RAM output to priority select
      - inside the bank
      - split over two cycles as above
+   * - bank logic to the record RAM address, across the bank channel
+     - up to 83 um
+     - closed by timing repair at placement (-97.8 ps before it in run 011)
 
 Resets
 ------
@@ -883,167 +879,121 @@ because no core flop has an asynchronous reset.
    :header-rows: 1
 
    * - item
-     - plan
+     - as built
    * - chains
      - 24: chains 0 to 22 on ``clk``, chain 23 on ``reg_clk``
    * - length
-     - at most 1,800 flops, about 1,300 on average in the core (estimate)
+     - at most 1,800 flops; about 1,100 on each core chain and 95 on the
+       ``reg_clk`` chain (runs/005)
    * - order
-     - stitched by location after the first global placement
+     - stitched by location after global placement, each core chain one
+       horizontal strip of equal count, walked along x
+   * - links
+     - every link inverts, because the scan flop (``SDFH``) has only QN and
+       SI takes the previous flop's QN
    * - clock gates
-     - one per bank, and those that synthesis adds, all with test enable on
-       ``scan_en``
+     - the four bank gates and the 989 that synthesis infers, all with test
+       enable on ``scan_en`` (runs/011)
    * - resets in test
      - ``test_mode`` bypasses both reset synchronizers
    * - shift
      - 10 ns on both clocks, scan ports at 2.0 ns in and out
 
-No chain crosses between the two clocks, so no lock-up latch is needed. Chains
-are not bound to banks, because a bank of 3,700 flops would need two chains of
-1,850, over the limit. The register-domain chain holds the front end and the
-``reg_clk`` synchronizer flops. ``scan_en`` reaches about 30,000 scan flops and
-gets its own buffer tree.
+Synthesis ties the test enable of the clock gates that it infers low. The
+scan stage moves each of them to ``scan_en``, or their registers would get no
+clock in shift and the chains through them would stop (runs/008). No chain
+crosses between the two clocks, so no lock-up latch is needed. Chains are not
+bound to banks, because a bank of 5,100 flops would need three chains. A
+chain does not end on the first stage of a synchronizer. ``scan_en`` reaches
+about 26,700 loads and has its own buffer tree of 1,164 buffers in 3 levels,
+at most 24 loads each (runs/011).
 
 Floorplan
 ---------
 
 The data flow sets the floorplan. Requests and prices enter on the west edge,
-the banks stand in two rows, the crossbar and the wheel engines sit at the die
-centre, and releases and acks leave on the east edge.
+the banks stand in two rows, the crossbar and the wheel engines sit in the
+centre band, and releases and acks leave on the east edge.
 
 Outline
 ~~~~~~~
 
 The outline is 1.6:1 and is fixed at RTL freeze from 58% utilization of the
-area that macros and halos leave free in the core. The figures below are
-estimates at eight banks, and they will be derived again from the cell area of
-the first synthesis.
+area that macros and halos leave free in the core. The floorplan script
+derives it from the synthesized netlist. The figures below are those of run
+011, whose outline the routed layout of run 013 uses.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - 8 head RAMs, 33.25 x 46.8
-     - 12,449
-   * - 8 record RAMs, 16.72 x 84.0
-     - 11,236
-   * - 12 RAMs of 256x32 (8 link, 4 slot), 8.36 x 42.0
-     - 4,213
-   * - halos, 4 um, counted edge by edge
-     - 9,200
-   * - scan-inserted cells: 30,000 flops at 0.36 and 67,000 others at 0.10
-     - 17,500
-   * - free area for 58% (17,500 / 0.58)
-     - 30,172
+   * - 4 head RAMs, 33.25 x 46.8
+     - 6,224
+   * - 4 record RAMs, 16.72 x 84.0
+     - 5,618
+   * - 8 RAMs of 256x32 (4 link, 4 slot), 8.36 x 42.0
+     - 2,809
+   * - halos, 4 um, counted as the area that they cover
+     - 6,291
+   * - scan-inserted cells (each flop at its scan twin's area)
+     - 17,767
+   * - free area for 58% (17,767 / 0.58)
+     - 30,633
+   * - core target
+     - 51,575
    * - core, rounded to rows and sites
-     - 328.7 um x 204.7 um
-   * - die, with four rows (1.08 um) around the core, at 1.6:1
-     - 330.9 um x 206.8 um
+     - 287.9 um x 179.0 um
+   * - die, with four rows (1.08 um) around the core
+     - 290.1 um x 181.2 um (1.601:1)
 
-The halo of each macro edge is counted only where the edge faces placeable
-area. Edges on the core boundary count nothing, a 0.5 um gap between two
-macros that stand back to back counts as blocked, and a corner square where two
-strips meet is counted once. A halo count per whole macro would be 18,200 um2,
-and one on the pin edges alone 6,200 um2.
+The halo area is the union of the 4 um halos clipped to the core, less the
+macros, so each edge counts once whether it meets the core edge or a
+neighbour's halo. The channel widths move the halos a little, so the script
+measures them on the layout of each trial outline until the outline settles.
+With the macros placed, the free area is 30,600 um2 and the utilization 58.06%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Banks 0 to 3 stand in a row along the south edge and banks 4 to 7 along the
-north edge, west to east. The north row repeats the south row mirrored in
-position only. The macro pins are on M4 along one vertical edge (the west edge
-in R0), so macros are placed R0 or MY and are never rotated.
+At four banks the die is only about 180 um tall. Two 84 um record RAMs facing
+each other across the middle would leave about 4 um between their halos, so
+the two rows are staggered.
 
-A bank cluster holds its three RAMs and its logic channel:
+- The south row holds banks 0 and 1, west to east. Each bank is its record
+  RAM (MY, pins east), its channel, and its head RAM (R0, pins west). The
+  link RAM stands on the channel end of the head RAM, 0.5 um above it, with
+  its pins toward the channel.
+- Between bank 0's head RAM and bank 1's record RAM stand the slot RAMs of
+  levels 0 and 1, stacked (MY, pins east), and the 12 um wheel channel that
+  they face.
+- The north row is the south row turned 180 degrees about the die centre,
+  with banks 2 and 3 still west to east and the slot RAMs of levels 2 and 3.
+  The turn swaps R0 and MY.
 
-- The record RAM on the core edge, pins toward the channel.
-- The logic channel, 26.7 um wide.
-- The head RAM on the core edge, pins toward the channel, facing the record
-  RAM.
-- The link RAM stacked on the head RAM, 0.5 um above it, at the end away from
-  the channel. Its pins face the pocket above the head RAM, which opens onto
-  both the channel and the centre band.
-
-Banks 0 and 1 (and 2 and 3) are mirror images that stand head RAM to head RAM,
-so each row has record RAMs at both ends. That gives the west and east pins the
-whole height of the centre band. Between banks 1 and 2 (and 5 and 6) stands a
-stacked pair of slot RAMs (MY, pins east), levels 0 and 1 in the south row and
-levels 2 and 3 in the north row. The pair faces a 12 um wheel channel that
-opens onto the centre band at the die centre, next to the wheel engines.
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro (south row)
-     - x (um)
-     - y (um)
-     - orientation
-   * - record RAMs of banks 0 and 2
-     - 1.08, 175.86
-     - 1.08
-     - MY
-   * - record RAMs of banks 1 and 3
-     - 138.28, 313.06
-     - 1.08
-     - R0
-   * - head RAMs of banks 0 and 2
-     - 44.54, 219.32
-     - 1.08
-     - R0
-   * - head RAMs of banks 1 and 3
-     - 78.29, 253.07
-     - 1.08
-     - MY
-   * - link RAMs of banks 0 and 2
-     - 69.43, 244.21
-     - 48.38
-     - R0
-   * - link RAMs of banks 1 and 3
-     - 78.29, 253.07
-     - 48.38
-     - MY
-   * - slot RAMs of levels 0 and 1
-     - 155.50
-     - 1.08 and 43.58
-     - MY
-
-The table gives lower-left corners in die coordinates (estimate). In the north
-row each macro's top edge lies as far below the north core edge as its bottom
-edge lies above the south core edge in the south row. The placement script
-finds the macros by instance name and computes these positions from the
+The macro pins are on M4 along one vertical edge, so macros are placed R0 or
+MY and never rotated. The bank channels take the width that the row leaves,
+about 83 um each. Every tall macro (a record RAM, a slot pair or a link RAM
+stack) faces a low head RAM or a channel across the centre band. The
+narrowest gap across the band is between a record RAM and a head RAM, 48.0 um
+in run 011 (46.7 um in the smaller outline of run 004). The placement script
+finds the macros by instance name and computes their positions from the
 outline, so they follow the outline when it changes.
+
+A channel narrower than 30 um would get a soft blockage of 10 um across its
+mouth, because the head RAM's pins need about 15 um of M5 and M7 tracks to
+leave. At four banks no channel is that narrow and there are no blockages. In
+run 004 the blockages cut 10 um strips across the middle of the die.
 
 Centre band
 ~~~~~~~~~~~
 
-The band between the rows is 36.7 um tall between record RAMs and 26.1 um
-between link RAMs. It carries the data flow from the ingress at the west end,
-through the crossbar and the wheel engines in the middle, to the egress and
-ack merge at the east end. The register front end sits at the north side of
-the band, below the north pins.
-
-Area budget per bank
-~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - um2 (estimate)
-   * - bank cells (3,700 flops at 0.36 and 6,300 others at 0.10)
-     - 1,962
-   * - area at 58%
-     - 3,383
-   * - channel (26.7 x 84) and pocket (24.9 x 42.5), less halos
-     - 2,511
-   * - overflow into the centre band beside the channel
-     - 872
-
-The bank's own area is filled to 78%, and the rest (request queue, release
-FIFO and completion FIFO first) is placed in the band at the mouth of its
-channel. Each channel mouth has a partial placement blockage of 50% over a
-10 um strip, so that the router can enter the channel.
+The band between the rows carries the data flow from the ingress at the west
+end, through the crossbar and the wheel engines in the middle, to the egress
+and ack merge at the east end. The register front end sits at the north side
+of the band, below the north pins. The bank logic fills its channel and the
+band beside it. Trial global routing of run 007 converged with no overflow,
+and its tightest spot lay over bank 2's record RAM next to the slot pairs.
 
 Pins
 ~~~~
@@ -1055,17 +1005,19 @@ Pins
      - ports
      - pins
      - layers
-     - span
+     - span in run 011 (die y)
    * - west
      - requests, market data
      - 195
      - M4, M6
-     - the band between the record RAMs' halos, y 89.1 to 117.7 um
+     - 89.2 to 129.2 um, between the record RAM of bank 0 and the head RAM of
+       bank 2
    * - east
      - acks, releases
      - 310
      - M4, M6
-     - as on the west edge
+     - 52.0 to 92.0 um, between the head RAM of bank 1 and the record RAM of
+       bank 3
    * - north
      - register port, ``exchange_time``
      - 149
@@ -1077,11 +1029,13 @@ Pins
      - M5, M7
      - the middle third of the edge
 
-The west and east spans are 28.7 um, because M4 is blocked over the macros.
-Pins stand on every second track of each layer (0.096 um on M4, 0.128 um on
-M6), which gives about 520 places per edge. The east edge uses 310 of them. At
-every fourth track the span would hold only 261, fewer than the east edge
-needs. Signals route on M1 to M7, and M8 and M9 carry only the supply.
+The west and east spans lie between the macros at that edge and their halos,
+because M4 is blocked over the macros. Pins stand on every second track of
+each layer (0.096 um on M4, 0.128 um on M6), which gives about 730 places in a
+40 um span, well above the 310 of the east edge. Should a span ever hold
+fewer places than its edge has pins, the script puts the highest bits of
+``req_data`` or ``ack_data`` on M6 over the macros beside the span. Signals
+route on M1 to M7, and M8 and M9 carry only the supply.
 
 Power
 -----
@@ -1127,31 +1081,27 @@ Power
 
 M7 is left to signals, so stacked vias join M5 to M8 and M6 to M9 where they
 cross. The SRAMs get the denser M5 straps because each draws 2.5 mW from a
-small area.
+small area. The SRAM grid is split by orientation, with a halo only on the
+pin edge (west for R0, east for MY). A halo on every side cut the straps of
+the neighbour where macros stand 0.5 um apart, and left M4 bars of the link
+and slot RAMs unjoined (runs/002).
 
-The static drop must stay within 2% of the supply on each rail, 14 mV at
-0.7 V. The supply is fed over the M9 straps.
+The static drop must stay within 2% of the supply on each rail, 12.6 mV at
+0.63 V at the slow corner. The supply is fed over the M9 straps. The router's
+grid analysis on the placed layout of run 005, with 2.5 mW on each of the 16
+SRAMs and the cells at default activity (63 mW in all), gave the estimates
+below. Sign-off measures the drop on the routed layout with the workload's
+activity, and that has not been run yet.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - figure (estimate)
-   * - macros, 28 at 2.5 mW
-     - 70 mW
-   * - logic, until the workload activity is measured
-     - about 30 mW
-   * - current at 0.7 V
-     - 143 mA
-   * - one head RAM (3.6 mA) through about 28 via stacks and its M5 straps
-     - 3 mV
-   * - M1 and M2 rails between M5 straps
-     - under 0.1 mV
-   * - M8 between M9 straps
-     - under 0.5 mV
-
-The macros set the drop. The estimate leaves more than half of the 14 mV as
-margin, which the chip's landing pattern on M9 may use.
+   * - rail
+     - drop (estimate, run 005)
+   * - VDD
+     - 5.9 mV (0.94%)
+   * - VSS
+     - 8.1 mV (1.29%)
 
 Late changes
 ------------

@@ -306,6 +306,11 @@ module crs_bank
   logic [5:0]  start_row;
   logic [5:0]  start_count;
   logic        start_take;
+  logic        second_valid;
+  logic [5:0]  second_row;
+  logic [5:0]  second_count;
+  logic        second_ready;
+  logic        second_take;
   logic        walker_active;
   logic [5:0]  walker_row;
   logic [31:0] walker_mask;
@@ -331,6 +336,11 @@ module crs_bank
     .start_row     (start_row),
     .start_count   (start_count),
     .start_take    (start_take),
+    .second_valid  (second_valid),
+    .second_row    (second_row),
+    .second_count  (second_count),
+    .second_ready  (second_ready),
+    .second_take   (second_take),
     .walker_active (walker_active),
     .walker_row    (walker_row),
     .walker_mask   (walker_mask),
@@ -509,6 +519,11 @@ module crs_bank
     .start_count      (start_count),
     .start_allowed    (engine_idle),
     .start_take       (start_take),
+    .second_valid     (second_valid),
+    .second_row       (second_row),
+    .second_count     (second_count),
+    .second_ready     (second_ready),
+    .second_take      (second_take),
     .band_request     (walker_band_request),
     .band_index       (walker_band_index),
     .band_grant       (walker_band_grant),
@@ -593,7 +608,7 @@ module crs_bank
     .candidate_found    (candidate_found),
     .candidate          (candidate),
     .allocate           (allocate),
-    .walker_start       (start_take),
+    .walker_start       (start_take || second_take),
     .walker_active      (walker_active),
     .walker_row         (walker_row),
     .walker_mask        (walker_mask),

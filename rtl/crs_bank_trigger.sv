@@ -18,6 +18,12 @@ module crs_bank_trigger (
   output logic [5:0]  start_row,
   output logic [5:0]  start_count,
   input  logic        start_take,
+  // sell side of a trade that also started the buy side
+  output logic        second_valid,
+  output logic [5:0]  second_row,
+  output logic [5:0]  second_count,
+  output logic        second_ready,
+  input  logic        second_take,
   // walker in progress
   input  logic        walker_active,
   input  logic [5:0]  walker_row,
@@ -177,10 +183,12 @@ module crs_bank_trigger (
         state_mark_sell_next = sell_mark;
       end
     end
-    if (start_take && start_row == state_buy_row) begin
+    if ((start_take && start_row == state_buy_row)
+        || (second_take && second_row == state_buy_row)) begin
       state_mark_buy_next = 6'd0;
     end
-    if (start_take && start_row == state_sell_row) begin
+    if ((start_take && start_row == state_sell_row)
+        || (second_take && second_row == state_sell_row)) begin
       state_mark_sell_next = 6'd0;
     end
     if (state_cleared) begin
@@ -233,7 +241,7 @@ module crs_bank_trigger (
     if (!rst_n) begin
       pending_found <= 1'b0;
     end else begin
-      pending_found <= pending_found_next && !start_take && init_done;
+      pending_found <= pending_found_next && !start_take && !second_take && init_done;
     end
   end
 
@@ -277,7 +285,7 @@ module crs_bank_trigger (
         if (level_valid && sell_row == 6'(i)) begin
           last_count[i] <= level_sell_count;
         end
-        if (start_take && start_row == 6'(i)) begin
+        if ((start_take && start_row == 6'(i)) || (second_take && second_row == 6'(i))) begin
           mark_count[i] <= 6'd0;
         end else if (buy_new && buy_row == 6'(i)) begin
           mark_count[i] <= buy_mark;
@@ -287,6 +295,37 @@ module crs_bank_trigger (
       end
     end
   end
+
+  // SECOND SIDE
+  // Only the first trade after a band commit can cross both sides, and the buy side then
+  // starts. The walker reads the sell row meanwhile and takes the sell side straight
+  // after a buy row with nothing to release, without a new pick. It may do so only while
+  // no later trade or commit on the instrument has changed the sell mark.
+  logic second_kept;
+  logic second_touched;
+
+  assign second_touched = (level_valid && level_index == second_row[5:1])
+                          || (clear && clear_index == second_row[5:1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+      second_kept <= 1'b0;
+    end else begin
+      second_valid <= start_take && !pending_found && buy_new && sell_new
+                      && !(clear && clear_index == level_index);
+      second_kept <= second_valid && !second_touched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      second_row <= sell_row;
+      second_count <= sell_mark;
+    end
+  end
+
+  assign second_ready = second_kept && !second_touched;
 
   always_comb begin
     for (int i = 0; i < SIDES; i++) begin

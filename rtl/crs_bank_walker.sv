@@ -12,6 +12,12 @@ module crs_bank_walker
   input  logic [5:0]   start_count,
   input  logic         start_allowed,
   output logic         start_take,
+  // sell side of the same trade, read ahead while the buy row is scanned
+  input  logic         second_valid,
+  input  logic [5:0]   second_row,
+  input  logic [5:0]   second_count,
+  input  logic         second_ready,
+  output logic         second_take,
   // shared band read port
   output logic         band_request,
   output logic [4:0]   band_index,
@@ -93,21 +99,53 @@ module crs_bank_walker
   assign band_index = row[5:1];
 
   // START
-  logic [31:0] start_mask;
-  logic [31:0] low_mask;
-
-  assign low_mask = start_count[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << start_count[4:0]);
-
   // Buy stops cross from level 0 up, sell stops from level 31 down.
-  always_comb begin
-    if (start_row[0]) begin
-      start_mask = {<<{low_mask}};
+  function automatic logic [31:0] count_mask(input logic sell, input logic [5:0] count);
+    logic [31:0] low_mask;
+    logic [31:0] high_mask;
+    low_mask = count[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << count[4:0]);
+    for (int k = 0; k < 32; k++) begin
+      high_mask[k] = low_mask[31-k];
+    end
+    return sell ? high_mask : low_mask;
+  endfunction
+
+  logic [31:0] start_mask;
+
+  assign start_mask = count_mask(start_row[0], start_count);
+
+  assign start_take = state == IDLE && start_valid && start_allowed;
+
+  // SECOND SIDE
+  // The sell row is read in the first SCAN cycle of the buy side, when the engine leaves
+  // the port free, and scanned in the READ cycle that follows. The buy side is then
+  // known, and the sell side is taken only if the buy row holds no crossed order. Both
+  // rows belong to one instrument, so the band already read stays valid.
+  logic        second_fetch;
+  logic        second_read;
+  logic [5:0]  second_held_row;
+  logic [31:0] second_mask;
+  logic        found;
+
+  assign second_fetch = state == SCAN && !write_back && second_valid && !engine_head_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_read <= 1'b0;
     end else begin
-      start_mask = low_mask;
+      second_read <= second_fetch;
     end
   end
 
-  assign start_take = state == IDLE && start_valid && start_allowed;
+  always_ff @(posedge clk) begin
+    if (second_fetch) begin
+      second_held_row <= second_row;
+      second_mask <= count_mask(second_row[0], second_count);
+    end
+  end
+
+  assign second_take = state == READ && first && !found && second_read && second_ready
+                       && start_allowed;
 
   // SCAN OF THE HEAD ROW
   // The first candidate of each group of eight levels and its head are registered from
@@ -116,6 +154,8 @@ module crs_bank_walker
   localparam int GROUPS = 4;
 
   logic [31:0] non_empty;
+  logic        scan_side;
+  logic [31:0] scan_mask;
   logic [31:0] candidates;
   logic [GROUPS-1:0] group_found_next;
   logic [2:0]  group_index_next [GROUPS];
@@ -130,7 +170,11 @@ module crs_bank_walker
     end
   end
 
-  assign candidates = non_empty & mask & ~(write_back ? (32'd1 << level) : 32'd0);
+  assign scan_side = second_read ? second_held_row[0] : side;
+
+  assign scan_mask = second_read ? second_mask : mask;
+
+  assign candidates = non_empty & scan_mask & ~(write_back ? (32'd1 << level) : 32'd0);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [7:0] ordered;
@@ -138,7 +182,16 @@ module crs_bank_walker
     logic [7:0] select;
     logic [2:0] position;
 
-    assign ordered = side ? {<<{candidates[8*g +: 8]}} : candidates[8*g +: 8];
+    logic [7:0] reversed;
+    logic [7:0] lowest_reversed;
+
+    // SELL ORDER
+    for (genvar k = 0; k < 8; k++) begin : g_reverse
+      assign reversed[k] = candidates[8*g + 7 - k];
+      assign lowest_reversed[k] = lowest[7-k];
+    end
+
+    assign ordered = scan_side ? reversed : candidates[8*g +: 8];
 
     crs_bank_find_first #(
       .WIDTH      (8),
@@ -150,9 +203,9 @@ module crs_bank_walker
       .index  (position)
     );
 
-    assign select = side ? {<<{lowest}} : lowest;
+    assign select = scan_side ? lowest_reversed : lowest;
 
-    assign group_index_next[g] = side ? ~position : position;
+    assign group_index_next[g] = scan_side ? ~position : position;
 
     always_comb begin
       group_head_next[g] = 8'd0;
@@ -163,7 +216,7 @@ module crs_bank_walker
   end
 
   always_ff @(posedge clk) begin
-    if (state == SCAN) begin
+    if (state == SCAN || second_take) begin
       group_found <= group_found_next;
       group_index <= group_index_next;
       group_head <= group_head_next;
@@ -171,7 +224,6 @@ module crs_bank_walker
   end
 
   // Buy levels leave from level 0 up, sell levels from level 31 down.
-  logic       found;
   logic [1:0] found_group;
   logic [4:0] found_level;
   logic [7:0] found_head;
@@ -232,7 +284,7 @@ module crs_bank_walker
         end
         READ: begin
           if (first && !found) begin
-            state <= IDLE;
+            state <= second_take ? READ : IDLE;
           end else if (record_issue) begin
             state <= DATA;
           end
@@ -274,6 +326,10 @@ module crs_bank_walker
       row <= start_row;
       mask <= start_mask;
     end
+    if (second_take) begin
+      row <= second_held_row;
+      mask <= second_mask;
+    end
     if (state == SCAN) begin
       first <= 1'b1;
     end
@@ -306,6 +362,9 @@ module crs_bank_walker
     end else if (head_write) begin
       head_ce = 1'b1;
       head_we = 1'b1;
+    end else if (state == SCAN) begin
+      head_ce = second_fetch;
+      head_addr = second_row;
     end else if (state == LEVEL_END && !engine_head_busy) begin
       head_ce = 1'b1;
     end

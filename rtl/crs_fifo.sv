@@ -61,9 +61,22 @@ module crs_fifo #(
   end
 
   // DATA
+  // The store is read by a compare on each entry, because a pointer as wide as a
+  // depth that is not a power of two could pass its end.
+  logic [WIDTH-1:0] store_head;
+
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        store_head = store[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (store_read) begin
-      head_data <= store[read_pointer];
+      head_data <= store_head;
     end else if (bypass) begin
       head_data <= push_data;
     end

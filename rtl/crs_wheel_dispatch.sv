@@ -85,9 +85,15 @@ module crs_wheel_dispatch
   logic [NUM_BANKS-1:0]       candidate_reinsert;
   logic [NUM_BANKS-1:0][7:0]  candidate_local;
   logic [NUM_BANKS-1:0][31:0] candidate_word;
+  logic [NUM_BANKS-1:0]       above;
   logic [2:0]                 pointer;
   logic [2:0]                 choice;
   logic                       select;
+  logic                       chosen_reinsert;
+  logic                       chosen_unlink;
+  logic [7:0]                 chosen_local;
+  logic [31:0]                chosen_word;
+  logic                       chosen_dirty;
 
   logic [31:0] distance;
   logic [31:8] difference;
@@ -145,11 +151,24 @@ module crs_wheel_dispatch
     end
   end
 
+  // The lowest candidate above the pointer wins, and otherwise the lowest of all, so the
+  // pointer's own bank comes last.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      above[bank] = candidate[bank] && 3'(bank) > pointer;
+    end
+  end
+
   always_comb begin
     choice = pointer;
-    for (int offset = NUM_BANKS; offset >= 1; offset--) begin
-      if (candidate[(int'(pointer) + offset) % NUM_BANKS]) begin
-        choice = 3'((int'(pointer) + offset) % NUM_BANKS);
+    for (int bank = NUM_BANKS - 1; bank >= 0; bank--) begin
+      if (candidate[bank]) begin
+        choice = 3'(bank);
+      end
+    end
+    for (int bank = NUM_BANKS - 1; bank >= 0; bank--) begin
+      if (above[bank]) begin
+        choice = 3'(bank);
       end
     end
   end
@@ -161,6 +180,25 @@ module crs_wheel_dispatch
       pointer <= 3'd0;
     end else if (select) begin
       pointer <= choice;
+    end
+  end
+
+  // The chosen bank's fields are read by a compare on each bank, because a 3-bit index
+  // could pass the end of arrays of fewer than eight banks.
+  always_comb begin
+    chosen_reinsert = 1'b0;
+    chosen_unlink = 1'b0;
+    chosen_local = 8'd0;
+    chosen_word = 32'd0;
+    chosen_dirty = 1'b0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (choice == 3'(bank)) begin
+        chosen_reinsert = candidate_reinsert[bank];
+        chosen_unlink = offer_unlink[bank];
+        chosen_local = candidate_local[bank];
+        chosen_word = candidate_word[bank];
+        chosen_dirty = offer_dirty[bank];
+      end
     end
   end
 
@@ -177,12 +215,12 @@ module crs_wheel_dispatch
 
   always_ff @(posedge clk) begin
     if (select) begin
-      first_reinsert <= candidate_reinsert[choice];
+      first_reinsert <= chosen_reinsert;
       first_bank <= choice;
-      first_unlink <= !candidate_reinsert[choice] && offer_unlink[choice];
-      first_local <= candidate_local[choice];
-      first_word <= candidate_word[choice];
-      first_dirty <= offer_dirty[choice];
+      first_unlink <= !chosen_reinsert && chosen_unlink;
+      first_local <= chosen_local;
+      first_word <= chosen_word;
+      first_dirty <= chosen_dirty;
     end
   end
 
@@ -293,14 +331,9 @@ module crs_wheel_dispatch
   assign push_dirty = second_dirty || second_written;
 
   always_comb begin
-    offer_taken = '0;
-    reinsert_taken = '0;
-    if (second_done) begin
-      if (second_reinsert) begin
-        reinsert_taken[second_bank] = 1'b1;
-      end else begin
-        offer_taken[second_bank] = 1'b1;
-      end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      reinsert_taken[bank] = second_done && second_reinsert && second_bank == 3'(bank);
+      offer_taken[bank] = second_done && !second_reinsert && second_bank == 3'(bank);
     end
   end
 

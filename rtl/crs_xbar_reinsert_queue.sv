@@ -48,12 +48,28 @@ module crs_xbar_reinsert_queue (
     end
   end
 
-  // The cascade room rule of the completion channel keeps this from firing.
+  // CHECKS
+  // The cascade room rule of the completion channel keeps this from firing. The check
+  // waits until a reset has been seen, because a random start state holds any count.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && in_valid) begin
       assert (count != 2'd2 || out_taken);
     end
   end
+`endif
 
   // STORAGE
   always_ff @(posedge clk) begin
