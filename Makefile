@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .PHONY: ci synth synth-bank synth-timing equivalence equivalence-layout floorplan place cts route final FORCE
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # KIT
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -214,7 +215,10 @@ $(BUILD)/final/crs.gds: $(BUILD)/final/crs.odb flow/gds.py
 # The whole run, on the netlist, the final DEF and the GDS that
 # signoff/crs.toml names.
 signoff: synth final gds
-	signoff run signoff/crs.toml --out build/signoff/crs
+	@status=0; \
+	signoff run signoff/crs.toml --out build/signoff/crs || status=1; \
+	$(MAKE) -k check-scan check-xprop check-layout || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Function, the flow through detailed routing with its gate, equivalence of
