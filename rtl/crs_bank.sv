@@ -669,9 +669,13 @@ module crs_bank
 
   assign head_value = walker_head_write ? NULL_LOCAL : engine_head_value;
 
+  // A constant select per level. A write to a part select at a variable offset becomes
+  // a shift by a negative amount in synthesis, which the simulator reads as zero in the
+  // written netlist.
   always_comb begin
-    head_row = head_rdata;
-    head_row[8*head_level +: 8] = head_value;
+    for (int k = 0; k < LEVELS; k++) begin
+      head_row[8*k +: 8] = head_level == 5'(k) ? head_value : head_rdata[8*k +: 8];
+    end
   end
 
   assign head_wdata = init_done ? head_row : '1;
