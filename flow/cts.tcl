@@ -17,8 +17,8 @@ set block [ord::get_db_block]
 # The tree builder would put the SRAMs on a tree of their own, clocked apart
 # from the registers that feed them, and every SRAM input would then need
 # hold buffers. Their clock pins are taken off before the tree is built and
-# joined afterwards to the nearest leaf of the register tree behind the same
-# driver, so that an SRAM keeps its clock gate.
+# joined to the register tree afterwards, behind the same driver, so that
+# an SRAM keeps its clock gate.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -45,9 +45,9 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 
 # CLOCK TREE
 # Buffers only, so that a leaf has the polarity of its root, in LVT like
-# most of the flops. The skew bound holds the port registers near the mean
-# arrival, and the sink slew keeps clock pins under 60 ps at the typical
-# corner with room to spare.
+# most of the flops. Without a skew bound the tree builder spends skew on
+# timing. The sink slew keeps clock pins under 60 ps at the typical corner
+# with room to spare.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
@@ -174,7 +174,8 @@ file mkdir $reports
 report_cts -out_file $reports/cts.rpt
 report_clock_skew -setup -digits 1 > $reports/skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/skew.rpt
-report_clock_latency -digits 1 > $reports/latency.rpt
+report_clock_latency -scenes func_slow -digits 1 > $reports/latency.rpt
+report_clock_latency -scenes func_fast -digits 1 >> $reports/latency.rpt
 report_check_types -max_slew -violators > $reports/electrical.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt

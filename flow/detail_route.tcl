@@ -37,4 +37,5 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 write_metrics $build_dir/detail_route/metrics.txt [dict merge [slack_metrics] [layout_metrics] [dict create \
   overflow [stage_metric $build_dir/global_route/metrics.txt overflow] \
+  overflow_adjusted [stage_metric $build_dir/global_route/metrics.txt overflow_adjusted] \
   router_drc $violations antenna_violations $antennas unrouted_nets [unrouted_nets]]]

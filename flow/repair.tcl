@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 # Every port that meets logic gets a buffer of its own beside its pin, so
 # that the block's edge is the same cell whatever synthesis put behind it.
-# Ports that reach only registers, or a buffer already, are left.
+# Ports that reach only registers, or a buffer already, are left. The
+# buffers are dont_touch, since setup repair otherwise takes some out again.
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -33,9 +34,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [$bterm getBBox]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name port_buffer -net_name port_net
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
   incr port_buffers
 }
 puts "Port buffers added: $port_buffers"
@@ -47,9 +49,10 @@ repair_design
 repair_timing -setup -setup_margin 0
 
 # HOLD
-# The margin covers the gap between estimated and extracted wires. The SRAM
-# inputs ask for 50 ps of hold at every corner, so most hold cells land on
-# their address and data nets; they are counted by the endpoint they pad.
+# The margin covers the gap between estimated and extracted wires. The new
+# cells are counted below by the endpoints that they pad: the SRAM inputs
+# ask for 50 ps of hold at every corner, and a scan link often joins flops
+# on different leaves of the tree.
 set hold_margin 10
 set before {}
 foreach inst [$block getInsts] {
@@ -99,7 +102,7 @@ foreach inst [$block getInsts] {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach bterm [$net getBTerms] {
-      dict set kinds "output port" top
+      dict set kinds "output port" 1
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -114,12 +117,15 @@ foreach inst [$block getInsts] {
         }
         continue
       }
-      set top [lindex [split [$load getName] .] 0]
-      dict set kinds [endpoint_kind $iterm] [regsub -all {\\} $top {}]
+      set top "top level"
+      if {[string first . [$load getName]] >= 0} {
+        set top [regsub -all {\\} [lindex [split [$load getName] .] 0] {}]
+      }
+      dict set kinds "[endpoint_kind $iterm], $top" 1
     }
   }
-  dict for {kind top} $kinds {
-    dict incr tally "$kind, $top"
+  foreach key [dict keys $kinds] {
+    dict incr tally $key
   }
 }
 
@@ -127,7 +133,7 @@ set reports $build_dir/repair/reports
 file mkdir $reports
 set report [open $reports/hold_cells.rpt w]
 puts $report "hold cells added: $added (margin $hold_margin ps)"
-puts $report "cells padding each kind of endpoint, by top-level instance:"
+puts $report "cells padding each kind of endpoint, by top-level instance (a cell that pads several counts under each):"
 foreach {key count} [lsort -stride 2 -index 0 $tally] {
   puts $report [format "  %6d  %s" $count $key]
 }

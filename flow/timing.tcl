@@ -46,19 +46,15 @@ proc slack_metrics {} {
   return $metrics
 }
 
-# The counts of check_setup and report_design_area are read from their
-# reports, which give them only as text.
-proc report_number {command pattern} {
+# The text of a report that gives its figures only as text.
+proc report_text {command} {
   close [file tempfile path]
   eval $command > $path
   set handle [open $path]
   set text [read $handle]
   close $handle
   file delete $path
-  if {[regexp $pattern $text -> number]} {
-    return $number
-  }
-  return 0
+  return $text
 }
 
 proc layout_metrics {} {
@@ -101,8 +97,32 @@ proc layout_metrics {} {
     unplaced_instances $unplaced \
     unconnected_supply_pins $unconnected \
     illegal_macros $illegal \
-    utilization_pct [report_number report_design_area {([0-9.]+)% utilization}] \
-    unconstrained_endpoints [report_number {check_setup -unconstrained_endpoints} {There are ([0-9]+) unconstrained}]]
+    utilization_pct [lindex [regexp -inline {([0-9.]+)% utilization} [report_text report_design_area]] 1] \
+    unconstrained_endpoints [unconstrained_endpoints]]
+}
+
+# Endpoints without timing. Input ports that drive nothing are ignored
+# fields of the specification and are named in the log, not counted.
+proc unconstrained_endpoints {} {
+  set lines [split [report_text {check_setup -verbose -unconstrained_endpoints}] "\n"]
+  set count 0
+  set unread {}
+  foreach line $lines {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" \
+      && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      lappend unread $name
+    } else {
+      incr count
+    }
+  }
+  if {[llength $unread] > 0} {
+    puts "Unread input ports, not counted as unconstrained: $unread"
+  }
+  return $count
 }
 
 # Signal nets with two pins or more and no wire.

@@ -7,6 +7,10 @@ for the clock tree and routing. Area counts every cell and macro after
 detailed placement. A record of each run that decided something stands
 beside this table.
 
+From run 012 on, a row is a routed run: WNS and TNS are at the slow corner
+on extracted wires, hold is the worst of both modes at both corners, and
+area is after routing, without the fill.
+
 .. list-table::
    :header-rows: 1
 
@@ -118,3 +122,21 @@ beside this table.
      - not routed
      - not routed
      - 33,166
+   * - `012 <012_first_route.rst>`_
+     - as 005
+     - GDS, functional mode only
+     - +11.1
+     - 0.0
+     - +8.7
+     - 0 (118 edges over the adjusted capacity)
+     - 0
+     - 34,380
+   * - `013 <013_routed_layout.rst>`_
+     - 109,613 cells, 25,753 flops, four banks
+     - GDS
+     - +28.1
+     - 0.0
+     - +5.5
+     - 0 (1 edge over the adjusted capacity)
+     - 0
+     - 34,224
