@@ -41,3 +41,38 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 what = "unread_input"
 names = ["md_data[32]", "md_data[33]", "md_data[34]", "md_data[35]", "md_data[36]", "md_data[37]", "md_data[38]", "md_data[39]", "md_data[40]", "md_data[41]", "md_data[42]", "md_data[43]", "md_data[44]", "md_data[45]", "md_data[46]", "md_data[47]", "md_data[48]", "md_data[49]", "md_data[50]", "md_data[51]", "md_data[52]", "md_data[53]", "md_data[54]", "md_data[55]", "req_data[32]"]
 reason = "ignored and reserved fields of the market data and request formats, by the interface specification"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.init_done", "u_reg_front.xfer_req", "u_regfile.xfer_ack"]
+reason = "initialization status and the two levels of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_reg_front.u_core_reset_sync.meta"]
+reason = "core reset pin into its synchronizer and into the register front end's copy of the core reset status"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.meta"]
+reason = "register port reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.synced"]
+reason = "register port reset status into the core's synchronizer, so that the core sees a register reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.xfer_write", "u_reg_front.xfer_addr", "u_reg_front.xfer_wdata"]
+to = ["u_regfile.command_write", "u_regfile.command_addr", "u_regfile.command_wdata"]
+reason = "held stable while the request level is up; the core takes them only after the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.xfer_rdata"]
+to = ["u_reg_front.reg_rdata"]
+reason = "held stable while the acknowledge level is up; the front end takes it only after the synchronized acknowledge arrives"
