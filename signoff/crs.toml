@@ -16,6 +16,15 @@ sdc = ["constraints/crs_func.sdc"]
 name = "shift"
 sdc = ["constraints/crs_shift.sdc"]
 
+# PORTS
+# In func the scan ports carry no data (scan_en is 0); the SDC still times
+# them, at the request budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
