@@ -126,7 +126,26 @@ sign-off read the same.
      - 0, 1,419,111, 1,057,721 um (none on M1, M8 or M9)
 
 Setup repair had taken out the buffer at ``rel0_ready``; the port buffers
-are dont_touch since, and in this run every input that meets logic has one.
+are dont_touch since. On this run itself, ``--only electrical,slack`` then
+passed both (13 of 13 and 36 of 36), with setup +41.9 ps at the slow corner
+and hold +2.4 ps at the fast one, 3 ps under the flow's +5.5 ps.
 
-Not run: DRC, LVS, power and IR drop. The GDS holds the SRAMs as empty
-cells (the kit has no layout for them).
+``--only drc,lvs`` on this run's GDS:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   FAIL  drc          3 of 7 items passed
+         fail rule/M6.W.2: 118 of 'Max. vertical width of M6 : 640nm'
+         fail rule/M7.W.2: 148 of 'Max. horizontal width of M7 : 640nm'
+         fail rule/V6.S.1-2-3: 2030 of 'Min. spacing between V6 : 45nm'
+         fail rule/V7.M7.EN.1: 11 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+Every marker lies on the power grid's stacked vias from M5 and M6 up to M8
+and M9, at the strap pitch, where the M6 and M7 landing pads are as wide as
+the 1.6 um straps and the V6 cuts stand 78 nm apart. The grid script needs
+narrower landings and a wider V6 cut pitch; the signal wiring showed no
+marker. The deck ran on 114 of the die's 570 windows.
+
+Not run: power and IR drop. The GDS holds the SRAMs as empty cells (the kit
+has no layout for them).
