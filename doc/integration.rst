@@ -176,9 +176,9 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on M8 (horizontal) and M9 (vertical) straps,
 1.6 um wide, one pair every 20 um, over the whole block. The chip grid lands on
-the M9 straps. Our static drop of 2% of the supply per rail is computed with
+the M9 straps. The block's static drop of 2% of the supply per rail is computed with
 the supply fed over those straps, so any drop in the chip grid up to them adds
-to ours and belongs to the chip's budget. Landing on each M9 strap at least
+to the block's and belongs to the chip's budget. Landing on each M9 strap at least
 every 50 um keeps the part along the strap under 2 mV (estimate).
 
 The block draws about 63 mW by an estimate at default activity (runs/005),

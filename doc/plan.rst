@@ -28,8 +28,8 @@ and 3, and acks leave in request order.
 At four banks the block has 16 SRAM macros (three per bank and four in the
 wheel) and 109,330 synthesized cells with 25,753 flops (runs/003). The sizing
 parameter allows 4 to 8 banks. Eight banks would give 210,385 cells, about
-twice what sign-off fits in one level on this machine, so we build the
-smallest size. Its cost is the request rate, which misses its goal (see
+twice what sign-off fits in one level on this machine, so the block is built
+at the smallest size. Its cost is the request rate, which misses its goal (see
 Throughput).
 
 Normal operation
@@ -615,7 +615,7 @@ and the workload run measured 0.565. Eight banks would be needed to reach
 1.0, and they do not fit sign-off on this machine (see Cells and bank count).
 
 The drain uses one record read per order, and a bank releases an order in
-about 4.6 cycles. By our estimate the requests of one bank take about five of
+about 4.6 cycles. By estimate the requests of one bank take about five of
 every 8 cycles of its record RAM port and a drain about two more, so both mixes
 can run at once.
 
@@ -701,7 +701,7 @@ net that feeds the nearest register leaf behind the same driver, so that it
 is clocked like the registers around it.
 
 The tree is built with buffers only, a skew bound of 25 ps and a sink slew
-bound of 50 ps, which are our own targets and not the specification's. In
+bound of 50 ps, which are the flow's own targets and not the specification's. In
 run 013 the tree of ``clk`` has 2,228 buffers and 16 SRAM leaf buffers in 10
 levels. On extracted wires its registers are reached between 315.9 and
 400.1 ps at the slow corner, and the worst clock pin slew is 52.2 ps at the
@@ -791,7 +791,7 @@ data.
 Internal paths to watch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We assume about 1 ps per um of buffered wire at the slow corner (estimate).
+The estimate assumes about 1 ps per um of buffered wire at the slow corner (estimate).
 
 .. list-table::
    :header-rows: 1

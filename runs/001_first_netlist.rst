@@ -27,7 +27,7 @@ is frozen.
 Timing
 ------
 
-To see where the time goes, we ran the detailed placement step on the global
+To see where the time goes, the detailed placement step ran on the global
 placement, without chains and spares. Setup at the slow corner with ideal
 clocks: WNS -208.5 ps, TNS -209.4 ns, 200 endpoints or more failing.
 

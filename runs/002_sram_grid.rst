@@ -1,7 +1,7 @@
 002: SRAM power grid halos
 ==========================
 
-On the layout of run 001 we estimated the static drop with the router's
+On the layout of run 001 the static drop was estimated with the router's
 power grid analysis: slow corner supply of 0.63 V, 2.5 mW on each of the 28
 SRAMs, the cells at the default activity (104 mW in all), and the supply fed
 over every M9 strap, as sign-off feeds the block pins.

@@ -1,7 +1,7 @@
 003: synthesis of one bank and of the block
 ===========================================
 
-We synthesized one bank alone and then the block, at the slow corner (SS) with
+One bank alone and then the block were synthesized, at the slow corner (SS) with
 RVT, LVT and SLVT cells, registers kept by name and clock gates on enabled
 registers of 16 bits or more (``make synth-bank``, ``make synth``). The bank
 alone is built at one period of 952 ps, the block against the functional
@@ -56,7 +56,7 @@ RTL in each bank and the rest inferred.
 Each bank adds about 25,300 cells to the block, against the plan's 10,000,
 and the rest of the block is about 8,300. The block of eight banks is more
 than twice the plan's 97,000 and far over the 110,000 cells that sign-off
-takes in one level. We reported these figures, and ``NUM_BANKS`` was set to 4,
+takes in one level. On these figures ``NUM_BANKS`` was set to 4,
 the smallest size allowed. At four banks the placed design of run 005 already
 held 117,186 cells before the clock tree and its hold buffers, so the placed
 count will still lie well above 85,000 until the bank shrinks. The bank's
@@ -118,7 +118,7 @@ with ideal clocks, and the sign-off early check passed again.
 
 The eight-bank netlist was not proved: its only job, which neither named the
 reset nor let an x of the RTL take any value, had run 20 minutes without an
-answer when we stopped it.
+answer when it was stopped.
 
 Not done here: the clock tree, hold repair and layout timing of this netlist,
 and a count of placed cells with hold buffers.

@@ -1,7 +1,7 @@
 012: first route
 ================
 
-We took the placement of run 005 (107,370 cells, 25,077 flops, four banks)
+The placement of run 005 (107,370 cells, 25,077 flops, four banks) went
 through the clock tree, timing repair, global and detailed routing, fill and
 GDS, to try the scripts of these stages before the placement was final. The
 flow timed the functional mode only, at the slow and the fast corner.

@@ -1,7 +1,7 @@
 013: routed layout and GDS
 ==========================
 
-We ran the whole flow, ``make gds`` in a scratch build folder, on the
+The whole flow, ``make gds`` in a scratch build folder, ran on the
 synthesized netlist of 09:11 (109,613 cells, 25,753 flops, four banks). The
 placement stages are those of run 011; the stages after them time both
 modes (func and shift) at the slow and the fast corner, as four scenes.
