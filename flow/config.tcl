@@ -75,8 +75,18 @@ set macro_m5_pitch 2.7               ;# denser over the SRAMs, which draw 2.5 mW
 set top_width 1.6
 set top_spacing 1.6
 set top_pitch 20.0
-set stack_cut_pitch 0.078
+set m7_width 0.544                    ;# the widest that the M7 width table allows
+set m7_spacing 1.0
+set m7_pitch 10.0
+set via_cut_pitch 0.078              ;# V6 and V7 cuts of 32 nm need 45 nm between them
 set m8_m9_cut_pitch 0.114
+
+# ELECTRICAL MARGINS
+# Sign-off's extraction read 10% more slew than the flow's on a net of eight
+# rebuffers (0.353 ns against the slow corner's 0.32 ns limit), so repairs
+# after the tree aim 15% below the limits.
+set slew_margin 15
+set cap_margin 10
 
 # ROUTING
 set signal_layers M2-M7

@@ -32,8 +32,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
+# Timing repair strings new buffers on long nets; the electrical limits are
+# repaired again behind it with the same margin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set cell_count [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]

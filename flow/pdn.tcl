@@ -13,21 +13,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 carry the supply pins, where the chip grid lands. M7 is left to
-# signals, so stacked vias join M5 to M8 and M6 to M9 where they cross. Their
-# cuts stand on a 78 nm pitch, since the default breaks the V6 and V7 spacing.
+# M8 and M9 carry the supply pins, where the chip grid lands. Each layer from
+# M5 up has straps of its own and joins only the next, so no via stack leaves
+# a landing pad wider than a layer allows (M6 and M7 take at most 0.64 um
+# across). The V6 and V7 arrays stand on a 78 nm pitch and the V8 arrays on a
+# 114 nm pitch, since the generator's default cut spacing breaks the rules.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAM GRID

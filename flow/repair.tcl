@@ -45,8 +45,9 @@ detailed_placement
 
 # SETUP
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # HOLD
 # The margin covers the gap between estimated and extracted wires. The new
