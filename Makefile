@@ -213,10 +213,13 @@ $(BUILD)/final/crs.gds: $(BUILD)/final/crs.odb flow/gds.py
 
 # SIGN-OFF
 # The whole run, on the netlist, the final DEF and the GDS that
-# signoff/crs.toml names.
+# signoff/crs.toml names, with its figures recorded in runs/signoff.csv, then
+# the project's own checks.
+SIGNOFF_CORES ?= 8
+
 signoff: synth final gds
 	@status=0; \
-	signoff run signoff/crs.toml --out build/signoff/crs || status=1; \
+	signoff run signoff/crs.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs || status=1; \
 	$(MAKE) -k check-scan check-xprop check-layout || status=1; \
 	exit $$status
 
