@@ -32,10 +32,11 @@ SDC_FILES = constraints/crs_common.sdc $(FUNC_SDC) $(SHIFT_SDC)
 
 # INPUT HASHES
 # A stage runs again when the hash of its input files and settings changes,
-# whatever the files' dates. Its stamp is rewritten only on a change.
+# whatever the files' dates and wherever the build folder lies. Its stamp is
+# rewritten only on a change.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
+@{ sha256sum $(1) | cut -c1-64; echo '$(subst $(BUILD),BUILD,$(2))'; } | sha256sum > $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
@@ -166,12 +167,14 @@ check-floorplan: $(BUILD)/place/crs.odb scripts/check_floorplan.tcl
 # CLOCK TREE AND ROUTING
 # The stages after placement follow the same pattern: each reads the
 # database of the stage before and writes its own crs.odb and crs.def. The
-# final stage adds the fill, the netlist and the SPEF, and the GDS is
+# eco stage repairs, on the routed database and its extracted wires, what
+# routing left under the margins, and routes only the nets that it touched.
+# The final stage adds the fill, the netlist and the SPEF, and the GDS is
 # streamed from the final DEF with the cells' own layouts.
-.PHONY: repair global-route detail-route check-route gds signoff
+.PHONY: repair global-route detail-route eco check-route gds signoff
 
 ROUTE_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) constraints/crs_common.sdc flow/timing.tcl
-ROUTE_STAGES = cts repair global_route detail_route final
+ROUTE_STAGES = cts repair global_route detail_route eco final
 
 # These stages time both modes, so they also get the shift constraints.
 $(foreach stage,$(ROUTE_STAGES),$(BUILD)/$(stage)/crs.odb): private FLOW_ENV += SHIFT_SDC_FILE=$(SHIFT_SDC)
@@ -180,19 +183,23 @@ $(eval $(call place_stage,cts,cts,$(BUILD)/place/crs.odb $(ROUTE_INPUTS)))
 $(eval $(call place_stage,repair,repair,$(BUILD)/cts/crs.odb $(ROUTE_INPUTS)))
 $(eval $(call place_stage,global_route,global_route,$(BUILD)/repair/crs.odb $(ROUTE_INPUTS)))
 $(eval $(call place_stage,detail_route,detail_route,$(BUILD)/global_route/crs.odb $(ROUTE_INPUTS)))
-$(eval $(call place_stage,final,finish,$(BUILD)/detail_route/crs.odb $(ROUTE_INPUTS)))
+$(eval $(call place_stage,eco,eco_timing,$(BUILD)/detail_route/crs.odb $(ROUTE_INPUTS)))
+$(eval $(call place_stage,final,finish,$(BUILD)/eco/crs.odb $(ROUTE_INPUTS)))
 
 cts: $(BUILD)/cts/crs.odb
 repair: $(BUILD)/repair/crs.odb
 global-route: $(BUILD)/global_route/crs.odb
 detail-route: $(BUILD)/detail_route/crs.odb
-route: detail-route check-route
+eco: $(BUILD)/eco/crs.odb
+route: detail-route eco check-route
 final: route $(BUILD)/final/crs.odb
 
-# The router's log counts what is left; any violation fails the route.
-check-route: $(BUILD)/detail_route/crs.odb
-	@grep -h 'Router violations\|Antenna violations' $(BUILD)/detail_route/detail_route.log
-	@! grep -q 'violations: [1-9]' $(BUILD)/detail_route/detail_route.log
+# The router's logs count what is left; any violation fails the route.
+ROUTE_LOGS = $(BUILD)/detail_route/detail_route.log $(BUILD)/eco/eco_timing.log
+
+check-route: $(BUILD)/detail_route/crs.odb $(BUILD)/eco/crs.odb
+	@grep -H 'Router violations\|Antenna violations' $(ROUTE_LOGS)
+	@! grep -q 'violations: [1-9]' $(ROUTE_LOGS)
 
 # GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

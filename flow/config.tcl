@@ -88,6 +88,11 @@ set m8_m9_cut_pitch 0.114
 set slew_margin 15
 set cap_margin 10
 
+# ROUTED ECO
+# Sign-off read fast-corner hold about 2 ps under the flow's extraction on
+# the same layout (run 014).
+set eco_hold_margin 5
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

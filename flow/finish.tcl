@@ -3,7 +3,7 @@ source flow/timing.tcl
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-load_design $build_dir/detail_route/$design.odb
+load_design $build_dir/eco/$design.odb
 
 # FILL
 # Plain filler cells close every gap in the rows, each of the Vt of its
@@ -102,6 +102,6 @@ report_design_area > $reports/area.rpt
 report_design_area
 write_metrics $final/metrics.txt [dict merge $slacks [layout_metrics] [dict create \
   overflow [stage_metric $build_dir/global_route/metrics.txt overflow] \
-  router_drc [stage_metric $build_dir/detail_route/metrics.txt router_drc] \
+  router_drc [stage_metric $build_dir/eco/metrics.txt router_drc] \
   unrouted_nets [unrouted_nets] clock_pin_slew_ps $worst_slew \
   find_first_release_slack_ps $find_first_slack]]

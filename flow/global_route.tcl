@@ -37,9 +37,9 @@ repair_timing -setup -setup_margin 0
 # Timing repair strings new buffers on long nets; the electrical limits are
 # repaired again behind it with the same margin.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set cell_count [llength [[ord::get_db_block] getInsts]]
+set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}]
+set hold_cells [write_hold_cell_report $before $reports/hold_cells.rpt $hold_margin]
 puts "Hold cells added on global routes: $hold_cells"
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt

@@ -55,10 +55,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # ask for 50 ps of hold at every corner, and a scan link often joins flops
 # on different leaves of the tree.
 set hold_margin 10
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
@@ -70,75 +67,9 @@ detailed_placement
 check_placement
 
 # HOLD CELL COUNT
-# Each new buffer is followed forward through other new buffers to the pins
-# that it pads, which are grouped by kind and by top-level instance.
-proc endpoint_kind {iterm} {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  set pin [[$iterm getMTerm] getName]
-  if {[$master isBlock]} {
-    return "SRAM [$master getName] input"
-  }
-  if {[$master isSequential]} {
-    return [expr {$pin eq "SI" ? "scan input" : "register $pin"}]
-  }
-  return "logic input"
-}
-
-set tally {}
-set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  incr added
-  set pending {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend pending [$iterm getNet]
-    }
-  }
-  set kinds {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      dict set kinds "output port" 1
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {![dict exists $before [$load getName]]} {
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend pending [$output getNet]
-          }
-        }
-        continue
-      }
-      set top "top level"
-      if {[string first . [$load getName]] >= 0} {
-        set top [regsub -all {\\} [lindex [split [$load getName] .] 0] {}]
-      }
-      dict set kinds "[endpoint_kind $iterm], $top" 1
-    }
-  }
-  foreach key [dict keys $kinds] {
-    dict incr tally $key
-  }
-}
-
 set reports $build_dir/repair/reports
 file mkdir $reports
-set report [open $reports/hold_cells.rpt w]
-puts $report "hold cells added: $added (margin $hold_margin ps)"
-puts $report "cells padding each kind of endpoint, by top-level instance (a cell that pads several counts under each):"
-foreach {key count} [lsort -stride 2 -index 0 $tally] {
-  puts $report [format "  %6d  %s" $count $key]
-}
-close $report
+set added [write_hold_cell_report $before $reports/hold_cells.rpt $hold_margin]
 puts "Hold cells added: $added"
 
 # REPORTS

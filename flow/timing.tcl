@@ -178,3 +178,84 @@ proc report_entries {path} {
   }
   return $count
 }
+
+# HOLD CELLS
+# The names of the instances before a hold repair, then a report of the
+# cells that it added: each new cell is followed forward through other new
+# cells to the pins that it pads, which are grouped by kind and by top-level
+# instance. A cell that pads several kinds counts under each.
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc endpoint_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return "SRAM [$master getName] input"
+  }
+  if {[$master isSequential]} {
+    return [expr {$pin eq "SI" ? "scan input" : "register $pin"}]
+  }
+  return "logic input"
+}
+
+proc write_hold_cell_report {before path margin} {
+  set tally {}
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    set kinds {}
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach bterm [$net getBTerms] {
+        dict set kinds "output port" 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {![dict exists $before [$load getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend pending [$output getNet]
+            }
+          }
+          continue
+        }
+        set top "top level"
+        if {[string first . [$load getName]] >= 0} {
+          set top [regsub -all {\\} [lindex [split [$load getName] .] 0] {}]
+        }
+        dict set kinds "[endpoint_kind $iterm], $top" 1
+      }
+    }
+    foreach key [dict keys $kinds] {
+      dict incr tally $key
+    }
+  }
+  set report [open $path w]
+  puts $report "hold cells added: $added (margin $margin ps)"
+  puts $report "cells padding each kind of endpoint, by top-level instance (a cell that pads several counts under each):"
+  foreach {key count} [lsort -stride 2 -index 0 $tally] {
+    puts $report [format "  %6d  %s" $count $key]
+  }
+  close $report
+  return $added
+}

@@ -1,0 +1,110 @@
+source flow/config.tcl
+source flow/timing.tcl
+set_thread_count $thread_count
+
+set ::clock_tree_built 1
+load_design $build_dir/detail_route/$design.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set reports $build_dir/eco/reports
+file mkdir $reports
+
+# TIMING ON EXTRACTED WIRES
+# The routed wires replace the global-route estimate that the last repair
+# used. Hold ends that routing pushed under the margin are padded here, on
+# the routed database, and only the nets that the new cells touch are
+# routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set slacks_before [slack_metrics]
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold_before.rpt
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+
+# REPAIR
+# Setup is repaired first so that a hold cell never lands on a failing
+# setup path; the electrical repair keeps the margins of the earlier stages.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0
+set before [instance_names]
+repair_timing -hold -hold_margin $eco_hold_margin
+write_hold_cell_report $before $reports/hold_cells.rpt $eco_hold_margin
+
+# PLACEMENT OF THE NEW CELLS
+# Cells that were there before stay where they are; only new and resized
+# cells are legalized.
+set new_cells {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend new_cells $inst
+  } elseif {[dict get $masters $name] ne [$inst getMaster]} {
+    lappend changed_cells $inst
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0 \
+        && [lsearch -exact $changed_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING OF THE TOUCHED NETS
+# A net whose pins changed keeps its old wire until it is destroyed, and the
+# router would then leave it as it was.
+set touched {}
+foreach inst [concat $new_cells $changed_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set violations [report_entries $reports/drc.rpt]
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "ECO cells: [llength $new_cells] new, [llength $changed_cells] resized, [dict size $touched] nets routed again"
+puts "Router violations: $violations"
+puts "Antenna violations: $antennas"
+
+# OUTPUT
+write_db $build_dir/eco/$design.odb
+write_def $build_dir/eco/$design.def
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set slacks [slack_metrics]
+set summary [open $reports/eco.rpt w]
+puts $summary "new cells: [llength $new_cells], resized: [llength $changed_cells], nets routed again: [dict size $touched]"
+foreach key {setup_wns_ps_ss setup_wns_ps_ff hold_wns_ps_ss hold_wns_ps_ff hold_wns_ps_shift_ss hold_wns_ps_shift_ff} {
+  puts $summary [format "%-22s before %8.1f ps  after %8.1f ps" $key [dict get $slacks_before $key] [dict get $slacks $key]]
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 -scenes func_slow > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt
+write_metrics $build_dir/eco/metrics.txt [dict merge $slacks [layout_metrics] [dict create \
+  overflow [stage_metric $build_dir/global_route/metrics.txt overflow] \
+  router_drc $violations antenna_violations $antennas unrouted_nets [unrouted_nets] \
+  eco_new_cells [llength $new_cells] eco_resized_cells [llength $changed_cells]]]
