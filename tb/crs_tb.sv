@@ -973,6 +973,49 @@ module crs_tb;
     drain_cancels();
     spike_watermark();
     checkpoint();
+    every_row();
+    checkpoint();
+  endtask
+
+  // Trades on every instrument side of every bank while the walkers still drain a long
+  // list: each side waits for its walk, and every crossed order leaves.
+  task automatic every_row();
+    for (int index = 1; index < 32; index++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        set_band(b * 32 + index, 20000 + 64 * index, 1, 1);
+      end
+    end
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32, level_price(b * 32, 0) - 1);
+    end
+    cycles(8);
+    for (int i = 0; i < 48; i++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        void'(send_stop(b * 32, 0, i / 8));
+      end
+    end
+    for (int index = 1; index < 32; index++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        void'(send_stop(b * 32 + index, 0, 28));
+        void'(send_stop(b * 32 + index, 1, 3));
+      end
+    end
+    wait_acks();
+    cycles(10);
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32, top_price(b * 32));
+    end
+    for (int index = 1; index < 32; index++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        send_price(b * 32 + index, top_price(b * 32 + index) + 1);
+      end
+    end
+    for (int index = 1; index < 32; index++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        send_price(b * 32 + index, level_price(b * 32 + index, 0) - 1);
+      end
+    end
+    wait_quiet(100);
   endtask
 
   // A cancel for each position of a list while the walker drains it.
@@ -1238,9 +1281,12 @@ module crs_tb;
     for (int b = 0; b < num_banks; b++) begin
       set_band(b * 32 + 5, 10000 + 1000 * b, 4, 1);
     end
-    adjacent_unlinks(0);
-    adjacent_unlinks(1);
-    adjacent_unlinks(2);
+    adjacent_unlinks(0, 0);
+    adjacent_unlinks(1, 0);
+    adjacent_unlinks(2, 0);
+    checkpoint();
+    adjacent_unlinks(0, 1);
+    adjacent_unlinks(2, 1);
     checkpoint();
     insert_race();
     checkpoint();
@@ -1255,14 +1301,14 @@ module crs_tb;
     end
   endtask
 
-  // Wheel unlinks of neighbours in one slot, back to back.
-  task automatic adjacent_unlinks(int variant);
+  // Wheel unlinks of neighbours in one slot, back to back, in a slot of level 0 or 1.
+  task automatic adjacent_unlinks(int variant, int level);
     bit [31:0] tags [$];
     longint release_tick;
     int count;
     int instrument;
     count = 16;
-    release_tick = current_tick() + 30;
+    release_tick = level == 0 ? current_tick() + 30 : (current_tick() / 256 + 2) * 256 + 30;
     for (int i = 0; i < count; i++) begin
       instrument = (variant == 1 ? 3 : i % num_banks) * 32 + 5;
       if (variant == 2) begin
@@ -1295,7 +1341,7 @@ module crs_tb;
       cancel_tag(tags[13]);
     end
     wait_acks();
-    advance_ticks(release_tick + 2 - current_tick(), 24);
+    advance_ticks(release_tick + 2 - current_tick(), level == 0 ? 24 : 4);
     wait_quiet(100);
   endtask
 
@@ -1439,14 +1485,222 @@ module crs_tb;
       set_band(b * 32, 10000 + 1000 * b, 4, 1);
       set_band(b * 32 + 1, 50000 + 1000 * b, 0, 1);
     end
+    rotation_groups();
+    checkpoint();
     full_banks();
     checkpoint();
     stale_cancels();
     checkpoint();
     handle_leak();
     checkpoint();
-    held_release();
+    // one bank on each lane
+    held_release(0);
     checkpoint();
+    clear_bank(num_banks / 2);
+    held_release(num_banks / 2);
+    checkpoint();
+    unlink_races();
+    checkpoint();
+  endtask
+
+  // Full banks with one free handle in each group of 16, at a different offset in every
+  // group: the refill must take them in rotation, so no add passes over a free handle.
+  task automatic rotation_groups();
+    for (int i = 0; i < 255; i++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        if (i % 2 == 0) begin
+          void'(send_stop(b * 32, 0, 31));
+        end else begin
+          void'(send_gat(b * 32 + 2, current_tick() + 100000 + i));
+        end
+      end
+    end
+    wait_acks(40000);
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        for (int group = 0; group < 16; group++) begin
+          int offset;
+          crs_order o;
+          offset = round == 0 ? group : 15 - group;
+          if (group * 16 + offset == 255) begin
+            offset = 14;
+          end
+          o = model.current[b][group * 16 + offset];
+          if (o == null || o.done()) begin
+            fail($sformatf("rotation: handle %0d of bank %0d is not live", group * 16 + offset, b));
+          end else begin
+            send_cancel(o.handle(), o.generation[11:0]);
+          end
+        end
+      end
+      wait_quiet(100);
+      model.settle();
+      for (int i = 0; i < 16; i++) begin
+        for (int b = 0; b < num_banks; b++) begin
+          void'(send_gat(b * 32 + 2, current_tick() + 100000 + i));
+        end
+      end
+      wait_acks();
+      for (int b = 0; b < num_banks; b++) begin
+        if (model.live_count(b) != 255) begin
+          fail($sformatf("rotation round %0d: bank %0d holds %0d orders after the refill, expected 255", round, b,
+                         model.live_count(b)));
+        end
+      end
+    end
+    for (int b = 0; b < num_banks; b++) begin
+      clear_bank(b);
+    end
+  endtask
+
+  // Wheel unlinks that meet an insert of the same order, in every bank. The tick stays
+  // short of the orders' release times, so a cancelled handle can only come back through
+  // its unlink.
+  task automatic unlink_races();
+    // the adds that follow the cancels rest on buy level 31
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32, level_price(b * 32, 0) - 1);
+      clear_bank(b);
+    end
+    for (int target = 0; target < num_banks; target++) begin
+      for (int round = 0; round < 4; round++) begin
+        insert_unlink_race(target, round / 2, round % 2);
+      end
+      for (int first = 3; first < 7; first++) begin
+        reinsert_unlink_race(target, first);
+      end
+      clear_bank(target);
+    end
+  endtask
+
+  // GATs far ahead until the bank holds count orders
+  function automatic void fill_far(int bank, int count);
+    for (int i = model.live_count(bank); i < count; i++) begin
+      void'(send_gat(bank * 32 + 11, current_tick() + 100000 + i));
+    end
+  endfunction
+
+  // Cancels until the bank holds count orders.
+  task automatic trim_bank(int bank, int count);
+    int live;
+    live = model.live_count(bank);
+    for (int l = 0; l < 255 && live > count; l++) begin
+      crs_order o;
+      o = model.current[bank][l];
+      if (o != null && !o.done()) begin
+        send_cancel(o.handle(), o.generation[11:0]);
+        live--;
+      end
+    end
+    wait_quiet(100);
+    model.settle();
+  endtask
+
+  // The wheel has reached the tick once an order due then has left.
+  task automatic reach_tick(int bank, longint tick);
+    bit [31:0] probe_tag;
+    time_ns = tick * TICK_NS;
+    probe_tag = send_gat(bank * 32 + 9, tick);
+    wait_order_released(probe_tag, 100000);
+  endtask
+
+  // Every cancelled handle must be free again: the bank takes orders up to all of its
+  // 255 handles.
+  task automatic expect_refill(int bank, string what);
+    wait_quiet(100);
+    model.settle();
+    fill_far(bank, 255);
+    wait_acks();
+    if (model.live_count(bank) != 255) begin
+      fail($sformatf("%s: bank %0d holds %0d orders after the refill, expected 255", what, bank,
+                     model.live_count(bank)));
+    end
+  endtask
+
+  // A cancel of a timed order whose insert waits behind the sweep of a full slot of the
+  // same wheel level (0 or 1). The slot holds orders of the other banks, due when swept.
+  // A round with one more order in the slot shifts the insert's place in the level's queue.
+  task automatic insert_unlink_race(int target, int level, int extra);
+    longint sweep_tick;
+    longint count;
+    bit [31:0] tag;
+    int other;
+    other = (target + 1) % num_banks;
+    trim_bank(target, 253);
+    fill_far(target, 253);
+    if (level == 0) begin
+      if (current_tick() % 256 > 200) begin
+        reach_tick(other, (current_tick() / 256 + 1) * 256);
+      end
+      sweep_tick = current_tick() + 10;
+    end else begin
+      sweep_tick = (current_tick() / 256 + 1) * 256;
+      if (sweep_tick % 65536 == 0) begin
+        sweep_tick = sweep_tick + 256;
+      end
+    end
+    for (int i = 0; i < 60 + extra; i++) begin
+      void'(send_gat(((target + 1 + i % (num_banks - 1)) % num_banks) * 32 + 12, sweep_tick));
+    end
+    wait_acks();
+    if (level == 1) begin
+      reach_tick(other, sweep_tick - 1);
+    end
+    count = release_count;
+    time_ns = sweep_tick * TICK_NS;
+    wait_release_count(count + 1, 4000);
+    tag = send_gat(target * 32 + 13, sweep_tick + (level == 0 ? 5 : 261));
+    wait_acks();
+    cancel_tag(tag);
+    expect_refill(target, $sformatf("cancel behind a wheel insert at level %0d", level));
+  endtask
+
+  // Cancels of orders that a level-1 sweep moves down while the sweep of a full slot holds
+  // level 0, so that their re-inserts wait. The slot of level 1 holds, in this order,
+  // orders of the other banks for the next tick, one order due at once whose release shows
+  // where the sweep is, and eight orders of the target bank. While level 0 is held, two
+  // neighbours among these are cancelled, the later one first. Over the rounds the cancels
+  // meet an order taken out of the slot but not yet handed to its bank, and re-inserts that
+  // wait. Adds follow that may take a freed handle.
+  task automatic reinsert_unlink_race(int target, int first);
+    longint wrap;
+    bit [31:0] tags [$];
+    bit [31:0] marker_tag;
+    int other;
+    other = (target + 1) % num_banks;
+    wrap = (current_tick() / 256 + 1) * 256;
+    if (wrap % 65536 == 0) begin
+      wrap = wrap + 256;
+    end
+    trim_bank(target, 255 - 8);
+    fill_far(target, 255 - 8);
+    for (int i = 0; i < 60; i++) begin
+      void'(send_gat(((target + 1 + i % (num_banks - 1)) % num_banks) * 32 + 12, wrap + 1));
+    end
+    wait_acks();
+    cycles(40);
+    marker_tag = send_gat(other * 32 + 13, wrap);
+    wait_acks();
+    cycles(40);
+    for (int i = 0; i < 8; i++) begin
+      tags.push_back(send_gat(target * 32 + 14, wrap + 3));
+    end
+    wait_acks();
+    reach_tick(other, wrap - 1);
+    time_ns = wrap * TICK_NS;
+    wait_order_released(marker_tag, 4000);
+    time_ns = (wrap + 1) * TICK_NS;
+    cycles(60);
+    cancel_tag(tags[first]);
+    cancel_tag(tags[first - 1]);
+    cycles(40);
+    for (int i = 0; i < 3; i++) begin
+      void'(send_stop(target * 32, 0, 31));
+    end
+    expect_refill(target, "cancel during a cascade");
+    reach_tick(other, wrap + 4);
+    wait_quiet(100);
+    model.settle();
   endtask
 
   function automatic void fill_bank(int bank, int count);
@@ -1598,12 +1852,12 @@ module crs_tb;
     end
   endtask
 
-  // A time release held back by lane 0 must not release a reused handle.
-  task automatic held_release();
-    int bank;
+  // A time release held back by its lane must not release a reused handle.
+  task automatic held_release(int bank);
+    int lane;
     longint release_tick;
     crs_order o;
-    bank = 0;
+    lane = bank >= num_banks / 2 ? 1 : 0;
     release_tick = current_tick() + 3;
     fill_bank(bank, 55);
     for (int i = 0; i < 200; i++) begin
@@ -1611,7 +1865,7 @@ module crs_tb;
     end
     wait_acks(40000);
     model.lateness_on = 0;
-    lane_hold[0] = 1;
+    lane_hold[lane] = 1;
     time_ns = (release_tick + 1) * TICK_NS;
     cycles(400);
     for (int l = 0; l < 255; l += 4) begin
@@ -1633,7 +1887,7 @@ module crs_tb;
       end
     end
     cycles(200);
-    lane_hold[0] = 0;
+    lane_hold[lane] = 0;
     wait_quiet(200);
   endtask
 
