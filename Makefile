@@ -218,6 +218,15 @@ $(BUILD)/final/crs.gds: $(BUILD)/final/crs.odb flow/gds.py
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
+# LAYOUT PICTURE
+# The picture in the README: the final layout drawn from its DEF, scaled to
+# 600 pixels across.
+.PHONY: layout-picture
+
+layout-picture: $(BUILD)/final/crs.odb flow/picture.tcl
+	LAYOUT_DEF=$(BUILD)/final/crs.def LAYOUT_IMAGE=$(BUILD)/final/crs.png $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/crs.png -resize 600x -colors 128 doc/images/layout.png
+
 # SIGN-OFF
 # The whole run, on the netlist, the final DEF and the GDS that
 # signoff/crs.toml names, with its figures recorded in runs/signoff.csv, then
