@@ -122,10 +122,14 @@ record in runs/.
        outline is 63% utilized, and the north row needs 306 of 308 um.
      - serious
      - Halos counted as the area that they cover, and the outline derived by
-       the floorplan script. At four banks the rows are staggered, each with
-       one slot RAM pair, in a die of 290.1 x 181.2 um at 58.06%. The fix
+       the floorplan script from the scan-inserted cell area at 58%. At four
+       banks the rows are staggered, each with one slot RAM pair. On the
+       frozen RTL: die 291.5 x 182.3 um, 58.00% at the floorplan; the routed
+       layout of run 016 has 0 overflow and 0 router violations. The fix
        first planned was a die of about 331 x 207 um for eight banks.
-     - runs/004 (staggered rows), runs/011 (outline and utilization)
+     - runs/004 (staggered rows), runs/015 (outline at the freeze),
+       runs/016 (routed), ``make check-layout`` (utilization after placement
+       and routing)
    * - R12
      - 3,700 flops per bank with a hold multiplexer on each scan flop, and the
        band and trigger read multiplexers, come to about 9,200 cells before
@@ -133,17 +137,20 @@ record in runs/.
      - serious
      - Clock gates from synthesis on enabled registers of 16 bits or more,
        one bank synthesized first, ``NUM_BANKS`` set from the first
-       synthesis. A bank came to 23,495 cells, so ``NUM_BANKS`` is 4.
-     - runs/003 (one bank, four and eight banks)
+       synthesis. A bank came to 23,495 cells, so ``NUM_BANKS`` is 4; the
+       block at four banks is 111,280 cells (buffers and ties aside) and
+       25,965 flops, and 129,530 placed cells after routing.
+     - runs/003 (one bank, four and eight banks), runs/016
    * - R13
      - The fakeram inputs need 50 ps of hold, and 3,700 SRAM inputs at
        several buffers each could add over 10,000 cells.
      - serious
      - SRAM clock pins on the register tree, each on a leaf buffer beside
-       the nearest register leaf. Hold cells are counted after the tree:
-       4,626 at repair and 294 at global route, of which 264 pad SRAM
-       inputs and 3,079 scan links.
-     - runs/012, runs/013
+       the nearest register leaf. Hold cells are counted at each stage by
+       the endpoints that they pad: 4,145 after the tree, 730 at global
+       route and 2,543 on the routed wires (eco stage), 7,418 in all, of
+       which 369 pad SRAM inputs and 5,265 scan links.
+     - runs/013, runs/016
    * - S1
      - Unlinks of two neighbouring wheel orders each hold an entry that the
        other needs in the table of entries in flight, and both wait for ever.

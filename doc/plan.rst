@@ -1068,6 +1068,11 @@ Power
      - straps over logic and macros
      - 0.288
      - 5.4
+   * - M7
+     - vertical
+     - straps between M6 and M8
+     - 0.544
+     - 10
    * - M8
      - horizontal
      - supply pins
@@ -1079,8 +1084,12 @@ Power
      - 1.6
      - 20
 
-M7 is left to signals, so stacked vias join M5 to M8 and M6 to M9 where they
-cross. The SRAMs get the denser M5 straps because each draws 2.5 mW from a
+Each layer from M5 up joins only the next one, with V6 and V7 cuts on a
+78 nm pitch and V8 cuts on 114 nm. A first grid left M7 to signals and
+joined M5 to M8 and M6 to M9 by via stacks; their landing pads on M6 and M7
+were 1.6 um wide against the 0.64 um that those layers allow, and sign-off
+DRC failed on them (runs/014). The M7 straps take about 13% of the M7
+tracks. The SRAMs get the denser M5 straps because each draws 2.5 mW from a
 small area. The SRAM grid is split by orientation, with a halo only on the
 pin edge (west for R0, east for MY). A halo on every side cut the straps of
 the neighbour where macros stand 0.5 um apart, and left M4 bars of the link
