@@ -1,5 +1,5 @@
-Placement runs
-==============
+Runs
+====
 
 Each row is one run of the flow on a synthesized netlist, judged at the slow
 corner with the functional SDC and ideal clocks. Hold, overflow and DRC wait
@@ -9,7 +9,9 @@ beside this table.
 
 From run 012 on, a row is a routed run: WNS and TNS are at the slow corner
 on extracted wires, hold is the worst of both modes at both corners, and
-area is after routing, without the fill.
+area is after routing, without the fill. A figure marked sign-off comes
+from the sign-off command's own extraction. Record 015 declares the RTL
+freeze and is not a run of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,22 @@ area is after routing, without the fill.
      - 0 (1 edge over the adjusted capacity)
      - 0
      - 34,224
+   * - `014 <014_first_signoff.rst>`_
+     - 111,740 cells, 25,965 flops, four banks (commit ``06ed21b``)
+     - GDS and the whole sign-off run
+     - +22.7 (sign-off)
+     - 0.0
+     - +4.7 FF (sign-off)
+     - 0
+     - 0 by the router; 2,379 sign-off markers on the power grid
+     - 34,418
+   * - `016 <016_grid_and_eco.rst>`_
+     - 111,280 cells, 25,965 flops, four banks (frozen RTL, commit
+       ``56dd132``)
+     - GDS with the eco stage, and the whole sign-off run
+     - +11.1
+     - 0.0
+     - +11.5 FF
+     - 0 (2 edges over the adjusted capacity)
+     - 0 by the router
+     - 34,760
