@@ -218,6 +218,32 @@ $(BUILD)/final/crs.gds: $(BUILD)/final/crs.odb flow/gds.py
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
+# HAND-OFF VIEWS
+# The views that chip integration takes: the abstract, a timing model for
+# each corner, the netlist, the parasitics and the constraints of both
+# modes. Each corner's model is written in a session of its own, and the
+# slow corner's session also writes the views that have no corner.
+.PHONY: views
+
+VIEWS = $(BUILD)/views
+SHARED_VIEWS = $(addprefix $(VIEWS)/crs,.lef .v .spef _func.sdc _shift.sdc)
+VIEW_MODELS = $(foreach corner,SS TT FF,$(VIEWS)/crs_$(corner).lib)
+
+views: $(VIEW_MODELS) $(SHARED_VIEWS)
+
+$(VIEWS)/inputs.sha: $(BUILD)/final/crs.odb FORCE
+	$(call stamp,$(addprefix $(BUILD)/final/crs,.odb .v .spef) $(SDC_FILES) flow/config.tcl flow/timing.tcl flow/views.tcl,$(PNR_SETTINGS) $(FLOW_HOME))
+
+# $(call view_session,CORNER)
+view_session = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) VIEW_CORNER=$(1) $(PNR) flow/views.tcl \
+	> $(VIEWS)/views_$(1).log 2>&1 || { tail -20 $(VIEWS)/views_$(1).log; exit 1; }
+
+$(VIEWS)/crs_SS.lib $(SHARED_VIEWS) &: $(VIEWS)/inputs.sha
+	$(call view_session,SS)
+
+$(VIEWS)/crs_TT.lib $(VIEWS)/crs_FF.lib: $(VIEWS)/crs_%.lib: $(VIEWS)/inputs.sha
+	$(call view_session,$*)
+
 # LAYOUT PICTURE
 # The picture in the README: the final layout drawn from its DEF, scaled to
 # 600 pixels across.

@@ -188,31 +188,43 @@ activity has not been measured yet.
 Hand-off views
 --------------
 
-The Makefile builds each view from the checkout, for the base and the ECO
-revision.
+``make views`` writes each view from the final layout into
+``build/crs/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
    * - GDS
-     - the routed block, cells and macros merged
+     - ``final/crs.gds``
+     - the routed block, cells merged, SRAMs as empty cells
    * - LEF
-     - outline, pins with their layers, obstructions on M1 to M7, supply
-       straps on M8 and M9
+     - ``crs.lef``
+     - outline 291.546 x 182.250 um, 706 signal pins on M4 to M7, VDD and
+       VSS on the M8 and M9 straps, M1 to M7 blocked over the whole block
    * - Liberty
-     - timing model of the ports, at the slow and fast corners, in functional
-       and shift modes
+     - ``crs_SS.lib``, ``crs_TT.lib``, ``crs_FF.lib``
+     - timing model of the ports in the functional mode, one corner a file,
+       each written in a session with only that corner's libraries
    * - netlist
-     - the scan-inserted, routed netlist
+     - ``crs.v``
+     - the scan-inserted, routed netlist without fill
    * - SPEF
-     - parasitics of the routed block, per corner
+     - ``crs.spef``
+     - parasitics of the routed block from the flow's extraction
    * - SDC
-     - constraints by mode (functional and shift), as used for sign-off
+     - ``crs_func.sdc``, ``crs_shift.sdc``
+     - constraints by mode, as the layout was timed
 
-The SRAM timing comes from typical-only models at every corner, so figures
-that rest on them are estimates.
+The models are timed from the functional constraints without their
+driving cell, with the block's 5% derates and routed parasitics. A top that
+applies its own derates to the block's arcs counts them twice. Arcs that a
+path exception with ``-to`` bounds (the two clocks' crossings) are left out
+of the models, and the scan ports, held constant in the functional mode,
+have no arcs. The SRAM timing comes from typical-only models at every
+corner, so figures that rest on them are estimates.
 
 Register port handshake
 -----------------------

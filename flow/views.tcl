@@ -1,0 +1,123 @@
+source flow/config.tcl
+source flow/timing.tcl
+set_thread_count $thread_count
+
+# CORNER
+# Each corner's model is written in a session of its own, with only that
+# corner's cell libraries read. With several corners loaded, a fast model
+# takes the slow corner's delays and hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+  error "VIEW_CORNER is $corner, not one of SS, TT and FF"
+}
+set corner_libs [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}]
+foreach lib [concat $corner_libs $macro_libs] {
+  read_liberty $lib
+}
+
+set ::clock_tree_built 1
+read_db $build_dir/final/$design.odb
+set views $build_dir/views
+file mkdir $views
+
+# MODEL CONSTRAINTS
+# The model is timed from a copy of the functional constraints without the
+# driving cell on the inputs, because the top drives the ports with its own
+# cells and a model can count that driver's delay into every arc.
+set model_sdc_dir $views/model_sdc_$corner
+file mkdir $model_sdc_dir
+file copy -force $sdc_file $model_sdc_dir
+
+set handle [open [file join [file dirname $sdc_file] crs_common.sdc]]
+set common_lines [split [read -nonewline $handle] "\n"]
+close $handle
+set model_lines [lsearch -all -inline -not -regexp $common_lines {^\s*set_driving_cell\s}]
+if {[llength $common_lines] - [llength $model_lines] != 1} {
+  error "the common constraints should hold exactly one set_driving_cell line"
+}
+set handle [open $model_sdc_dir/crs_common.sdc w]
+puts $handle [join $model_lines "\n"]
+close $handle
+
+# MODES
+# The slow corner's session also writes the constraints of both modes, as
+# given, besides the model's own.
+if {$corner eq "SS"} {
+  read_modes
+}
+read_sdc -mode model $model_sdc_dir/[file tail $sdc_file]
+define_scene model -mode model -liberty [concat $corner_libs $macro_libs]
+read_spef $build_dir/final/$design.spef
+
+# TIMING MODEL
+set model $views/${design}_$corner.lib
+write_timing_model -scene model -library_name ${design}_$corner $model
+
+# The model is written with 0.70 V and 25 C at every corner, so the voltage
+# and temperature of the corner's own cell libraries are put in.
+set handle [open [lsearch -inline $corner_libs *_SEQ_RVT_*]]
+set header [read $handle 4096]
+close $handle
+regexp {nom_voltage\s*:\s*([0-9.]+)} $header -> voltage
+regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $header -> temperature
+set handle [open $model]
+set text [read $handle]
+close $handle
+set count [regsub {nom_voltage : [^;]*;} $text "nom_voltage : $voltage;" text]
+incr count [regsub {nom_temperature : [^;]*;} $text "nom_temperature : $temperature;" text]
+incr count [regsub {voltage_map\("VDD", [^)]*\)} $text "voltage_map(\"VDD\", $voltage)" text]
+if {$count != 3} {
+  error "$model lacks its voltage or temperature"
+}
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+
+# VIEWS WITHOUT A CORNER
+# Written in the slow corner's session alone, so that sessions of the three
+# corners never write the same file.
+if {$corner eq "SS"} {
+  # CONSTRAINTS BY MODE
+  write_sdc -mode func $views/${design}_func.sdc
+  write_sdc -mode shift $views/${design}_shift.sdc
+
+  # NETLIST AND PARASITICS
+  # The final netlist already leaves out the filler cells. The copies take
+  # the time of writing, so that make sees them as new.
+  foreach view [list $design.v $design.spef] {
+    file copy -force $build_dir/final/$view $views
+    file mtime $views/$view [clock seconds]
+  }
+
+  # ABSTRACT
+  # The block owns M1 to M7 over its whole area, so those layers are blocked
+  # whole, and the top reaches the supply pins on M8 and M9. The abstract
+  # also blocks the implant layers, M8 and M9, and those obstructions are
+  # dropped, since on M8 and M9 they would cover the supply pins.
+  set abstract $views/abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set handle [open $abstract]
+  set abstract_lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  file delete $abstract
+
+  set lef_lines {}
+  set in_obstruction 0
+  set keep 1
+  foreach line $abstract_lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set keep 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set keep [regexp {^M[1-7]$} $layer]
+    }
+    if {$keep} {
+      lappend lef_lines $line
+    }
+  }
+  set handle [open $views/$design.lef w]
+  puts $handle [join $lef_lines "\n"]
+  close $handle
+}
