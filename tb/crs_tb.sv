@@ -975,6 +975,10 @@ module crs_tb;
     checkpoint();
     every_row();
     checkpoint();
+    full_list_cancel();
+    checkpoint();
+    pending_marks();
+    checkpoint();
   endtask
 
   // Trades on every instrument side of every bank while the walkers still drain a long
@@ -1051,6 +1055,94 @@ module crs_tb;
       cancel_tag(tags[i]);
     end
     wait_quiet(60);
+  endtask
+
+  // Every handle of a bank in one list, and a cancel of the last order soon after the trade
+  // that drains it: the cancel is accepted and every order ahead of it leaves. The second
+  // round starts the list half a bank further on, so that each handle rests well ahead of
+  // the cancelled order in one of the rounds.
+  task automatic full_list_cancel();
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] last_tags [MAX_BANKS];
+      for (int b = 0; b < num_banks; b++) begin
+        send_price(b * 32, level_price(b * 32, 0) - 1);
+      end
+      if (round == 1) begin
+        for (int i = 0; i < 128; i++) begin
+          for (int b = 0; b < num_banks; b++) begin
+            void'(send_gat(b * 32 + 11, current_tick() + 100000 + i));
+          end
+        end
+        wait_acks(40000);
+        for (int b = 0; b < num_banks; b++) begin
+          clear_bank(b);
+        end
+      end
+      cycles(8);
+      for (int i = 0; i < 255; i++) begin
+        for (int b = 0; b < num_banks; b++) begin
+          if (model.live_count(b) + i < 255) begin
+            last_tags[b] = send_stop(b * 32, 0, 5);
+          end
+        end
+      end
+      wait_acks(40000);
+      cycles(10);
+      for (int b = 0; b < num_banks; b++) begin
+        send_price(b * 32, level_price(b * 32, 5));
+      end
+      cycles(12);
+      for (int b = 0; b < num_banks; b++) begin
+        cancel_tag(last_tags[b]);
+      end
+      wait_quiet(100);
+      model.settle();
+    end
+  endtask
+
+  // A trade that waits for the busy walker leaves a mark on its side. A trade of another
+  // instrument that follows must be walked to its own crossing only, so the stop at level
+  // 12 rests.
+  task automatic pending_marks();
+    bit [31:0] resting [MAX_BANKS];
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32, level_price(b * 32, 0) - 1);
+      send_price(b * 32 + 21, level_price(b * 32 + 21, 0) - 1);
+    end
+    cycles(8);
+    for (int i = 0; i < 64; i++) begin
+      for (int b = 0; b < num_banks; b++) begin
+        void'(send_stop(b * 32, 0, i / 8));
+      end
+    end
+    for (int b = 0; b < num_banks; b++) begin
+      void'(send_stop(b * 32 + 21, 0, 2));
+      resting[b] = send_stop(b * 32 + 21, 0, 12);
+    end
+    wait_acks();
+    cycles(10);
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32, top_price(b * 32));
+    end
+    cycles(20);
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32 + 20, top_price(b * 32 + 20) + 1);
+    end
+    cycles(10);
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32 + 21, level_price(b * 32 + 21, 3));
+    end
+    wait_quiet(100);
+    model.settle();
+    for (int b = 0; b < num_banks; b++) begin
+      crs_order o;
+      o = order_of(resting[b]);
+      if (o == null || o.done()) begin
+        fail($sformatf("pending marks: the stop at level 12 of bank %0d did not rest", b));
+      end
+      cancel_tag(resting[b]);
+    end
+    wait_acks();
   endtask
 
   // After a spike the price falls back; stops added while the walker drains must rest.
@@ -1655,6 +1747,34 @@ module crs_tb;
     expect_refill(target, $sformatf("cancel behind a wheel insert at level %0d", level));
   endtask
 
+  // Frees handles 193 to 200 of a full bank, with handle 201 allocated last, so that the
+  // next eight adds take them in order and the races below reach the top group of handles.
+  task automatic free_top_handles(int bank);
+    fill_far(bank, 255);
+    wait_acks();
+    cancel_local(bank, 201);
+    wait_quiet(100);
+    model.settle();
+    fill_far(bank, 255);
+    wait_acks();
+    if (model.last_allocated[bank] != 201) begin
+      fail($sformatf("bank %0d took handle %0d, expected 201, the only free one", bank, model.last_allocated[bank]));
+    end
+    for (int l = 193; l <= 200; l++) begin
+      cancel_local(bank, l);
+    end
+    wait_quiet(100);
+    model.settle();
+  endtask
+
+  function automatic void cancel_local(int bank, int local_handle);
+    crs_order o;
+    o = model.current[bank][local_handle];
+    if (o != null && !o.done()) begin
+      send_cancel(o.handle(), o.generation[11:0]);
+    end
+  endfunction
+
   // Cancels of orders that a level-1 sweep moves down while the sweep of a full slot holds
   // level 0, so that their re-inserts wait. The slot of level 1 holds, in this order,
   // orders of the other banks for the next tick, one order due at once whose release shows
@@ -1672,8 +1792,7 @@ module crs_tb;
     if (wrap % 65536 == 0) begin
       wrap = wrap + 256;
     end
-    trim_bank(target, 255 - 8);
-    fill_far(target, 255 - 8);
+    free_top_handles(target);
     for (int i = 0; i < 60; i++) begin
       void'(send_gat(((target + 1 + i % (num_banks - 1)) % num_banks) * 32 + 12, wrap + 1));
     end
