@@ -182,8 +182,9 @@ to the block's and belongs to the chip's budget. Landing on each M9 strap at lea
 every 50 um keeps the part along the strap under 2 mV (estimate).
 
 The block draws about 63 mW by an estimate at default activity (runs/005),
-40 mW of it in the 16 SRAM macros at 2.5 mW each. The power at the workload's
-activity has not been measured yet.
+40 mW of it in the 16 SRAM macros at 2.5 mW each. Sign-off measured 116.3 mW at the
+typical corner on the workload's activity (run 016), with the SRAMs' share an
+estimate.
 
 Hand-off views
 --------------

@@ -1099,8 +1099,9 @@ The static drop must stay within 2% of the supply on each rail, 12.6 mV at
 0.63 V at the slow corner. The supply is fed over the M9 straps. The router's
 grid analysis on the placed layout of run 005, with 2.5 mW on each of the 16
 SRAMs and the cells at default activity (63 mW in all), gave the estimates
-below. Sign-off measures the drop on the routed layout with the workload's
-activity, and that has not been run yet.
+below. Sign-off measured the drop on the routed layout of run 016 with the
+workload's activity (116.3 mW at the typical corner): 0.93% on VDD and 0.87%
+on VSS, at the slot RAM of wheel level 2. The SRAMs' share is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1117,6 +1118,9 @@ Late changes
 
 Two changes go in by ECO on the routed database, cancel wins and close cutoff.
 The base layout is prepared for both. The priority select to release path
-keeps at least 60 ps of slack, spare gates stand in each bank and at the
-ingress reject logic, and ``CONTROL`` bit 0 and reject code 10 are reserved.
+should keep at least 60 ps of slack; in run 016 the selection keeps 102.9 ps
+and the release load 153.4 ps, while the head row read into the find-first
+registers has 48.1 ps, so the compare belongs after those registers. Spare
+gates stand in each bank and at the ingress reject logic, and ``CONTROL``
+bit 0 and reject code 10 are reserved.
 The integration notes describe the ECO plan in their section "ECO plan".
