@@ -85,6 +85,9 @@ The clock slew lines read N/A: the SDC sets no slew limit on clock paths,
 so only the command's 60 ps at TT applies, and it passes. The figures of
 this run stand in ``runs/signoff.csv``.
 
-Not covered by this run: the bench cases of commit ``d873c86``, which came
-after it. A run of bench, coverage, mutants and gatesim alone on that commit
-is recorded below when it has finished.
+The bench cases of commit ``d873c86`` came after this run. On that commit,
+``signoff run --only bench,coverage,mutants,gatesim`` passed all four checks
+(24 minutes): 11 of 11 runs, lines 99.4% and branches 99.1%, gate simulation
+of both netlists, and mutants 29 of 30 over all modules and 20 of 20 in
+control logic. The one survivor is a bank clock gate's test enable stuck at
+1, which changes only power and cannot be seen at the ports.
