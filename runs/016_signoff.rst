@@ -65,8 +65,8 @@ DRC reads a sample: the deck ran on 114 of the die's 570 windows, and 80,280
 markers lie in 15 rules that the kit's stock blocks break too, which the
 command does not judge. No marker of a judged rule was found; the grid's
 markers of run 014 are gone. The DRC check alone with another draw of
-windows (``signoff run --only drc --seed 2``) passed as well, 3 of 3 items,
-in 20 minutes.
+windows passed as well, 3 of 3 items each: ``--seed 2`` in 20 minutes and
+``--seed 3`` in 16. Windows outside the three draws are unchecked.
 
 Own checks
 ----------
