@@ -186,6 +186,14 @@ close $report
 # functional constraints hold scan_en at 0, so repair sees no slew on this
 # tree and once shrank its buffers to BUFx2 (0.421 ns at scan enable pins
 # over the banks, against 0.32). The tree is therefore dont_touch.
+# The leaf buffers sit among their loads, but the upper levels span the
+# spine and the banks: with BUFx4f there, the slow corner's slew reached
+# 0.351 ns at two level-1 buffer inputs (run 018), so the upper levels take
+# BUFx12f.
+set upper_buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+if {$upper_buffer_master eq "NULL"} {
+  error "BUFx12f_ASAP7_75t_R is not in the libraries"
+}
 proc split_by_location {points size} {
   set groups [expr {([llength $points] + $size - 1) / $size}]
   if {$groups <= 1} {
@@ -241,7 +249,8 @@ while {[llength $loads] > $scan_enable_fanout} {
   set group_index 0
   foreach group [split_by_location $loads $scan_enable_fanout] {
     set net [odb::dbNet_create $block "scan_enable_${level}_$group_index"]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$group_index"]
+    set master [expr {$level == 0 ? $buffer_master : $upper_buffer_master}]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$group_index"]
     [$buffer findITerm Y] connect $net
     lappend enable_tree $buffer $net
     set sum_x 0
