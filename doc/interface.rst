@@ -238,16 +238,18 @@ Reject codes, checked in this order:
      - ``STALE``
      - cancel whose generation differs from the handle's current one
    * - 10
-     - reserved
-     - kept for the close cutoff (rejects market-on-close adds); never sent by
-       this revision
+     - ``CLOSE_CUTOFF``
+     - add of kind 2 (market-on-close) while ``CONTROL`` bit 0 is set. Sent
+       only by the ECO revision, decided after code 3 and ahead of code 4 (see
+       Close cutoff)
    * - 11 to 15
      - reserved
      - never sent
 
-Codes 1 to 3 are decided at the ingress and the others in the bank. A cancel
-with a live handle but a stale generation gets ``STALE``. A cancel whose
-handle is not live gets ``NOT_LIVE`` whatever its generation.
+Codes 1 to 3, and 10 in the ECO revision, are decided at the ingress and the
+others in the bank. A cancel with a live handle but a stale generation gets
+``STALE``. A cancel whose handle is not live gets ``NOT_LIVE`` whatever its
+generation.
 
 Release format
 --------------
@@ -384,8 +386,8 @@ unlisted address returns 0, and a write to it is ignored.
    * - ``0x0004``
      - ``CONTROL``
      - R/W
-     - bit 0 reserved for the close cutoff, reads 0 in this revision; other
-       bits read 0
+     - bit 0 ``CLOSE_CUTOFF`` in the ECO revision (see Close cutoff), reads 0
+       in the base revision. Other bits read 0
    * - ``0x0008``
      - ``STATUS``
      - R, W1C
@@ -438,6 +440,45 @@ a price is refused: the band stays as it was, ``STATUS`` bit 0 is set and
 ``BAND_REFUSED`` counts. A refused commit is still acknowledged. An accepted commit clears the
 instrument's last trade, so that no level counts as crossed until the next
 trade under the new band.
+
+Close cutoff
+~~~~~~~~~~~~
+
+Two revisions of the block are delivered. In the base revision (``crs``)
+``CONTROL`` bit 0 reads 0, a write to it is ignored and reject code 10 is never
+sent. The ECO revision (``crs_eco``) adds the close cutoff described here. The
+rest of this document holds for both.
+
+``CONTROL`` bit 0 is ``CLOSE_CUTOFF``. A write to ``CONTROL`` sets or clears it,
+a read returns it, and the core reset clears it. The other bits of ``CONTROL``
+read 0 and ignore writes. While the bit is set, an add of kind 2
+(market-on-close) that passes the checks for codes 1 to 3 is rejected at the
+ingress with code 10, handle 0 and generation 0. It never reaches a bank, so it
+takes no handle and is not checked for codes 4 to 9. Adds of kind 0 and 1 and
+all cancels, including a cancel of a resting market-on-close order, are handled
+as with the bit clear. Market-on-close orders that rest when the bit is set
+stay and are released as usual. A code 10 reject counts in ``REJECTS``.
+
+The ingress judges an add with the value that the bit holds when the add
+enters its decode stage, in the cycle after the add's transfer unless earlier
+requests still wait there. A write changes the bit in the core at least one
+``reg_clk`` period plus four ``clk`` periods after ``reg_req`` rises, and
+``reg_ack`` rises more than three ``reg_clk`` periods after the change. At the
+pins this gives the following, for a write that sets the bit and for one that
+clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - add transferred on the request port
+     - judged with
+   * - after ``reg_ack`` of the write has risen
+     - the new value
+   * - before ``reg_req`` of the write rises, with the acks of all earlier
+       requests transferred before the add's transfer
+     - the old value
+   * - at any other time
+     - either value
 
 Resets
 ------
@@ -517,6 +558,11 @@ Where requests meet
      - ``req_ready`` falls once that bank's queue (4 requests) is full
    * - ``md_valid`` during reset or initialization
      - ignored, and counted in ``PRICES_DROPPED`` during initialization
+   * - market-on-close add and a write of ``CONTROL`` bit 0 close together
+     - as in Close cutoff. An add transferred after ``reg_ack`` of the write
+       is judged with the new value, one transferred before its ``reg_req``
+       with no earlier request waiting with the old value, and any other add
+       with either
 
 Bank ports
 ----------
