@@ -11,6 +11,7 @@ ECO_BANK_VIEWS ?= $(ECO_BANK_BUILD)/views
 ECO_BANK_GDS ?= $(ECO_BANK_BUILD)/final/crs_bank.gds
 ECO_COPY = build/eco/crs_eco
 ECO_START = $(BUILD)/final/crs.odb
+ECO_SCAN_RECORD = $(BUILD)/scan_stitch/chains.txt
 ECO_SCRIPT = flow/top/eco_close_cutoff.tcl
 
 ECO_RTL_PATCHES = eco/cancel_wins/rtl.patch eco/close_cutoff/rtl.patch
@@ -94,12 +95,12 @@ $(ECO_BUILD)/equivalence/passed: $(ECO_BUILD)/equivalence/inputs.sha
 eco-layout: $(ECO_BUILD)/final/crs.odb
 
 $(ECO_BUILD)/final/inputs.sha: $(ECO_START) $(ECO_BLOCK_LIBS) $(ECO_BLOCK_LEFS) FORCE
-	$(call stamp,$(ECO_START) $(ECO_SCRIPT) $(top_ROUTE_INPUTS) $(ECO_BLOCK_LIBS) $(ECO_BLOCK_LEFS) $(call level_settings,top),$(PNR_SETTINGS) $(FLOW_HOME))
+	$(call stamp,$(ECO_START) $(ECO_SCAN_RECORD) $(ECO_SCRIPT) $(top_ROUTE_INPUTS) $(ECO_BLOCK_LIBS) $(ECO_BLOCK_LEFS) $(call level_settings,top),$(PNR_SETTINGS) $(FLOW_HOME))
 
 $(ECO_BUILD)/final/crs.odb: $(ECO_BUILD)/final/inputs.sha
 	@echo "crs_eco: $(ECO_SCRIPT) on $(ECO_START), log in $(@D)/eco.log"
 	@start=$$(date +%s); \
-	  $(call flow_env,top) BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) \
+	  $(call flow_env,top) BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_SCAN_RECORD=$(ECO_SCAN_RECORD) \
 	    BLOCK_LEFS='$(ECO_BLOCK_LEFS)' BLOCK_LIBS='$(ECO_BLOCK_LIBS)' \
 	    $(PNR) $(ECO_SCRIPT) > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }; \
