@@ -143,6 +143,6 @@ ECO_BANK_SCAN_RECORD = $(or $(wildcard $(ECO_BANK_BUILD)/final/chains.txt),$(wil
 eco-check-scan: $(ECO_BUILD)/final/crs.odb
 	@test -s $(ECO_BUILD)/final/chains.txt || { echo "eco-check-scan: FAIL, no stitch record $(ECO_BUILD)/final/chains.txt"; exit 1; }
 	@test -s $(ECO_BANK_SCAN_RECORD) || { echo "eco-check-scan: FAIL, no stitch record $(ECO_BANK_SCAN_RECORD)"; exit 1; }
-	@$(MAKE) --no-print-directory check-scan BUILD=$(ECO_BUILD) BANK_BUILD=$(ECO_BANK_BUILD) \
+	@$(MAKE) --no-print-directory check-scan CHECKS=$(ECO_BUILD)/checks \
 	  SCAN_TOP_LAYOUT=$(ECO_BUILD)/final/crs.v SCAN_TOP_RECORD=$(ECO_BUILD)/final/chains.txt \
 	  SCAN_BANK_LAYOUT=$(ECO_BANK_BUILD)/final/crs_bank.v SCAN_BANK_RECORD=$(ECO_BANK_SCAN_RECORD)
