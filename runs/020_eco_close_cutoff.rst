@@ -140,8 +140,7 @@ The sign-off lines:
    SIGNOFF PARTIAL crs_eco (not signed off): 2 passed
 
 Its frozen figures are 16 cells added, 2 removed, 0 resized, 0 moved and 82
-nets routed again. Sign-off counts more nets than the flow's 56, since it
-compares every wire of the two layouts. Its frozen start is the base top's
+nets routed again, where the flow destroyed the wires of 56. Its frozen start is the base top's
 final DEF, because sign-off reads a DEF and not the router's own database.
 
 Not run
