@@ -25,7 +25,7 @@ ECO_RTL_FILES := $(ECO_COPY)/rtl/crs_pkg.sv $(addprefix $(ECO_COPY)/,$(filter-ou
 ECO_BLOCK_LIBS = $(foreach corner,SS TT FF,$(ECO_BANK_VIEWS)/crs_bank_$(corner).lib)
 ECO_BLOCK_LEFS = $(ECO_BANK_VIEWS)/crs_bank.lef
 
-.PHONY: eco-copy eco-bench-copy eco-synth eco-synth-equivalence eco-layout eco-gds eco-equivalence eco-check-scan
+.PHONY: eco-copy eco-bench-copy eco-synth eco-synth-equivalence eco-layout eco-gds eco-equivalence eco-check-scan eco-signoff
 
 # PATCHED COPIES
 # The RTL copy serves synthesis and equivalence; the bench copy (tb/ and
@@ -146,3 +146,13 @@ eco-check-scan: $(ECO_BUILD)/final/crs.odb
 	@$(MAKE) --no-print-directory check-scan CHECKS=$(ECO_BUILD)/checks \
 	  SCAN_TOP_LAYOUT=$(ECO_BUILD)/final/crs.v SCAN_TOP_RECORD=$(ECO_BUILD)/final/chains.txt \
 	  SCAN_BANK_LAYOUT=$(ECO_BANK_BUILD)/final/crs_bank.v SCAN_BANK_RECORD=$(ECO_BANK_SCAN_RECORD)
+
+# SIGN-OFF
+# The whole run of the ECO revision on its netlist, DEF and GDS, then the
+# project's scan check on its layout. The ECO bank is signed off at its own
+# level first.
+eco-signoff: eco-copy eco-bench-copy eco-synth eco-gds
+	@status=0; \
+	signoff run signoff/crs_eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_eco || status=1; \
+	$(MAKE) --no-print-directory eco-check-scan || status=1; \
+	exit $$status
