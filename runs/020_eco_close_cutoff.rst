@@ -127,6 +127,9 @@ Checks
      - fails, as it must: chain 27 has 1,728 flops against the record's 1,727
    * - sign-off, ``--only frozen,equiv``
      - SIGNOFF PARTIAL, both passed
+   * - sign-off, ``--only design,bench``, the patched RTL with the patched
+       bench and model
+     - SIGNOFF PARTIAL, both passed (16 of 16 bench items)
 
 The sign-off lines:
 
@@ -143,9 +146,17 @@ Its frozen figures are 16 cells added, 2 removed, 0 resized, 0 moved and 82
 nets routed again, where the flow destroyed the wires of 56. Its frozen start is the base top's
 final DEF, because sign-off reads a DEF and not the router's own database.
 
+The bench's latency run logged the cutoff around both writes:
+
+.. code-block:: text
+
+   close cutoff: CONTROL bit 0 written to 1, 8 of 33 market-on-close adds around the write taken
+   close cutoff: CONTROL bit 0 written to 0, 26 of 34 market-on-close adds around the write taken
+
 Not run
 -------
 
-The whole sign-off run of ``crs_eco`` (bench, timing with sign-off's own
-extraction, DRC, LVS and the rest) has not been made, and the bench patch of
-the close cutoff was not yet part of the copy.
+The whole sign-off run of ``crs_eco`` (coverage, mutants, gate-level
+simulation, timing with sign-off's own extraction, DRC, LVS and the rest) has
+not been made. A start of it was stopped at DRC, which took 6,048 s in the
+base top's whole run.
