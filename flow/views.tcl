@@ -90,13 +90,17 @@ if {$corner eq "SS"} {
   close $handle
   file delete $abstract
 
+  # Owned layers: up to the highest that carries the level's signals or clocks
+  set tech [ord::get_db_tech]
+  set owned_level 0
+  foreach range [list $signal_layers $clock_layers] {
+    set level [[$tech findLayer [lindex [split $range -] end]] getRoutingLevel]
+    set owned_level [expr {max($owned_level, $level)}]
+  }
   set owned {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $owned_level} {
       lappend owned [$layer getName]
-      if {[$layer getName] eq $top_routing_layer} {
-        break
-      }
     }
   }
   set lef_lines {}
