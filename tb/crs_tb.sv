@@ -2977,6 +2977,10 @@ module crs_tb;
       set_band(b * 32 + 1, 32'hFFFF_0000, 15, 1);
       set_band(b * 32 + 2, 0, 0, 1);
     end
+    odd_base_and_other_instrument();
+    handle_cases(0, 178, num_banks - 3, 96, num_banks - 2);
+    engine_and_walker_release(num_banks - 1);
+    checkpoint();
     band_edges();
     checkpoint();
     held_outputs();
@@ -3128,6 +3132,182 @@ module crs_tb;
     end
     wait_quiet(100);
     all_ready();
+  endtask
+
+  // SINGLE CASES
+  // An odd band base keeps its lowest bit, in the price check of an add and in the
+  // levels of a trade. A second trade then walks the sides of its own instrument only:
+  // stops on both sides of another instrument of the bank stay.
+  task automatic odd_base_and_other_instrument();
+    bit [31:0] tags [$];
+    for (int b = 0; b < num_banks; b++) begin
+      set_band(b * 32 + 7, 32'h1235 + 2 * b, 2, 1);
+      set_band(b * 32 + 18, 32'h2000 + 64 * b, 3, 1);
+    end
+    for (int b = 0; b < num_banks; b++) begin
+      void'(send_stop(b * 32 + 7, 0, 3));
+      void'(send_stop(b * 32 + 7, 1, 20));
+      tags.push_back(send_stop(b * 32 + 18, 0, 0));
+      tags.push_back(send_stop(b * 32 + 18, 1, 31));
+    end
+    wait_acks();
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32 + 7, level_price(b * 32 + 7, 3));
+    end
+    wait_quiet(60);
+    for (int b = 0; b < num_banks; b++) begin
+      send_price(b * 32 + 7, level_price(b * 32 + 7, 12));
+    end
+    wait_quiet(60);
+    foreach (tags[i]) begin
+      cancel_tag(tags[i]);
+    end
+    wait_quiet(60);
+    model.settle();
+  endtask
+
+  // Handles from the one after the last allocated up to the one before the target
+  function automatic int rotation_distance(int bank, int target);
+    return ((target - 1 - model.last_allocated[bank]) % 255 + 255) % 255;
+  endfunction
+
+  // Moves the rotation of an empty bank on by count handles.
+  task automatic advance_rotation(int bank, int count);
+    bit [31:0] tags [$];
+    for (int i = 0; i < count; i++) begin
+      tags.push_back(send_gat(bank * 32 + 11, current_tick() + 100000));
+    end
+    wait_acks();
+    foreach (tags[i]) begin
+      cancel_tag(tags[i]);
+    end
+    wait_quiet(100);
+    model.settle();
+  endtask
+
+  // Three empty banks fill side by side. The unlink bank takes orders up to the handle
+  // before its target, the drain bank two lists of one side with its target at the end
+  // of level 1, and the generation bank all but one handle.
+  task automatic handle_cases(int unlink_bank, int unlink_target, int drain_bank, int drain_target,
+                              int generation_bank);
+    int unlink_count;
+    int position;
+    int free_handle;
+    int cleanup;
+    bit [31:0] unlink_tags [$];
+    bit [31:0] tag;
+    crs_order o;
+    if (rotation_distance(unlink_bank, unlink_target) < 3) begin
+      advance_rotation(unlink_bank, 8);
+    end
+    if (rotation_distance(drain_bank, drain_target) > 200) begin
+      advance_rotation(drain_bank, 100);
+    end
+    unlink_count = rotation_distance(unlink_bank, unlink_target);
+    position = rotation_distance(drain_bank, drain_target);
+    free_handle = model.last_allocated[generation_bank];
+    for (int i = 0; i < 255; i++) begin
+      if (i < unlink_count) begin
+        unlink_tags.push_back(send_gat(unlink_bank * 32 + 11, current_tick() + 100000 + i));
+      end
+      void'(send_stop(drain_bank * 32, 0, i <= position ? 1 : 0));
+      if (i < 254) begin
+        void'(send_stop(generation_bank * 32, 0, 31));
+      end
+    end
+    wait_acks(40000);
+    send_price(generation_bank * 32 + 2, 31);
+
+    // Wheel unlinks in flight hold only their own handles: an add right behind the
+    // cancels takes the free handle that the rotation reaches next.
+    if (model.last_allocated[unlink_bank] != unlink_target - 1) begin
+      fail($sformatf("bank %0d allocated up to handle %0d, expected %0d", unlink_bank,
+                     model.last_allocated[unlink_bank], unlink_target - 1));
+    end
+    for (int i = 0; i < 3; i++) begin
+      cancel_tag(unlink_tags[i]);
+    end
+    unlink_tags.push_back(send_gat(unlink_bank * 32 + 11, current_tick() + 100000));
+    wait_acks();
+    if (model.last_allocated[unlink_bank] != unlink_target) begin
+      fail($sformatf("bank %0d took handle %0d behind the unlinks, expected %0d", unlink_bank,
+                     model.last_allocated[unlink_bank], unlink_target));
+    end
+
+    // The walker drains level 0 while the drain target waits at the end of level 1, right
+    // where the rotation comes next. The target is cancelled, and a second cancel of it
+    // is refused. The add that follows must not leave with the walk, whichever handle it
+    // takes.
+    o = model.current[drain_bank][drain_target];
+    if (o == null || o.done() || o.level != 1) begin
+      fail($sformatf("bank %0d: handle %0d holds no stop of level 1", drain_bank, drain_target));
+      return;
+    end
+    send_price(drain_bank * 32, level_price(drain_bank * 32, 1));
+    cycles(40);
+    send_cancel(o.handle(), o.generation[11:0]);
+    send_cancel(o.handle(), o.generation[11:0]);
+    tag = send_gat(drain_bank * 32 + 11, current_tick() + 100000);
+
+    // The one free handle of the generation bank is reused by adds that leave at once,
+    // until its generation has passed 128, so that the upper generation bits cross the
+    // lane. The unlink bank empties meanwhile.
+    cleanup = 3;
+    for (int round = 0; round < 20; round++) begin
+      int generation;
+      generation = model.last_generation[generation_bank][free_handle];
+      if (generation >= 130 && generation < 4095) begin
+        break;
+      end
+      for (int i = 0; i < 20; i++) begin
+        void'(send_stop(generation_bank * 32 + 2, 0, 0));
+        if (cleanup < unlink_tags.size()) begin
+          cancel_tag(unlink_tags[cleanup]);
+          cleanup++;
+        end
+      end
+      wait_acks();
+    end
+    if (model.last_generation[generation_bank][free_handle] < 130) begin
+      fail($sformatf("bank %0d: handle %0d reached generation %0d only", generation_bank, free_handle,
+                     model.last_generation[generation_bank][free_handle]));
+    end
+    while (cleanup < unlink_tags.size()) begin
+      cancel_tag(unlink_tags[cleanup]);
+      cleanup++;
+    end
+    send_price(generation_bank * 32, top_price(generation_bank * 32));
+    wait_quiet(100);
+    cancel_tag(tag);
+    wait_quiet(60);
+    model.settle();
+  endtask
+
+  // The engine and the walker wait for the same release credit, with the lane held: the
+  // engine's release takes it and the walker's waits for the next one. The lane then
+  // takes one release, which frees the bank's credit while the lane is full again.
+  task automatic engine_and_walker_release(int bank);
+    int lane;
+    int instrument;
+    lane = bank >= num_banks / 2 ? 1 : 0;
+    instrument = bank * 32;
+    send_price(instrument + 2, 31);
+    for (int i = 0; i < 12; i++) begin
+      void'(send_stop(instrument, 0, 0));
+    end
+    wait_quiet(60);
+    lane_hold[lane] = 1;
+    send_price(instrument, level_price(instrument, 0));
+    cycles(100);
+    void'(send_stop(instrument + 2, 0, 0));
+    cycles(60);
+    lane_hold[lane] = 0;
+    cycles(1);
+    lane_hold[lane] = 1;
+    cycles(60);
+    lane_hold[lane] = 0;
+    wait_quiet(60);
+    model.settle();
   endtask
 
   // RANDOM
