@@ -180,3 +180,12 @@ freeze and is not a run of the flow.
      - 0 at both levels
      - 0 by the router; sign-off DRC passes on the bank
      - bank 4,284 cells
+   * - `021 <021_top_signoff.rst>`_
+     - as 018; the top's scan enable tree with BUFx12f above its leaves
+     - GDS and the top's whole sign-off run
+     - top +34.1 (sign-off)
+     - 0.0
+     - top +10.6 FF (sign-off)
+     - 0
+     - 0 by the router; sign-off DRC passes on the top
+     - top 6,001 um2 of its own cells
