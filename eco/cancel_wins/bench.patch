@@ -70,7 +70,7 @@ index a351dfa..5f60314 100644
      function void release_seen(int lane, bit [127:0] data, longint cycle);
        observed_release_t r;
 diff --git a/tb/crs_tb.sv b/tb/crs_tb.sv
-index 56b4556..c755b6b 100644
+index 0f82565..69b665f 100644
 --- a/tb/crs_tb.sv
 +++ b/tb/crs_tb.sv
 @@ -139,6 +139,13 @@ module crs_tb;
@@ -291,7 +291,7 @@ index 56b4556..c755b6b 100644
    // WHEEL
    task automatic test_wheel();
      start_core(5 * TICK_NS);
-@@ -3342,6 +3518,11 @@ module crs_tb;
+@@ -3522,6 +3698,11 @@ module crs_tb;
      burst_bank = 0;
      link_multi_cycles = 0;
      link_most_banks = 0;

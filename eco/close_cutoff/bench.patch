@@ -123,7 +123,7 @@ index 5f60314..81ad15f 100644
          16'h0010: return adds;
          16'h0014: return cancels;
 diff --git a/tb/crs_tb.sv b/tb/crs_tb.sv
-index c755b6b..6a5eb9d 100644
+index 69b665f..ca53ee5 100644
 --- a/tb/crs_tb.sv
 +++ b/tb/crs_tb.sv
 @@ -486,6 +486,9 @@ module crs_tb;
