@@ -484,10 +484,12 @@ Where requests meet
    * - case
      - outcome
    * - cancel and release of one order at the same time
-     - the bank decides. If it has already selected the order for release in
-       that cycle or earlier, the release leaves and the cancel gets
-       ``NOT_LIVE``. Otherwise the cancel is accepted and no release follows.
-       Exactly one of the two happens.
+     - the bank decides, as in Cancel wins. If it selected the order for
+       release before it takes the cancel, the release leaves and the cancel
+       gets ``NOT_LIVE``. Otherwise the cancel is accepted and no release
+       follows. In the cycle of the selection the base revision releases the
+       order and the cancel-wins revision accepts the cancel. Exactly one of
+       the two happens.
    * - price and time release of one order together
      - one release leaves, with the reason of the index that reached the bank
        first; the other is dropped
@@ -517,6 +519,81 @@ Where requests meet
      - ``req_ready`` falls once that bank's queue (4 requests) is full
    * - ``md_valid`` during reset or initialization
      - ignored, and counted in ``PRICES_DROPPED`` during initialization
+
+Cancel wins
+~~~~~~~~~~~
+
+Two revisions of the bank are delivered. The base revision (``crs_bank``,
+placed in ``crs``) releases an order that it selects for release in the same
+cycle as it would take a cancel of that order. The cancel-wins revision
+(``crs_bank_eco``, placed in ``crs_eco``) takes the cancel instead. The rest of
+this document holds for both.
+
+A bank selects an order for release in one cycle. The walker selects it when
+it reads the order's record while it drains the order's level, and the bank's
+engine when it takes the order's time release, or a cascade of it, from the
+wheel. The engine decides a cancel in the cycle in which it takes the cancel
+from the bank's request queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the bank would take the cancel
+     - base revision
+     - cancel-wins revision
+   * - before the cycle of the selection
+     - cancel accepted, no release
+     - cancel accepted, no release
+   * - in the cycle of the selection
+     - release, cancel gets ``NOT_LIVE``
+     - cancel accepted, no release
+   * - after the cycle of the selection
+     - release, cancel gets ``NOT_LIVE``
+     - release, cancel gets ``NOT_LIVE``
+
+An accepted cancel is acked with type ``10``, code 0 and the request's handle
+and generation. A cancel with a stale generation gets ``STALE`` in both
+revisions, and the order is released. Exactly one of the release and the
+accepted cancel happens.
+
+At the block's pins the change moves the last cancel that wins by one cycle.
+The figures below hold for a block that holds this one order and nothing else
+in flight (no other request, trade, release or wheel work), with
+``ack_ready``, ``rel0_ready`` and ``rel1_ready`` high. ``C`` is the edge at
+which the cancel transfers on ``req_valid`` and ``req_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - reference edge
+     - release, if it leaves, transfers at
+     - cancel accepted, base revision
+     - cancel accepted, cancel-wins revision
+   * - price
+     - ``M``, the edge at which the trade that crosses the order's level
+       transfers on ``md_valid``
+     - ``R = M + 9``
+     - ``C <= M + 1``
+     - ``C <= M + 2``
+   * - time
+     - ``T``, the first edge that samples ``exchange_time`` in the order's
+       release tick
+     - ``R = T + 20`` or ``R = T + 21``
+     - ``C <= R - 10``
+     - ``C <= R - 9``
+
+Otherwise the order is released at ``R`` and the cancel gets ``NOT_LIVE``.
+
+For the price release, the order's instrument has had a trade since its band
+was committed, and that trade crossed none of the order's levels. For the time
+release, ``exchange_time`` has been in the tick before the release tick for at
+least 300 cycles, so that the wheel has walked it. The time base compares the
+time with the next tick boundary in every second cycle, so ``R`` is ``T + 20``
+or ``T + 21`` depending on the phase of that compare. A cancel at ``C <= T +
+10`` (base) or ``C <= T + 11`` (cancel wins) is always accepted, and one at
+``C >= T + 12`` (base) or ``C >= T + 13`` (cancel wins) always gets
+``NOT_LIVE``. At the edge between, the outcome follows ``R``.
 
 Bank ports
 ----------
