@@ -335,3 +335,5 @@ signoff: bank-synth bank-gds bank-views synth final gds
 # the routed netlist and the early sign-off check; see scripts/ci.sh.
 ci:
 	scripts/ci.sh
+
+include eco/bank.mk
