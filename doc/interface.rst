@@ -485,11 +485,11 @@ Where requests meet
      - outcome
    * - cancel and release of one order at the same time
      - the bank decides, as in Cancel wins. If it selected the order for
-       release before it takes the cancel, the release leaves and the cancel
-       gets ``NOT_LIVE``. Otherwise the cancel is accepted and no release
-       follows. In the cycle of the selection the base revision releases the
-       order and the cancel-wins revision accepts the cancel. Exactly one of
-       the two happens.
+       release before the cancel reached the head of its queue, the release
+       leaves and the cancel gets ``NOT_LIVE``. If it took the cancel first,
+       the cancel is accepted and no release follows. A cancel that waits at
+       the head in the cycle of the selection loses in the base revision and
+       wins in the cancel-wins revision. Exactly one of the two happens.
    * - price and time release of one order together
      - one release leaves, with the reason of the index that reached the bank
        first; the other is dropped
@@ -533,18 +533,23 @@ A bank selects an order for release in one cycle. The walker selects it when
 it reads the order's record while it drains the order's level, and the bank's
 engine when it takes the order's time release, or a cascade of it, from the
 wheel. The engine decides a cancel in the cycle in which it takes the cancel
-from the bank's request queue.
+from the head of the bank's request queue. In the base revision the walker's
+read and the wheel's completions go ahead of a waiting request. In the
+cancel-wins revision a cancel at the head of the queue holds off the walker's
+read of its handle and the completion of its handle until the engine has
+taken it, so the drain and the later completions wait as long as the cancel
+does.
 
 .. list-table::
    :header-rows: 1
 
-   * - the bank would take the cancel
+   * - the cancel reaches the head of the bank's queue
      - base revision
      - cancel-wins revision
-   * - before the cycle of the selection
+   * - and is taken before the cycle of the selection
      - cancel accepted, no release
      - cancel accepted, no release
-   * - in the cycle of the selection
+   * - by the cycle of the selection, and is not yet taken
      - release, cancel gets ``NOT_LIVE``
      - cancel accepted, no release
    * - after the cycle of the selection
