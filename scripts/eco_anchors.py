@@ -9,7 +9,10 @@ import sys
 # the signal is simulated on random register values against the function, and
 # the first that matches, true or inverted, is written out for the ECO script.
 
-VECTORS = 256
+# A signal such as the walker's wish to read is true in under 1% of random
+# states, so enough states are drawn that a net lacking one of its terms
+# differs in dozens of them.
+VECTORS = 16384
 REWIRED = ("walker_want", "completion_idle")
 MASK = (1 << VECTORS) - 1
 SEQUENTIAL = ("SDF", "DFF", "ICG", "TIE", "fakeram")
@@ -178,7 +181,11 @@ def completion_idle():
 
 
 # The walker's wish to read a record, READ being state 2 of the walker and the
-# engine's release states 6 and 10 of its own.
+# engine's release states 6 and 10 of its own. The record read is issued,
+# and the engine reads the wish, only while the engine is idle (0), waits to
+# release (6) or decides a time release (9), and synthesis may give the
+# wish any value in the other states, so they are left out of the
+# comparison, as are the walker's unused codes.
 def walker_want():
     walker_state = [register(f"u_walker.state[{i}]") for i in range(3)]
     engine_state = [register(f"u_engine.state[{i}]") for i in range(5)]
@@ -190,6 +197,7 @@ def walker_want():
 
     def function(q):
         result = 0
+        care = 0
         for vector in range(VECTORS):
             def number(names):
                 return sum(((q[name] >> vector) & 1) << i for i, name in enumerate(names))
@@ -200,7 +208,8 @@ def walker_want():
                      and (credit or credit_in) and not reserved and number(engine_state) not in (6, 10)
                      and count <= 2)
             result |= int(value) << vector
-        return result
+            care |= int(number(walker_state) <= 4 and number(engine_state) in (0, 6, 9)) << vector
+        return result, care
     found_names = found
     return walker_state + engine_state + found + write + read + others, function
 
@@ -229,6 +238,9 @@ def find(netlist, registers, function, generator):
         inverted = "QN" in netlist.instances[instance][1]
         stored[name] = ~outputs[instance] & MASK if inverted else outputs[instance]
     expected = function(stored)
+    care = MASK
+    if isinstance(expected, tuple):
+        expected, care = expected
     candidates = []
     for net in netlist.driver:
         support = netlist.support(net)
@@ -237,9 +249,9 @@ def find(netlist, registers, function, generator):
     matches = []
     for net in sorted(candidates):
         value = netlist.value(net, outputs, {})
-        if value == expected:
+        if (value ^ expected) & care == 0:
             matches.append((net, 1))
-        elif value == ~expected & MASK:
+        elif (value ^ ~expected) & care == 0:
             matches.append((net, 0))
     return matches
 
