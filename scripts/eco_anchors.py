@@ -185,7 +185,11 @@ def completion_idle():
 # and the engine reads the wish, only while the engine is idle (0), waits to
 # release (6) or decides a time release (9), and synthesis may give the
 # wish any value in the other states, so they are left out of the
-# comparison, as are the walker's unused codes.
+# comparison, as are the walker's unused codes. The wish is a conjunction,
+# and synthesis reads some of its terms apart where a consumer has them
+# already. States in which the wheel's room or the found level fails are
+# left out too, so that a net of the other terms is found, whose consumers
+# then all follow the change.
 def walker_want():
     walker_state = [register(f"u_walker.state[{i}]") for i in range(3)]
     engine_state = [register(f"u_engine.state[{i}]") for i in range(5)]
@@ -208,7 +212,8 @@ def walker_want():
                      and (credit or credit_in) and not reserved and number(engine_state) not in (6, 10)
                      and count <= 2)
             result |= int(value) << vector
-            care |= int(number(walker_state) <= 4 and number(engine_state) in (0, 6, 9)) << vector
+            care |= int(number(walker_state) <= 4 and number(engine_state) in (0, 6, 9) and count <= 2
+                        and not (first and not found)) << vector
         return result, care
     found_names = found
     return walker_state + engine_state + found + write + read + others, function

@@ -234,17 +234,6 @@ proc sense {signal wanted} {
   return [dict get $inverses [$net getName]]
 }
 
-# sel ? one : other, for signals of one sense
-proc choose {select one other} {
-  lassign $one one_net one_true
-  lassign $other other_net other_true
-  if {$one_true != $other_true} {
-    set other_net [sense $other $one_true]
-  }
-  return [list [gate AO22x2 SL [list A1 [sense $select 1] A2 $one_net B1 [sense $select 0] B2 $other_net] Y] \
-    $one_true]
-}
-
 # EQUALITY OF TWO HANDLES
 # An XNOR per bit where both have one sense, an XOR where they differ,
 # then two four-input ANDs and one AND.
@@ -303,8 +292,8 @@ set cancel_waiting [gate OA21x2 SL [list A1 [sense $opcode_1 1] A2 [sense $opcod
 # The handle that the walker reads is its current one, or in the first read
 # of a level the head of the first group with a crossed level, from the
 # bottom for a buy row and from the top for a sell row. The cancel's handle
-# is compared with each of them from the registers, and the selection then
-# picks a compare.
+# is compared with each of them from the registers, and a one-hot choice,
+# also from the registers, picks a compare in two gates.
 proc register_handle {prefix} {
   set bits {}
   for {set i 0} {$i < 8} {incr i} {
@@ -314,19 +303,33 @@ proc register_handle {prefix} {
 }
 set current_equal [handle_equal $cancel_handle [register_handle u_walker.current]]
 set group_equal {}
-set group_found {}
 for {set g 0} {$g < 4} {incr g} {
   lappend group_equal [handle_equal $cancel_handle [register_handle u_walker.group_head\[$g\]]]
-  lappend group_found [register_net u_walker.group_found\[$g\]]
+  set found_$g [register_net u_walker.group_found\[$g\]]
 }
-set buy_equal [choose [lindex $group_found 2] [lindex $group_equal 2] [lindex $group_equal 3]]
-set buy_equal [choose [lindex $group_found 1] [lindex $group_equal 1] $buy_equal]
-set buy_equal [choose [lindex $group_found 0] [lindex $group_equal 0] $buy_equal]
-set sell_equal [choose [lindex $group_found 1] [lindex $group_equal 1] [lindex $group_equal 0]]
-set sell_equal [choose [lindex $group_found 2] [lindex $group_equal 2] $sell_equal]
-set sell_equal [choose [lindex $group_found 3] [lindex $group_equal 3] $sell_equal]
-set found_equal [choose [register_net u_walker.row\[0\]] $sell_equal $buy_equal]
-set walker_equal [choose [register_net u_walker.first] $found_equal $current_equal]
+
+# first group with a crossed level, for each side; none found reads no record
+set buy [list [sense $found_0 1] \
+  [gate AND2x2 SL [list A [sense $found_0 0] B [sense $found_1 1]] Y] \
+  [gate AND3x2 SL [list A [sense $found_0 0] B [sense $found_1 0] C [sense $found_2 1]] Y] \
+  [gate AND3x2 SL [list A [sense $found_0 0] B [sense $found_1 0] C [sense $found_2 0]] Y]]
+set sell [list [gate AND3x2 SL [list A [sense $found_3 0] B [sense $found_2 0] C [sense $found_1 0]] Y] \
+  [gate AND3x2 SL [list A [sense $found_3 0] B [sense $found_2 0] C [sense $found_1 1]] Y] \
+  [gate AND2x2 SL [list A [sense $found_3 0] B [sense $found_2 1]] Y] \
+  [sense $found_3 1]]
+set side [register_net u_walker.row\[0\]]
+set first [register_net u_walker.first]
+set picks {}
+for {set g 0} {$g < 4} {incr g} {
+  set pick [gate AO22x2 SL [list A1 [sense $side 1] A2 [lindex $sell $g] B1 [sense $side 0] B2 [lindex $buy $g]] Y]
+  lappend picks [gate AND2x2 SL [list A [sense $first 1] B $pick] Y]
+}
+set pair_low [gate AO22x2 SL [list A1 [lindex $picks 0] A2 [sense [lindex $group_equal 0] 1] \
+  B1 [lindex $picks 1] B2 [sense [lindex $group_equal 1] 1]] Y]
+set pair_high [gate AO22x2 SL [list A1 [lindex $picks 2] A2 [sense [lindex $group_equal 2] 1] \
+  B1 [lindex $picks 3] B2 [sense [lindex $group_equal 3] 1]] Y]
+set with_current [gate AO21x2 SL [list A1 [sense $first 0] A2 [sense $current_equal 1] B $pair_low] Y]
+set walker_equal [list [gate OR2x2 SL [list A $with_current B $pair_high] Y] 1]
 
 # The walker's record read waits while the cancel names its handle. The
 # held and free forms come from two gates, so that neither waits on an
