@@ -331,19 +331,18 @@ set pair_high [gate AO22x2 SL [list A1 [lindex $picks 2] A2 [sense [lindex $grou
 set with_current [gate AO21x2 SL [list A1 [sense $first 0] A2 [sense $current_equal 1] B $pair_low] Y]
 set walker_equal [list [gate OR2x2 SL [list A $with_current B $pair_high] Y] 1]
 
-# The walker's record read waits while the cancel names its handle. The
-# held and free forms come from two gates, so that neither waits on an
-# inverter.
-set walker_free [gate NAND2x2 SL [list A $cancel_waiting B [sense $walker_equal 1]] Y]
-set walker_held [gate AND2x2 SL [list A $cancel_waiting B [sense $walker_equal 1]] Y]
+# The walker's record read waits while the cancel names its handle. A net
+# of the wish in the true sense takes the free form, one in the inverted
+# sense the held form, each made once and only where a net needs it.
+set walker_forms {}
 foreach entry [dict get $eco_anchors walker_want] {
   lassign $entry name true
   set want [net_of $name]
-  if {$true} {
-    set want_new [gate AND2x4 SL [list A $want B $walker_free] Y]
-  } else {
-    set want_new [gate OR2x4 SL [list A $want B $walker_held] Y]
+  if {![dict exists $walker_forms $true]} {
+    dict set walker_forms $true [gate [expr {$true ? "NAND2x2" : "AND2x2"}] SL \
+      [list A $cancel_waiting B [sense $walker_equal 1]] Y]
   }
+  set want_new [gate [expr {$true ? "AND2x4" : "OR2x4"}] SL [list A $want B [dict get $walker_forms $true]] Y]
   move_loads $want $want_new
 }
 
