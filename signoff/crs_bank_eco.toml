@@ -8,12 +8,13 @@ def = "build/crs_bank_eco/final/crs_bank.def"
 gds = "build/crs_bank_eco/final/crs_bank.gds"
 
 # FROZEN
-# The ECO edits the base bank's routed database. The clock tree, the RAMs'
-# places, the ports and pins and the outline stay as they were, and no cell
-# of the start moves. The filler cells are taken out for the edit and
-# placed again.
+# The ECO edits the base bank's routed database, read here from its DEF,
+# since the sign-off tools read an older database format than the router
+# writes. The clock tree, the RAMs' places, the ports and pins and the
+# outline stay as they were, and no cell of the start moves. The filler
+# cells are taken out for the edit and placed again.
 [frozen]
-start = "build/crs_bank/final/crs_bank.odb"
+start = "build/crs_bank/final/crs_bank.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # MODES
