@@ -3,12 +3,6 @@ import random
 import re
 import sys
 
-# The synthesized netlist keeps only the registers' names, so each signal that
-# the cancel-wins change reads is found as the net that computes its function
-# from the named registers. Every candidate net whose registers all belong to
-# the signal is simulated on random register values against the function, and
-# the first that matches, true or inverted, is written out for the ECO script.
-
 # A signal such as the walker's wish to read is true in under 1% of random
 # states, so enough states are drawn that a net lacking one of its terms
 # differs in dozens of them.
@@ -230,6 +224,10 @@ def signals():
 
 
 # SEARCH
+# The routed netlist keeps only the registers' names, so a signal is found as
+# a net that computes its function from them: every net whose registers all
+# belong to the signal is simulated on random register values against the
+# function, true or inverted.
 def find(netlist, registers, function, generator):
     missing = [name for name in registers if name not in netlist.registers]
     if missing:
