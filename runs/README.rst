@@ -180,3 +180,13 @@ freeze and is not a run of the flow.
      - 0 at both levels
      - 0 by the router; sign-off DRC passes on the bank
      - bank 4,284 cells
+   * - `019 <019_eco_cancel_wins.rst>`_
+     - bank ECO revision: the routed bank of 018 and 132 new cells
+     - ECO layout, GDS and views; frozen, equiv, slack and routing of
+       sign-off
+     - bank +42.7, +55.6 (sign-off)
+     - 0.0
+     - bank +15.3 FF, +15.0 FF (sign-off)
+     - 0 (128 edges over the adjusted capacity)
+     - 0 by the router
+     - bank, 16.9 um2 more
