@@ -39,7 +39,10 @@ instead, gave the same edges and is the one delivered, because each of its
 two changes is one gate on one existing signal of the netlist. The base
 bench passed all twelve runs of ``design.json`` on both forms, and the
 patched bench (``make bank-eco-bench``, with ``eco/cancel_wins/bench.patch``)
-passed all twelve on the second form, in 35 s.
+passed all twelve on the second form, in 35 s. On the base RTL the patched
+bench's latency run fails with 9 errors, each a cancel at the same-cycle
+edge (``M + 2`` or ``R - 9``) that the base releases, so the bench tells the
+two revisions apart.
 
 The netlist change
 ------------------
@@ -163,6 +166,4 @@ Not run or open
 - The other sign-off checks of the bank ECO revision (bench, gatesim,
   coverage, mutants, structure, electrical, clocks, antenna, ir, power,
   drc, lvs and the rest) were not run.
-- The patched bench was not run against the base RTL here, so it is not
-  shown here to tell the revisions apart.
 - The top ECO revision's build was not run against these views.
