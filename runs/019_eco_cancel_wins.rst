@@ -40,9 +40,9 @@ two changes is one gate on one existing signal of the netlist. The base
 bench passed all twelve runs of ``design.json`` on both forms, and the
 patched bench (``make bank-eco-bench``, with ``eco/cancel_wins/bench.patch``)
 passed all twelve on the second form, in 35 s. On the base RTL the patched
-bench's latency run fails with 9 errors, each a cancel at the same-cycle
-edge (``M + 2`` or ``R - 9``) that the base releases, so the bench tells the
-two revisions apart.
+bench's latency run fails with 9 errors: 8 cancels at the same-cycle edge
+(``M + 2`` or ``R - 9``, banks 0 and 7) that the base releases, and the count
+of outcomes that follows from them. The bench tells the two revisions apart.
 
 The netlist change
 ------------------
