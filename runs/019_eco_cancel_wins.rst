@@ -51,9 +51,10 @@ The routed netlist keeps only the registers' names. The script
 ``scripts/eco_anchors.py`` finds the nets that the change reads and rewires
 by their function: it simulates every candidate net on 16,384 random register
 states against the signal's definition, and writes the nets for the ECO
-script. Three signals are read from such nets (the queue's valid, the
-completion's handle, and the completion FIFO being empty), and the rest from
-the registers' own outputs.
+script. Two signals are read from such nets (the queue's valid and the
+completion's handle), two are rewired (the walker's wish to read and the
+engine's view that no completion waits), and the rest are read from the
+registers' own outputs.
 
 The first round gated the walker's wish to read, the net that computes it
 whole. The layout met timing, but the equivalence check of the ECO netlist
