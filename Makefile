@@ -336,4 +336,5 @@ signoff: bank-synth bank-gds bank-views synth final gds
 ci:
 	scripts/ci.sh
 
+include eco/bank.mk
 include eco/top.mk

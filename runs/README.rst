@@ -180,6 +180,26 @@ freeze and is not a run of the flow.
      - 0 at both levels
      - 0 by the router; sign-off DRC passes on the bank
      - bank 4,284 cells
+   * - `019 <019_eco_cancel_wins.rst>`_
+     - bank ECO revision: the routed bank of 018 and 132 new cells
+     - ECO layout, GDS and views; frozen, equiv, slack and routing of
+       sign-off
+     - bank +42.7, +55.6 (sign-off)
+     - 0.0
+     - bank +15.3 FF, +15.0 FF (sign-off)
+     - 0 (128 edges over the adjusted capacity)
+     - 0 by the router
+     - bank, 16.9 um2 more
+   * - `020 <020_eco_close_cutoff.rst>`_
+     - top ECO revision: the routed top of 021, 16 new cells, 2 removed,
+       banks on the views of 019
+     - ECO layout and GDS; frozen and equiv of sign-off
+     - top +22.4 (flow), unchanged
+     - 0.0
+     - top +11.2 FF (flow), unchanged
+     - 0
+     - 0 by the router
+     - top, 16 cells more
    * - `021 <021_top_signoff.rst>`_
      - as 018; the top's scan enable tree with BUFx12f above its leaves
      - GDS and the top's whole sign-off run
