@@ -320,14 +320,18 @@ bank-feeds: $(BUILD)/pdn/crs.odb $(BANK_BUILD)/final/crs_bank.odb scripts/bank_f
 # SIGN-OFF
 # The whole run of each level, the bank first, on the netlist, the final
 # DEF and the GDS that signoff/LEVEL.toml names, with its figures recorded
-# in runs/signoff.csv, then the project's own checks.
+# in runs/signoff.csv, for the base and then the ECO revision; then the
+# project's own checks on both revisions.
 SIGNOFF_CORES ?= 4
 
-signoff: bank-synth bank-gds bank-views synth final gds
+signoff: bank-synth bank-gds bank-views synth final gds \
+	bank-eco bank-eco-copy bank-eco-bench-copy bank-eco-views eco-copy eco-bench-copy eco-synth eco-gds
 	@status=0; \
 	signoff run signoff/crs_bank.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_bank || status=1; \
 	signoff run signoff/crs.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs || status=1; \
-	$(MAKE) -k check-scan check-xprop check-layout check-floorplan check-flat-timing check-top-ir || status=1; \
+	signoff run signoff/crs_bank_eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_bank_eco || status=1; \
+	signoff run signoff/crs_eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_eco || status=1; \
+	$(MAKE) -k check-scan check-xprop check-layout check-floorplan check-flat-timing check-top-ir eco-checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -338,3 +342,29 @@ ci:
 
 include eco/bank.mk
 include eco/top.mk
+
+# HAND-OFF
+# What chip integration takes of each revision and level, gathered under
+# build/handoff/REVISION/DESIGN: the GDS, the abstract, a timing model for
+# each corner, the netlist, the parasitics and the constraints of both
+# modes. The timing models carry no derates and no driving cell on the clock
+# port, so the integrator applies OCV once.
+HANDOFF = build/handoff
+handoff_views = $(2)/final/$(1).gds $(addprefix $(2)/views/$(1),.lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+
+define gather_views
+@rm -rf $(HANDOFF)/$(1)
+@mkdir -p $(HANDOFF)/$(1)
+cp $(call handoff_views,$(2),$(3)) $(HANDOFF)/$(1)
+endef
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+handoff-base: bank-gds bank-views gds views
+	$(call gather_views,base/crs_bank,crs_bank,$(BANK_BUILD))
+	$(call gather_views,base/crs,crs,$(BUILD))
+
+handoff-eco: bank-eco-gds bank-eco-views eco-gds eco-views
+	$(call gather_views,eco/crs_bank,crs_bank,$(BANK_ECO_BUILD))
+	$(call gather_views,eco/crs,crs,$(ECO_BUILD))

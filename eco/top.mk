@@ -147,6 +147,43 @@ eco-check-scan: $(ECO_BUILD)/final/crs.odb
 	  SCAN_TOP_LAYOUT=$(ECO_BUILD)/final/crs.v SCAN_TOP_RECORD=$(ECO_BUILD)/final/chains.txt \
 	  SCAN_BANK_LAYOUT=$(ECO_BANK_BUILD)/final/crs_bank.v SCAN_BANK_RECORD=$(ECO_BANK_SCAN_RECORD)
 
+# VIEWS
+# The hand-off views of the ECO revision, each corner in a session of its
+# own as for the base, with the banks on the ECO bank's views.
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_SHARED_VIEWS = $(addprefix $(ECO_VIEWS)/crs,.lef .v .spef _func.sdc _shift.sdc)
+eco_views_env = $(call flow_env,top) BUILD_DIR=$(ECO_BUILD) BLOCK_LEFS='$(ECO_BLOCK_LEFS)' BLOCK_LIBS='$(ECO_BLOCK_LIBS)'
+
+.PHONY: eco-views
+eco-views: $(foreach corner,SS TT FF,$(ECO_VIEWS)/crs_$(corner).lib) $(ECO_SHARED_VIEWS)
+
+$(ECO_VIEWS)/inputs.sha: $(ECO_BUILD)/final/crs.odb FORCE
+	$(call stamp,$(addprefix $(ECO_BUILD)/final/crs,.odb .v .spef) $(ECO_BLOCK_LIBS) $(ECO_BLOCK_LEFS) \
+	  $(call level_sdc,top,views) $(call level_settings,top) $(call stage_script,top,views),$(PNR_SETTINGS) $(FLOW_HOME))
+
+$(ECO_VIEWS)/crs_SS.lib $(ECO_SHARED_VIEWS) &: $(ECO_VIEWS)/inputs.sha
+	$(eco_views_env) VIEW_CORNER=SS $(PNR) $(call stage_script,top,views) \
+	  > $(ECO_VIEWS)/views_SS.log 2>&1 || { tail -20 $(ECO_VIEWS)/views_SS.log; exit 1; }
+
+$(ECO_VIEWS)/crs_TT.lib $(ECO_VIEWS)/crs_FF.lib: $(ECO_VIEWS)/crs_%.lib: $(ECO_VIEWS)/inputs.sha
+	$(eco_views_env) VIEW_CORNER=$* $(PNR) $(call stage_script,top,views) \
+	  > $(ECO_VIEWS)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/views_$*.log; exit 1; }
+
+# OWN CHECKS
+# Flat timing across both ECO levels and the four-state reset simulation of
+# the patched RTL, in the ECO revision's own check folder; the scan check is
+# eco-check-scan above.
+.PHONY: eco-check-flat-timing eco-check-xprop eco-checks
+eco-checks: eco-check-scan eco-check-flat-timing eco-check-xprop
+
+eco-check-flat-timing: $(ECO_BUILD)/final/crs.odb
+	@$(MAKE) --no-print-directory check-flat-timing CHECKS=$(ECO_BUILD)/checks \
+	  FLAT_TOP_NETLIST=$(ECO_BUILD)/final/crs.v FLAT_TOP_SPEF=$(ECO_BUILD)/final/crs.spef \
+	  FLAT_BANK_NETLIST=$(ECO_BANK_BUILD)/final/crs_bank.v FLAT_BANK_SPEF=$(ECO_BANK_BUILD)/final/crs_bank.spef
+
+eco-check-xprop: $(ECO_COPY)/rtl/patched
+	@$(MAKE) --no-print-directory check-xprop CHECKS=$(ECO_BUILD)/checks XPROP_RTL='$(ECO_RTL_FILES)'
+
 # SIGN-OFF
 # The whole run of the ECO revision on its netlist, DEF and GDS, then the
 # project's scan check on its layout. The ECO bank is signed off at its own
