@@ -11,9 +11,10 @@ The block has eight price banks and 28 SRAM macros, and is built in two
 levels. The price bank ``crs_bank`` is hardened once and placed eight times
 in the top ``crs``, which the chip sees. The chip team takes the top's views.
 The bank's views are delivered as well, because the top is built on them and
-the flat timing across both levels reads them. The outline is derived from
-the synthesized netlists of both levels at 58% utilization and is fixed at RTL
-freeze. The plan's estimate is a core of about 406 um by 254 um (1.6:1).
+the flat timing across both levels reads them. The die is 428.976 um by
+268.380 um (1.6:1). At the specification's 58% utilization the core would
+be 395.712 um by 246.240 um, and the layout misses that figure (46.68%
+placed), as the README states.
 
 Releases leave on two lanes by rows of banks. ``rel0_*`` carries the releases
 of banks 0 to 3 (instruments 0 to 127), and ``rel1_*`` those of banks 4 to 7
@@ -45,16 +46,17 @@ count from the mean clock arrival at the port registers, which the timing views
 give for each corner, and the chip tree must be balanced to that arrival. The
 top's tree balances the bank clock pins against the bank's own insertion
 delay, so the registers of both levels share that arrival. The arrival of the
-two-level layout reaches all 49,695 core registers of both levels 441.3 to
-471.0 ps after the pin at the slow corner and 260.1 to 288.4 ps at the fast
-one, by the flat timing of record 017.
+two-level layout reaches all 49,695 core registers of both levels 435.6 to
+478.3 ps after the pin at the slow corner and 253.2 to 293.1 ps at the fast
+one, by the flat timing of record 021.
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
 each scan chain stays in one clock domain. The block has 29 chains: chains 0
 to 23 are the banks' own, three a bank (chain ``3b + i`` is chain ``i`` of
 bank ``b``), chains 24 to 27 are the top's on ``clk``, and chain 28 is the
 register front end's on ``reg_clk``. ``scan_en`` and ``test_mode`` are 0
-in functional use.
+in functional use. In the ECO revision chain 27 holds one flop more (1,728),
+the ``CONTROL`` flop of the close cutoff.
 
 Resets
 ------
@@ -205,10 +207,13 @@ bank's RAMs (``signoff/pending``).
 Hand-off views
 --------------
 
-``make views`` writes the views of the top from its final layout into
-``build/crs/views``, and ``make bank-views`` those of the bank into
-``build/crs_bank/views``. Each level's views are written from its own
-layout.
+``make handoff`` gathers the views of both levels and both revisions
+under ``build/handoff/base`` and ``build/handoff/eco``, one folder for
+``crs`` and one for ``crs_bank``. ``make views`` and ``make bank-views``
+write the base revision's views into ``build/crs/views`` and
+``build/crs_bank/views``, and ``make eco-views`` and ``make
+bank-eco-views`` those of the ECO revision. Each level's views are written
+from its own layout.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +332,14 @@ initializes. An access pending during a core reset waits and completes after
 initialization. An access during a front-end reset that the core has not yet
 performed is dropped, and the host must issue it again after the reset.
 
-ECO plan
---------
+Late changes
+------------
 
-Two changes go in after netlist freeze, by ECO on the routed databases, one
+Two changes went in after netlist freeze, by ECO on the routed databases, one
 on each level. Both revisions are delivered, and the chip team can take
-either one. The first
-change waits for regulator approval of a rulebook change, and the second for
-sign-off from market operations.
+either one. The first change waits for regulator approval of a rulebook
+change, and the second for sign-off from market operations. The interface
+specification states both revisions (sections Cancel wins and Close cutoff).
 
 .. list-table::
    :header-rows: 1
@@ -351,22 +356,15 @@ sign-off from market operations.
      - with ``CONTROL`` bit 0 set, a new market-on-close add is rejected with
        code 10
 
-Cancel wins is a change of the bank. It sits on the path from the bank's
-priority select to its release register, and the bank's base layout keeps at
-least 60 ps of slack on that path for the added handle compare. It is signed
-off as ``crs_bank_eco``. Close cutoff is a change of the top. It adds one flop
-to the register file and a kind check at the ingress reject logic, and is
-signed off as ``crs_eco`` with the eight banks on the ``crs_bank_eco`` views.
+Cancel wins is a change of the bank, signed off as ``crs_bank_eco``. A
+cancel at the head of the bank's request queue holds off the walker's record
+read and the engine's completion of its handle until the engine has taken
+the cancel. The ECO adds 132 cells and moves none (record 019). Close cutoff
+is a change of the top, signed off as ``crs_eco`` with the eight banks on the
+``crs_bank_eco`` views. It adds the ``CONTROL`` flop on an existing clock
+leaf and scan chain, the register decode and the ingress check, 16 cells
+with 7 of the ingress spares and none moved (record 020).
 
-The base revision is prepared for both:
-
-- ``CONTROL`` bit 0 and reject code 10 are reserved.
-- Spare gates stand in each bank and at the ingress reject logic.
-- The new ``CONTROL`` flop joins an existing clock leaf and an existing scan
-  chain.
-
-Each ECO keeps the clock tree and the SRAM placement of its level frozen,
-adds or moves cells with at most 1% of instances moved, and is proven
-equivalent to its changed RTL. It is signed off again against the same targets. The RTL and test
-changes stand as patches on a copy, so the base revision still builds as
-frozen.
+Neither change moves a pin, a supply strap, an SRAM or a bank, or changes a
+clock tree cell, so the LEF of each level is the same in both revisions. The
+timing views differ only on the paths through the changed logic.

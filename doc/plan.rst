@@ -1475,5 +1475,14 @@ release register, which lies wholly inside the bank, so that path must keep
 at least 60 ps of setup slack at the slow corner in the bank's own run. In
 the flat layout the selection kept 102.9 ps and the release load 153.4 ps,
 while the head row read into the find-first registers had 48.1 ps (runs/016),
-so the compare belongs after those registers. The integration notes describe
-the ECO plan in their section "ECO plan".
+so the compare belongs after those registers.
+
+As built, the compare sits at the head of the bank's request queue rather
+than after the find-first. A cancel there holds off the walker's record read
+and the engine's completion of its handle until the engine takes the cancel,
+which gives the cancel the cycle of the selection at the cost of two 8-bit
+compares and no flop. The bank's worst setup slack after the ECO is
++42.7 ps in the flow (+47.6 ps before) and +55.6 ps in sign-off's slack
+check (record 019). Close cutoff adds
+one flop and 15 gates at the top (record 020). The integration notes list
+what each revision delivers in their section "Late changes".
