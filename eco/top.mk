@@ -173,8 +173,8 @@ $(ECO_VIEWS)/crs_TT.lib $(ECO_VIEWS)/crs_FF.lib: $(ECO_VIEWS)/crs_%.lib: $(ECO_V
 # Flat timing across both ECO levels and the four-state reset simulation of
 # the patched RTL, in the ECO revision's own check folder; the scan check is
 # eco-check-scan above.
-.PHONY: eco-check-flat-timing eco-check-xprop eco-checks
-eco-checks: eco-check-scan eco-check-flat-timing eco-check-xprop
+.PHONY: eco-check-flat-timing eco-check-xprop eco-check-top-ir eco-checks
+eco-checks: eco-check-scan eco-check-flat-timing eco-check-xprop eco-check-top-ir
 
 eco-check-flat-timing: $(ECO_BUILD)/final/crs.odb
 	@$(MAKE) --no-print-directory check-flat-timing CHECKS=$(ECO_BUILD)/checks \
@@ -183,6 +183,13 @@ eco-check-flat-timing: $(ECO_BUILD)/final/crs.odb
 
 eco-check-xprop: $(ECO_COPY)/rtl/patched
 	@$(MAKE) --no-print-directory check-xprop CHECKS=$(ECO_BUILD)/checks XPROP_RTL='$(ECO_RTL_FILES)'
+
+$(ECO_BUILD)/final/reports/ir.rpt: $(ECO_BUILD)/final/crs.odb flow/top/power.tcl
+	$(eco_views_env) REPORT_STAGE=final $(if $(BANK_POWER_W),BANK_POWER_W=$(BANK_POWER_W)) \
+	  $(PNR) flow/top/power.tcl > $(ECO_BUILD)/final/power.log 2>&1 || { tail -20 $(ECO_BUILD)/final/power.log; exit 1; }
+
+eco-check-top-ir: $(ECO_BUILD)/final/reports/ir.rpt
+	@$(MAKE) --no-print-directory check-top-ir TOP_IR_REPORT=$<
 
 # SIGN-OFF
 # The whole run of the ECO revision on its netlist, DEF and GDS, then the

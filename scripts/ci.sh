@@ -40,6 +40,12 @@ bank_function_done() {
 }
 step function-bank bank_function_done
 
+# FUNCTION OF THE ECO REVISIONS
+# Each revision's bench on its patched copies, at the bank and at the top.
+step eco-copies make bank-eco-copy bank-eco-bench-copy eco-copy eco-bench-copy
+step function-bank-eco signoff run signoff/crs_bank_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-function-bank-eco
+step function-eco signoff run signoff/crs_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-function-eco
+
 # UNIT BENCHES
 step bank-unit env BANK_TEST_DIR=build/unit/bank sh tests/cases/bank/run.sh
 step top-unit sh tests/cases/top/run.sh build/unit/top
@@ -60,6 +66,14 @@ step flow-gate python3 scripts/ci_gate.py route build/crs/final/metrics.txt sign
 # EQUIVALENCE OF EACH LEVEL'S LAST NETLIST
 step bank-equivalence make bank-equivalence-layout
 step equivalence make equivalence-layout
+
+# ECO LAYOUTS
+# Both late changes on the routed levels just built, and equivalence of each
+# ECO netlist to its patched RTL.
+step bank-eco make bank-eco bank-eco-views
+step eco make eco-layout
+step bank-eco-equivalence make bank-eco-equivalence
+step eco-equivalence make eco-equivalence
 
 # CONSTRAINTS AND TAPS ON EACH PLACED LAYOUT
 step bank-early signoff run signoff/crs_bank.toml --early build/crs_bank/place/crs_bank.def --out build/signoff/ci-early-bank
