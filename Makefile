@@ -284,9 +284,11 @@ $(foreach level,bank top,$(eval $(call layout_rules,$(level))))
 .PHONY: synth-bank
 synth-bank: bank-synth
 
-# The picture in the README is the top's, scaled to 600 pixels across.
-layout-picture:
+# The pictures in doc/images are each level's final layout, scaled to 600
+# pixels across; the README shows the top's.
+layout-picture: $(BUILD)/final/crs.png $(BANK_BUILD)/final/crs_bank.png
 	convert $(BUILD)/final/crs.png -resize 600x -colors 128 doc/images/layout.png
+	convert $(BANK_BUILD)/final/crs_bank.png -resize 600x -colors 128 doc/images/bank_layout.png
 
 # TOP REPORTS
 # Repeaters and utilization per channel after placement and at the end,
