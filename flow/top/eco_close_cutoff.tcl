@@ -340,7 +340,11 @@ foreach bit {124 125 126 127} {
 }
 set kind_close [spare NOR2x1_ASAP7_75t_R eco_cutoff_kind [list A $request(126) B $request(125)] cutoff_kind]
 set opcode_n [spare NAND2x1_ASAP7_75t_R eco_cutoff_opcode [list A $request(127) B $request(124)] cutoff_opcode_n]
-set armed [spare NOR2x1_ASAP7_75t_R eco_cutoff_armed [list A $opcode_n B $control_inverted] cutoff_armed]
+# The ingress lies far from the register file, and the scan flop alone
+# drove that wire to 0.456 ns of slew at SS, over the 0.32 ns limit. A
+# buffer beside the flop takes the branch to the ingress.
+set control_far [gate BUFx4f_ASAP7_75t_R eco_cutoff_buffer [list A $control_inverted] close_cutoff_far_n]
+set armed [spare NOR2x1_ASAP7_75t_R eco_cutoff_armed [list A $opcode_n B $control_far] cutoff_armed]
 set cutoff_n [spare NAND2x1_ASAP7_75t_R eco_cutoff_n [list A $kind_close B $armed] cutoff_n]
 set cutoff [spare INVx1_ASAP7_75t_R eco_cutoff [list A $cutoff_n] cutoff]
 
@@ -408,8 +412,13 @@ if {[llength [$tied getITerms]] == 1} {
 # Each starts at the centre of the cells it connects, leaving out nets of
 # more than 16 pins; the flop starts on its neighbour. Every other cell is
 # held where it is, and only the new cells are legalized.
+set far_buffer [$block findInst eco_cutoff_buffer]
 foreach inst $new_cells {
   if {$inst eq $control || $inst eq $any_new} {
+    continue
+  }
+  if {$inst eq $far_buffer} {
+    $inst setLocation {*}[$control getLocation]
     continue
   }
   set sum_x 0
