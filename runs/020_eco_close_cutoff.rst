@@ -23,8 +23,8 @@ kind 2 with the opcode and the flop, and the reject code takes 10 when codes
 
    * - item
      - count
-   * - cells added (15 gates and the flop)
-     - 16
+   * - cells added (15 gates, the far-branch buffer and the flop)
+     - 17
    * - ingress spares put to use, of 8
      - 7
    * - cells removed (the OR of the two code bits, the tie cell of code bit 3)
@@ -153,10 +153,21 @@ The bench's latency run logged the cutoff around both writes:
    close cutoff: CONTROL bit 0 written to 1, 8 of 33 market-on-close adds around the write taken
    close cutoff: CONTROL bit 0 written to 0, 26 of 34 market-on-close adds around the write taken
 
-Not run
--------
+Slew on the flop's output
+-------------------------
 
-The whole sign-off run of ``crs_eco`` (coverage, mutants, gate-level
-simulation, timing with sign-off's own extraction, DRC, LVS and the rest) has
-not been made. A start of it was stopped at DRC, which took 6,048 s in the
-base top's whole run.
+The first whole sign-off run of ``crs_eco`` (on the layout with 16 added
+cells) failed on electrical alone among the checks that it had finished:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 822 s
+           fail slew/func/SS: 5 pins over; worst spare_ingress_3/B 0.4562 ns (at most 0.32), eco_control_select/B2 0.4468 ns (at most 0.32)
+
+All five pins are on ``close_cutoff_n``, the new flop's only output, which an
+``SDFHx1`` drove from the register file to the ingress spare at the far end
+of the band. The flow's ECO script times setup and hold but repairs no slew.
+A ``BUFx4f`` placed on the flop now takes the branch to the ingress, so the
+flop drives only its neighbours (commit ``bede492``). Setup and hold are
+unchanged by it. That run was stopped, and the whole run was made again on
+the new layout (record 022).
