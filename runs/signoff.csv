@@ -29,3 +29,18 @@ crs_bank,setup_slack_ns,0.063759
 crs_bank,synth_cells,22831
 crs_bank,timed_endpoints,28721
 crs_bank,wire_length_um,231933
+crs_bank_eco,bench_drain_cycles_per_order,5.297
+crs_bank_eco,bench_requests_per_cycle,1
+crs_bank_eco,bench_tick_to_release_cycles,9
+crs_bank_eco,cell_area_um2,4300.49
+crs_bank_eco,core_area_um2,10901.4
+crs_bank_eco,die_area_um2,11130.3
+crs_bank_eco,excepted_endpoints,0
+crs_bank_eco,exceptions,2
+crs_bank_eco,hold_slack_ns,0.015026
+crs_bank_eco,period_ns,0.952
+crs_bank_eco,power_mw,19.3353
+crs_bank_eco,setup_slack_ns,0.055568
+crs_bank_eco,synth_cells,23216
+crs_bank_eco,timed_endpoints,28721
+crs_bank_eco,wire_length_um,234801
