@@ -209,3 +209,12 @@ freeze and is not a run of the flow.
      - 0
      - 0 by the router; sign-off DRC passes on the top
      - top 6,001 um2 of its own cells
+   * - `022 <022_release_runs.rst>`_
+     - base of 018 and 021; ECO revisions of 019 and 020 (``bede492``)
+     - whole runs of all four configurations, release run of the bank
+     - crs +34.1, crs_bank_eco +55.6, crs_eco +34.0 (sign-off)
+     - 0.0
+     - crs +10.6, crs_bank_eco +15.0, crs_eco +10.6 FF (sign-off)
+     - 0
+     - 0; sign-off DRC passes at every configuration
+     - crs_eco 17 cells more than crs

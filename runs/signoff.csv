@@ -44,3 +44,18 @@ crs_bank_eco,setup_slack_ns,0.055568
 crs_bank_eco,synth_cells,23216
 crs_bank_eco,timed_endpoints,28721
 crs_bank_eco,wire_length_um,234801
+crs_eco,bench_drain_cycles_per_order,5.297
+crs_eco,bench_requests_per_cycle,1
+crs_eco,bench_tick_to_release_cycles,9
+crs_eco,cell_area_um2,6003.53
+crs_eco,core_area_um2,113627
+crs_eco,die_area_um2,115129
+crs_eco,excepted_endpoints,356
+crs_eco,exceptions,10
+crs_eco,hold_slack_ns,0.010586
+crs_eco,max_delays_ns,14.952
+crs_eco,period_ns,0.952
+crs_eco,setup_slack_ns,0.034046
+crs_eco,synth_cells,25735
+crs_eco,timed_endpoints,34514
+crs_eco,wire_length_um,1.0514e+06
