@@ -322,17 +322,27 @@ bank-feeds: $(BUILD)/pdn/crs.odb $(BANK_BUILD)/final/crs_bank.odb scripts/bank_f
 # SIGN-OFF
 # The whole run of each level, the bank first, on the netlist, the final
 # DEF and the GDS that signoff/LEVEL.toml names, with its figures recorded
-# in runs/signoff.csv, for the base and then the ECO revision; then the
-# project's own checks on both revisions.
-SIGNOFF_CORES ?= 4
+# in runs/signoff.csv; then the project's own checks on both revisions.
+# The base chain (crs_bank, then crs) and the ECO chain (crs_bank_eco, then
+# crs_eco) share no input and run side by side, each run with
+# SIGNOFF_CORES threads; each top waits for its own bank's run, whose
+# verdict its levels check reads. Every run's log and exit status are kept
+# in build/signoff/LEVEL.log and LEVEL.status.
+SIGNOFF_CORES ?= 6
+
+signoff_run = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES) --out build/signoff/$(1) \
+	> build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
 
 signoff: bank-synth bank-gds bank-views synth final gds \
 	bank-eco bank-eco-copy bank-eco-bench-copy bank-eco-views eco-copy eco-bench-copy eco-synth eco-gds
-	@status=0; \
-	signoff run signoff/crs_bank.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_bank || status=1; \
-	signoff run signoff/crs.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs || status=1; \
-	signoff run signoff/crs_bank_eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_bank_eco || status=1; \
-	signoff run signoff/crs_eco.toml --record -j $(SIGNOFF_CORES) --out build/signoff/crs_eco || status=1; \
+	@mkdir -p build/signoff; rm -f build/signoff/*.status; \
+	{ $(call signoff_run,crs_bank); $(call signoff_run,crs); } & \
+	{ $(call signoff_run,crs_bank_eco); $(call signoff_run,crs_eco); } & \
+	wait; status=0; \
+	for design in crs_bank crs crs_bank_eco crs_eco; do \
+	  grep -E '^SIGNOFF (PASS|OPEN|FAIL)' build/signoff/$$design.log || echo "$$design: no verdict"; \
+	  [ "$$(cat build/signoff/$$design.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) -k check-scan check-xprop check-layout check-floorplan check-flat-timing check-top-ir eco-checks || status=1; \
 	exit $$status
 
