@@ -218,3 +218,22 @@ freeze and is not a run of the flow.
      - 0
      - 0; sign-off DRC passes at every configuration
      - crs_eco 17 cells more than crs
+   * - `023 <023_top_power_retry.rst>`_
+     - as 021
+     - the top's power and ir checks alone, signoff 1.6d
+     - not timed
+     - not timed
+     - not timed
+     - as 021
+     - as 021
+     - as 021
+   * - `024 <024_outline_at_58.rst>`_
+     - as 022, bank outline 88.992 x 110.160 um (settings not committed)
+     - bank routed, its ECO failed its frozen check; top global route
+       stopped, not converging
+     - bank +49.3 (flow); top -413.7 during global route repair
+     - 0.0 bank
+     - bank +13.5 FF (flow)
+     - bank 0; top 1,116 tracks on 1,076 gcell edges
+     - bank 0 by the router; top not routed
+     - core 395.712 x 246.240 um, 58.09% at the floorplan
