@@ -74,6 +74,16 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# BENCHES
+# The top's bench drives the bank from its register file, which holds
+# band_write until band_done. This bench drives the bank's own pins and
+# changes every data input while its valid is low, as the interface
+# specification allows (section "Bank ports").
+[[extra_bench]]
+top = "bank_pins_tb"
+files = ["tests/cases/bank/bank_pins_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
