@@ -939,7 +939,12 @@ of both levels there, 58% at 1.6:1 gives a core of 395.712 x 246.240 um,
 which is the outline to lock as a goal on ``die_area_um2``. The layout of
 record 017 is larger (428.976 x 268.380 um, 46.6% of the whole block),
 because the hardened bank came out at 92.016 x 120.960 um and the centre
-band needs 24 um; that miss is listed as pending.
+band needs 24 um; that miss is listed as pending. Both levels built at the
+58% outline itself (record 024, a bank of 88.992 x 110.160 um at 70% of its
+free area, a spine of 27.22 um) leave the top over capacity at global route
+where the band meets the spine, and the bank's cancel-wins ECO then moves
+cells of the clock tree. Meeting the figure needs another floorplan, such
+as bank pins on two edges so that band and spine share the bank traffic.
 
 Clocks
 ------
