@@ -2989,6 +2989,8 @@ module crs_tb;
     checkpoint();
     full_drain();
     checkpoint();
+    late_cascade_reuse(2);
+    checkpoint();
   endtask
 
   // Bands at the ends of the price range, both sides.
@@ -3308,6 +3310,87 @@ module crs_tb;
     lane_hold[lane] = 0;
     wait_quiet(60);
     model.settle();
+  endtask
+
+  // A cancel that the wheel answers as not linked while the order's cascade still waits.
+  // The level-1 slot of a wrap holds orders of a bank on the other lane due at the wrap,
+  // then four orders of the target bank and the target order. With that lane held, the
+  // sweep stops in the first group, and level 0 is given a long slot for the tick after
+  // the wrap. Once the lane runs again, the four cascades of the target bank fill the
+  // level-0 queue and its re-insert entries while level 0 sweeps, so the target waits out
+  // of its slot for cascade room, and its cancel is answered as not linked. The target's
+  // handle (198, in the top group) stays retired until its cascade arrives: the add to
+  // the otherwise full bank that follows must not take that handle and then leave by time.
+  task automatic late_cascade_reuse(int bank);
+    int lane;
+    int stall_lane;
+    int stall_bank;
+    int load_banks [$];
+    longint wrap;
+    bit [31:0] stall_tags [$];
+    bit [31:0] tags [$];
+    crs_order target;
+    lane = bank >= num_banks / 2 ? 1 : 0;
+    stall_lane = 1 - lane;
+    stall_bank = stall_lane == 1 ? num_banks / 2 : 0;
+    for (int b = 0; b < num_banks; b++) begin
+      if (b != bank && (b >= num_banks / 2 ? 1 : 0) == lane) begin
+        load_banks.push_back(b);
+      end
+    end
+    wrap = (current_tick() / 256 + 1) * 256;
+    if (wrap % 65536 == 0) begin
+      wrap = wrap + 256;
+    end
+    send_price(bank * 32, level_price(bank * 32, 0) - 1);
+    free_top_handles(bank);
+    for (int i = 0; i < 16; i++) begin
+      stall_tags.push_back(send_gat(stall_bank * 32 + 15, wrap));
+    end
+    wait_acks();
+    cycles(40);
+
+    // handles 193 to 200 in order, the target on 198
+    void'(send_gat(bank * 32 + 11, current_tick() + 100000));
+    for (int i = 0; i < 5; i++) begin
+      tags.push_back(send_gat(bank * 32 + 15, wrap + 50));
+    end
+    wait_acks();
+    fill_far(bank, 255);
+    wait_acks();
+    target = order_of(tags[4]);
+    if (target == null || target.local_handle != 198 || model.live_count(bank) != 255) begin
+      fail($sformatf("late cascade: bank %0d holds %0d orders, the target not on handle 198", bank,
+                     model.live_count(bank)));
+    end
+    reach_tick(load_banks[0], wrap - 1);
+
+    // the sweep of the wrap stops on the stall bank's credits
+    model.lateness_on = 0;
+    lane_hold[stall_lane] = 1;
+    time_ns = wrap * TICK_NS;
+    cycles(300);
+    for (int i = 0; i < 150; i++) begin
+      void'(send_gat(load_banks[i % load_banks.size()] * 32 + 15, wrap + 1));
+    end
+    wait_acks();
+    time_ns = (wrap + 1) * TICK_NS;
+    cycles(20);
+    lane_hold[stall_lane] = 0;
+    wait_order_released(stall_tags[stall_tags.size() - 1], 4000);
+
+    // The target is out of its slot, its cascade waiting for room, from about 10 to 450
+    // cycles after the last stall release.
+    cycles(100);
+    cancel_tag(tags[4]);
+    wait_acks();
+    cycles(20);
+    void'(send_stop(bank * 32, 0, 31));
+    wait_acks();
+    advance_ticks(wrap + 52 - current_tick(), 40);
+    wait_quiet(100);
+    model.settle();
+    clear_bank(bank);
   endtask
 
   // RANDOM
