@@ -93,7 +93,10 @@ record in runs/.
      - An unlink of a self-linked element answers ``WHEEL_NOT_LINKED``, and
        the bank keeps the handle retiring until the time release arrives and
        is dropped.
-     - ``+test=handles`` (held time release with lane 0 off)
+     - ``+test=handles`` (held time release with lane 0 off);
+       ``+test=stress``, late cascade case (the order waits out of its slot
+       for cascade room, its cancel is answered as not linked, and an add to
+       the full bank is refused while the time bit holds the handle)
    * - R8
      - ``rst_n`` falls while a request transfer is on the port. The sender
        sees the transfer, the ingress is reset, and the request vanishes
