@@ -237,3 +237,14 @@ freeze and is not a run of the flow.
      - bank 0; top 1,116 tracks on 1,076 gcell edges
      - bank 0 by the router; top not routed
      - core 395.712 x 246.240 um, 58.09% at the floorplan
+   * - `025 <025_clean_signoff.rst>`_
+     - a clean checkout of ``01d9433``: both levels and both revisions
+       from synthesis
+     - ``make signoff``: GDS, the four whole runs and the own checks
+     - crs_bank +63.8, crs +34.1, crs_bank_eco +55.6, crs_eco +34.0
+       (sign-off, as 022)
+     - 0.0
+     - as 022
+     - 0
+     - 0; sign-off DRC passes at every configuration
+     - as 022
