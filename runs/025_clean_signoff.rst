@@ -144,3 +144,14 @@ cascade room behind held lane 1, its cancel is answered as not linked, and
 an add to the full bank must then be refused (code 7) while the time bit
 holds the handle. No earlier case held a handle by its time bit alone for
 more than five cycles.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``a4e85cc`` with an empty ``HOME`` ran
+``make ci`` to the end: 20 steps passed and none failed, in 31.4 minutes on
+this machine (the function checks of both levels with the bank pins bench,
+both ECO benches, the unit benches, the flow of both levels through
+detailed routing, all four equivalence jobs, both early runs and the
+floorplan check). Its lock steps reported not applicable, for the reason
+given above.
