@@ -76,6 +76,11 @@ proc box_area {box} {
   return [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
 }
 
+proc dbu_of {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
 # TARGETS
 # The plan's, by level. Halos are x and y; a chain list gives each chain's
 # scan port and what it passes: the level's own flops, the register port's,
@@ -116,6 +121,11 @@ if {$level eq "bank"} {
   set bank_chains 3
   set bank_count 8
 }
+
+# Bank copies stand mirrored about either axis, so the bank's outline and
+# its origin in the top are whole numbers of these steps (um).
+set bank_width_step 0.432
+set bank_height_step 2.16
 
 # SETTINGS
 if {$level eq "bank"} {
@@ -185,6 +195,12 @@ if {$level eq "top"} {
   set pairs [expr {$die_height / $row_pair}]
   if {abs($pairs - round($pairs)) > 1e-6} {
     fail [format "outline height %.3f um is not a whole number of %.3f um row pairs" $die_height $row_pair]
+  }
+  foreach {axis size step} [list width [$die dx] $bank_width_step height [$die dy] $bank_height_step] {
+    set excess [expr {$size % [dbu_of $step]}]
+    if {$excess != 0} {
+      fail [format "bank outline %s %.3f um is %.3f um over a whole number of %.3f um" $axis [microns $size] [microns $excess] $step]
+    }
   }
 }
 
@@ -446,6 +462,220 @@ foreach bterm [$block getBTerms] {
   incr pin_count
 }
 puts "pins: $pin_count checked"
+
+# MIRRORING GRID
+# A mirrored bank copy must still meet the top's tracks. In the bank every
+# signal pin and supply strap stands on a track of its layer, where it is
+# and mirrored into the opposite edge: x and width - x on the x tracks of a
+# vertical layer, y and height - y on the y tracks of a horizontal one. At
+# the top every bank origin is a whole number of steps from the die's
+# lower-left corner, where the top's tracks start, and every bank pin,
+# mapped by its copy's orientation, lands on a top track of its layer.
+# The steps keep the sites, the row pairs and the M2 to M5 pitches, not the
+# track offsets, which only the pins show: a track a quarter pitch from the
+# edge mirrors onto a track only where the outline is half a pitch over a
+# whole number of pitches.
+set track_lists [dict create]
+
+proc layer_tracks {layer} {
+  global block track_lists
+  set name [$layer getName]
+  if {![dict exists $track_lists $name]} {
+    set tracks {}
+    set grid [$block findTrackGrid $layer]
+    if {$grid ne "NULL"} {
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set tracks [$grid getGridX]
+      } else {
+        set tracks [$grid getGridY]
+      }
+    }
+    if {[llength $tracks] == 0} {
+      fail "the layout has no $name tracks, so no pin on $name can be checked"
+    }
+    dict set track_lists $name [lsort -integer -unique $tracks]
+  }
+  return [dict get $track_lists $name]
+}
+
+# A shape's centre across its layer's tracks, doubled so that it stays
+# whole: {x sum} on a vertical layer, {y sum} on a horizontal one.
+proc pin_centre {layer x0 y0 x1 y1} {
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    return {}
+  }
+  switch [$layer getDirection] {
+    VERTICAL {
+      return [list x [expr {$x0 + $x1}]]
+    }
+    HORIZONTAL {
+      return [list y [expr {$y0 + $y1}]]
+    }
+  }
+  return {}
+}
+
+# Distance in um from a doubled centre to the nearest track
+proc track_offset {tracks doubled} {
+  global dbu
+  set index [lsearch -sorted -integer -bisect $tracks [expr {$doubled / 2}]]
+  set nearest ""
+  foreach track [lrange $tracks [expr {max(0, $index)}] [expr {$index + 1}]] {
+    set distance [expr {abs(2 * $track - $doubled)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return [expr {$nearest / 2.0 / $dbu}]
+}
+
+set grid_checked 0
+set grid_off 0
+set strap_checked 0
+set strap_off 0
+if {$level eq "bank"} {
+  set mirror_sum [dict create x [expr {[$die xMin] + [$die xMax]}] y [expr {[$die yMin] + [$die yMax]}]]
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set label [expr {$supply ? "[$bterm getName] strap" : "pin [$bterm getName]"}]
+    set seen {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set centre [pin_centre $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$centre eq ""} {
+          fail "$label has a shape on [expr {$layer eq "NULL" ? "no layer" : [$layer getName]}], which has no tracks"
+          continue
+        }
+        lassign $centre axis doubled
+        set layer_name [$layer getName]
+        if {[lsearch -exact $seen "$layer_name $doubled"] >= 0} {
+          continue
+        }
+        lappend seen "$layer_name $doubled"
+        set tracks [layer_tracks $layer]
+        if {[llength $tracks] == 0} {
+          continue
+        }
+        set image [expr {2 * [dict get $mirror_sum $axis] - $doubled}]
+        set offset [track_offset $tracks $doubled]
+        set image_offset [track_offset $tracks $image]
+        if {$supply} {
+          incr strap_checked
+        } else {
+          incr grid_checked
+        }
+        if {$offset > 0 || $image_offset > 0} {
+          incr [expr {$supply ? "strap_off" : "grid_off"}]
+          fail_unless_pending floorplan_pin_tracks_bank [format "%s on %s at %s %.4f um is %.3f um off the tracks and %.3f um off once mirrored to %s %.4f um" \
+            $label $layer_name $axis [expr {$doubled / 2.0 / $dbu}] $offset $image_offset $axis [expr {$image / 2.0 / $dbu}]]
+        }
+      }
+    }
+  }
+  puts "mirroring grid: $grid_off of $grid_checked signal pins and $strap_off of $strap_checked straps off their tracks or their mirrored tracks"
+  if {$grid_checked == 0} {
+    fail "no signal pin of the bank stands on a layer with tracks, so none was checked"
+  }
+} elseif {[llength $banks] > 0} {
+  set master [[lindex $banks 0] getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach {axis size step} [list width $width $bank_width_step height $height $bank_height_step] {
+    set excess [expr {$size % [dbu_of $step]}]
+    if {$excess != 0} {
+      fail [format "bank abstract %s %.3f um is %.3f um over a whole number of %.3f um" $axis [microns $size] [microns $excess] $step]
+    }
+  }
+  foreach inst $banks {
+    set name [string map {\\ {}} [$inst getName]]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set origin_x [expr {[$box xMin] - [$die xMin]}]
+    set origin_y [expr {[$box yMin] - [$die yMin]}]
+    foreach {axis value step} [list x $origin_x $bank_width_step y $origin_y $bank_height_step] {
+      set excess [expr {$value % [dbu_of $step]}]
+      if {$excess != 0} {
+        fail_unless_pending floorplan_bank_origin [format "%s origin %s %.3f um is %.3f um over a whole number of %.3f um from the die origin" \
+          $name $axis [microns $value] [microns $excess] $step]
+      }
+    }
+    if {$orient ni {R0 MX MY R180}} {
+      fail "$name stands $orient, so its pins do not map onto the top's tracks"
+      continue
+    }
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
+    foreach mterm [$master getMTerms] {
+      set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+      set label [expr {$supply ? "[$mterm getName] strap" : "pin [$mterm getName]"}]
+      set seen {}
+      set union {}
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set x0 [$shape xMin]
+          set y0 [$shape yMin]
+          set x1 [$shape xMax]
+          set y1 [$shape yMax]
+          if {$flip_x} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          if {$flip_y} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          set x0 [expr {$x0 + [$box xMin]}]
+          set x1 [expr {$x1 + [$box xMin]}]
+          set y0 [expr {$y0 + [$box yMin]}]
+          set y1 [expr {$y1 + [$box yMin]}]
+          if {$union eq ""} {
+            set union [list $x0 $y0 $x1 $y1]
+          } else {
+            lassign $union u0 v0 u1 v1
+            set union [list [expr {min($u0, $x0)}] [expr {min($v0, $y0)}] [expr {max($u1, $x1)}] [expr {max($v1, $y1)}]]
+          }
+          set layer [$shape getTechLayer]
+          set centre [pin_centre $layer $x0 $y0 $x1 $y1]
+          if {$centre eq ""} {
+            continue
+          }
+          lassign $centre axis doubled
+          set layer_name [$layer getName]
+          if {[lsearch -exact $seen "$layer_name $doubled"] >= 0} {
+            continue
+          }
+          lappend seen "$layer_name $doubled"
+          set tracks [layer_tracks $layer]
+          if {[llength $tracks] == 0} {
+            continue
+          }
+          if {$supply} {
+            incr strap_checked
+          } else {
+            incr grid_checked
+          }
+          set offset [track_offset $tracks $doubled]
+          if {$offset > 0} {
+            incr [expr {$supply ? "strap_off" : "grid_off"}]
+            fail_unless_pending floorplan_pin_tracks_top [format "%s (%s) %s on %s lands at %s %.4f um, %.3f um off the top's tracks" \
+              $name $orient $label $layer_name $axis [expr {$doubled / 2.0 / $dbu}] $offset]
+          }
+        }
+      }
+      # The mapping must agree with the database's own placement of the pin.
+      set iterm [$inst findITerm [$mterm getName]]
+      if {$iterm ne "NULL" && $union ne ""} {
+        set placed [$iterm getBBox]
+        if {$union ne [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]} {
+          fail "$name $label maps to ([join $union {, }]), where the layout places it at ([$placed xMin], [$placed yMin], [$placed xMax], [$placed yMax])"
+        }
+      }
+    }
+  }
+  puts "mirroring grid: $grid_off of $grid_checked bank pins and $strap_off of $strap_checked straps in [llength $banks] copies off the top's tracks"
+  if {$grid_checked == 0} {
+    fail "no signal pin of the bank abstract stands on a layer with tracks, so none was checked"
+  }
+}
 
 # ROUTED LAYERS
 # Where the layout has wires, no signal wire lies above the level's range.

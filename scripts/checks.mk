@@ -59,6 +59,7 @@ check-scan:
 # targets. The bank goes first, since the top's utilization counts the
 # whole block, with the bank's cells, RAMs and halos once a copy.
 FLOORPLAN_BANK_DEF ?= $(BANK_BUILD)/place/crs_bank.def
+FLOORPLAN_BANK_LEF ?= $(BANK_BUILD)/views/crs_bank.lef
 FLOORPLAN_TOP_DEF ?= $(BUILD)/place/crs.def
 FLOORPLAN = $(CHECKS)/floorplan
 
@@ -66,7 +67,7 @@ FLOORPLAN = $(CHECKS)/floorplan
 floorplan_check = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) LAYOUT_DEF=$(2) $(3) \
 	$(CHECK_TIMEOUT) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|PENDING|outline|utilization|RAMs|banks|check_floorplan)' $(FLOORPLAN)/$(1).log \
+	grep -E '^(FAIL|PENDING|outline|utilization|RAMs|banks|mirroring|check_floorplan)' $(FLOORPLAN)/$(1).log \
 	  || tail -3 $(FLOORPLAN)/$(1).log; \
 	[ $$status -eq 0 ] || { echo "check-floorplan ($(1)): FAIL"; exit 1; }
 
@@ -82,7 +83,7 @@ check-floorplan-bank:
 check-floorplan-top:
 	@$(MAKE) --no-print-directory check-floorplan-bank || bank_failed=1; \
 	echo "floorplan and scan targets of $(FLOORPLAN_TOP_DEF)"; \
-	$(call floorplan_check,top,$(FLOORPLAN_TOP_DEF),BANK_FIGURES=$(FLOORPLAN)/bank.figures); \
+	$(call floorplan_check,top,$(FLOORPLAN_TOP_DEF),BANK_FIGURES=$(FLOORPLAN)/bank.figures BLOCK_LEFS=$(FLOORPLAN_BANK_LEF)); \
 	[ -z "$$bank_failed" ] || { echo "check-floorplan: FAIL (bank)"; exit 1; }
 
 # FOUR-STATE SIMULATION
