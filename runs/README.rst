@@ -248,3 +248,13 @@ freeze and is not a run of the flow.
      - 0
      - 0; sign-off DRC passes at every configuration
      - as 022
+   * - `026 <026_top_power_ir.rst>`_
+     - as 025, with the locked limits that name only the wheel level RAMs
+     - the top's power and ir checks alone, both revisions
+     - not timed
+     - not timed
+     - not timed
+     - as 025
+     - as 025
+     - as 025; 187.82 mW (crs), 187.94 mW (crs_eco); drop 0.81% VDD,
+       0.74% VSS

@@ -10,7 +10,7 @@ ir_drop_pct = 1.0               # the top's share of the 2% per rail
 top_layer = "M7"
 
 [power]
-macro_mw = { fakeram7_64x256 = 2.5, fakeram_256x128 = 2.5, fakeram7_256x32 = 2.5 }
+macro_mw = { fakeram7_256x32 = 2.5 }   # the wheel level RAMs; each bank counts with its own run's power
 
 # CLOCKS
 [[timing.clock]]
@@ -89,3 +89,15 @@ max = 8.0
 [[goal]]
 figure = "bench_tick_to_release_cycles"
 max = 9
+
+# OUTLINE, fixed at RTL freeze: 58% utilization at 1.6:1 gives a core of
+# 395.712 x 246.240 um and a die of 397.872 x 248.400 um (98,831 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 98900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
