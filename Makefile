@@ -311,6 +311,21 @@ $(BUILD)/final/reports/bank_clock.rpt: $(BUILD)/final/crs.odb flow/top/clock.tcl
 	$(call flow_env,top) REPORT_STAGE=final $(PNR) flow/top/clock.tcl > $(BUILD)/final/clock.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/clock.log; exit 1; }
 
+# CUT COUNT
+# The top's wires across each cut of band, spine and channels against the
+# usable tracks there, from the top's synthesized netlist and the tech LEF.
+.PHONY: cut-count
+CUT_NETLIST ?= $(BUILD)/synth/crs.v
+CUT_OPTIONS ?= --detail 6
+
+cut-count: $(BUILD)/cut_count.txt
+	@cat $<
+
+$(BUILD)/cut_count.txt: $(CUT_NETLIST) scripts/cut_count.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/cut_count.py $(CUT_NETLIST) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(CUT_OPTIONS) > $@.next && mv $@.next $@
+
 # BANK FEED POINTS
 # The bank's static drop is fed only where the top's M6 straps cross its M5
 # supply straps. The list is committed, so that the bank's sign-off reads

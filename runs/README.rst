@@ -11,7 +11,8 @@ From run 012 on, a row is a routed run: WNS and TNS are at the slow corner
 on extracted wires, hold is the worst of both modes at both corners, and
 area is after routing, without the fill. A figure marked sign-off comes
 from the sign-off command's own extraction. Record 015 declares the RTL
-freeze and is not a run of the flow.
+freeze and is not a run of the flow, and record 026 counts wires across the
+floorplan's cuts from a netlist, with no layout.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,13 @@ freeze and is not a run of the flow.
      - 0
      - 0; sign-off DRC passes at every configuration
      - as 022
+   * - `026 <026_cut_count.rst>`_
+     - the top's synthesized netlist of 025
+     - cut count of the plan's floorplan at the locked outline; no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed; worst cuts at 229% (band) and 168% (band to spine) of
+       half the tracks
+     - not routed
+     - not laid out
