@@ -351,8 +351,8 @@ The wheel walks tick ``t`` once the current tick reaches ``t``, and releases
 every order whose release tick is ``t``. The current tick only advances, one
 tick at a time, so a forward jump of ``exchange_time`` makes the wheel walk
 every tick in between, in order. A backward jump is ignored until the time
-passes the current tick again. ``exchange_time`` is read only after reset ends
-and while the core runs.
+passes the current tick again. ``exchange_time`` is ignored while the core is
+in reset, and is first read at the edge at which the core leaves reset.
 
 A release with reason time leaves within ``64 + 24 * N`` cycles of the start of
 its tick, where ``N`` is the number of orders that the wheel releases or moves
@@ -630,7 +630,7 @@ which the cancel transfers on ``req_valid`` and ``req_ready``.
    * - time
      - ``T``, the first edge that samples ``exchange_time`` in the order's
        release tick
-     - ``R = T + 20`` or ``R = T + 21``
+     - ``R = T + 21 - ((T - S + n) mod 2)``, with ``S`` and ``n`` as below
      - ``C <= R - 10``
      - ``C <= R - 9``
 
@@ -639,12 +639,36 @@ Otherwise the order is released at ``R`` and the cancel gets ``NOT_LIVE``.
 For the price release, the order's instrument has had a trade since its band
 was committed, and that trade crossed none of the order's levels. For the time
 release, ``exchange_time`` has been in the tick before the release tick for at
-least 300 cycles, so that the wheel has walked it. The time base compares the
-time with the next tick boundary in every second cycle, so ``R`` is ``T + 20``
-or ``T + 21`` depending on the phase of that compare. A cancel at ``C <= T +
-10`` (base) or ``C <= T + 11`` (cancel wins) is always accepted, and one at
-``C >= T + 12`` (base) or ``C >= T + 13`` (cancel wins) always gets
-``NOT_LIVE``. At the edge between, the outcome follows ``R``.
+least 300 cycles, so that the wheel has walked it.
+
+The time base compares the time with the next tick boundary at every second
+edge, and each tick that it advances moves these edges by one. Its phase is
+set at the pins by two figures:
+
+- ``S`` is the first edge after the core reset at which a request can
+  transfer (``req_ready`` high just before it). The core leaves reset at edge
+  ``S - 302``, and the time base takes its first tick from the
+  ``exchange_time`` that this edge samples.
+- ``n`` is the release tick minus that first tick. Only its parity matters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``T - S + n``
+     - ``R``
+     - last cancel accepted, base revision
+     - last cancel accepted, cancel-wins revision
+   * - odd
+     - ``T + 20``
+     - ``C = T + 10``
+     - ``C = T + 11``
+   * - even
+     - ``T + 21``
+     - ``C = T + 11``
+     - ``C = T + 12``
+
+A cancel one edge after the last accepted one gets ``NOT_LIVE``, and the
+order is released at ``R``.
 
 Bank ports
 ----------
