@@ -80,6 +80,7 @@ set eco_spares {
 }
 set eco_spare_anchors {*u_engine.* *u_walker.* *u_engine.* *u_walker.* *u_completions.* head_readers}
 set eco_spare_pitch 1.6              ;# um between spares, before legalization
+set eco_spares_per_tie 8
 
 # SETUP MARGIN
 # Sign-off's extraction and flat timing across both levels read the bank

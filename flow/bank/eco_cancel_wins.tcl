@@ -67,7 +67,7 @@ set spare_reach 12.0
 set spare_slack 80.0
 set spare_pool {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [$inst getName] ne "spare_tie"} {
+  if {[string match spare_* [$inst getName]] && ![string match spare_tie* [$inst getName]]} {
     dict lappend spare_pool [[$inst getMaster] getName] $inst
   }
 }

@@ -66,8 +66,10 @@ foreach cell $spare_cells {
 
 # ECO SPARES
 # In turn round the centres of eco_spare_anchors, each on a square grid of
-# its own and on the same tie net; the legalizer then finds each a site
-# nearby. head_readers is the centre of the head RAM's readers.
+# its own; the legalizer then finds each a site nearby. head_readers is the
+# centre of the head RAM's readers. Every eco_spares_per_tie spares of an
+# anchor share a tie cell placed among them, which keeps the tie nets'
+# slew within the library's limit.
 set dbu [$block getDbUnitsPerMicron]
 set centres {}
 foreach anchor [lsort -unique $eco_spare_anchors] {
@@ -105,6 +107,8 @@ foreach master_name $masters {
 set step [expr {round($eco_spare_pitch * $dbu)}]
 set core [$block getCoreArea]
 set placed_at {}
+set eco_ties {}
+set anchor_low {}
 set eco_index 0
 foreach master_name $masters anchor $share {
   set master [$db findMaster $master_name]
@@ -112,11 +116,6 @@ foreach master_name $masters anchor $share {
     error "no master $master_name"
   }
   set gate [odb::dbInst_create $block $master spare_eco_$eco_index]
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $low
-    }
-  }
   set count [expr {[llength [lsearch -all -exact $share $anchor]]}]
   set side [expr {int(ceil(sqrt($count)))}]
   dict incr placed_at $anchor
@@ -126,10 +125,29 @@ foreach master_name $masters anchor $share {
   set gy [expr {$centre_y + ($slot / $side - $side / 2) * $step}]
   set gx [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $gx))}]
   set gy [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $gy))}]
+  if {$slot % $eco_spares_per_tie == 0} {
+    set tie_index [llength $eco_ties]
+    set eco_tie [odb::dbInst_create $block [$db findMaster $spare_tie_cell] spare_tie_eco_$tie_index]
+    set eco_low [odb::dbNet_create $block spare_low_eco_$tie_index]
+    [$eco_tie findITerm L] connect $eco_low
+    $eco_tie setLocation $gx $gy
+    $eco_tie setPlacementStatus PLACED
+    $eco_tie setDoNotTouch 1
+    lappend eco_ties $eco_tie
+    dict set anchor_low $anchor $eco_low
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [dict get $anchor_low $anchor]
+    }
+  }
   $gate setLocation $gx $gy
   $gate setPlacementStatus PLACED
   $gate setDoNotTouch 1
   incr eco_index
+}
+foreach tie $eco_ties {
+  [[$tie findITerm L] getNet] setDoNotTouch 1
 }
 dict for {anchor centre} $centres {
   lassign $centre centre_x centre_y count
