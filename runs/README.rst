@@ -269,3 +269,13 @@ floorplan's cuts from a netlist, with no layout.
        half the tracks
      - not routed
      - not laid out
+   * - `028 <028_outline_two_edges.rst>`_
+     - the tree of ``06a1b33``: bank 90.72 x 112.32 um with pins on two
+       edges, the top in the locked die
+     - bank routed and its ECO; five global routes of the top; not adopted
+     - bank +26.1 (flow); top -164.1 at best at global route
+     - 
+     - bank +14.5 FF (flow)
+     - bank 0; top none at best, 9,854 tracks with the channels blocked
+     - bank 0 by the router; top not routed
+     - 58.00% at the floorplan
