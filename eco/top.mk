@@ -170,11 +170,30 @@ $(ECO_VIEWS)/crs_TT.lib $(ECO_VIEWS)/crs_FF.lib: $(ECO_VIEWS)/crs_%.lib: $(ECO_V
 	  > $(ECO_VIEWS)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/views_$*.log; exit 1; }
 
 # OWN CHECKS
-# Flat timing across both ECO levels and the four-state reset simulation of
-# the patched RTL, in the ECO revision's own check folder; the scan check is
-# eco-check-scan above.
-.PHONY: eco-check-flat-timing eco-check-xprop eco-check-top-ir eco-checks
-eco-checks: eco-check-scan eco-check-flat-timing eco-check-xprop eco-check-top-ir
+# Flat timing across both ECO levels, the four-state reset simulation of
+# the patched RTL and the layout figures, in the ECO revision's own check
+# folder; the scan check is eco-check-scan above.
+.PHONY: eco-check-flat-timing eco-check-xprop eco-check-top-ir eco-check-layout eco-checks
+eco-checks: eco-check-scan eco-check-flat-timing eco-check-xprop eco-check-top-ir eco-check-layout
+
+# Utilization and SLVT share of both routed ECO levels, the bank's first,
+# since the whole block's figures take the bank's. The ECO has no placement
+# stage of its own.
+ECO_LAYOUT = $(ECO_BUILD)/checks/layout
+eco-check-layout: $(ECO_BUILD)/final/crs.odb $(ECO_BANK_BUILD)/final/crs_bank.odb
+	@rm -rf $(ECO_LAYOUT); mkdir -p $(ECO_LAYOUT)
+	@for level in bank top; do \
+	  def=$(ECO_BANK_BUILD)/final/crs_bank.def; [ $$level = top ] && def=$(ECO_BUILD)/final/crs.def; \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$$level LAYOUT_DEF=$$def LAYOUT_STAGE=final \
+	    LEVEL_FIGURES=$(ECO_LAYOUT)/bank_final.figures BANK_FIGURES=$(ECO_LAYOUT)/bank_final.figures \
+	    BLOCK_LEFS=$(ECO_BANK_VIEWS)/crs_bank.lef $(CHECK_TIMEOUT) \
+	    openroad -no_init -exit scripts/layout_area.tcl > $(ECO_LAYOUT)/area_$$level.log 2>&1 \
+	    || echo area_$$level >> $(ECO_LAYOUT)/failed; \
+	  grep -E '^(utilization|slvt_share) ' $(ECO_LAYOUT)/area_$$level.log \
+	    || { tail -3 $(ECO_LAYOUT)/area_$$level.log; echo "layout figures FAIL (ECO $$level): no figure"; echo area_$$level >> $(ECO_LAYOUT)/failed; }; \
+	done
+	@if [ -s $(ECO_LAYOUT)/failed ]; then echo "eco-check-layout: FAIL ($$(tr '\n' ' ' < $(ECO_LAYOUT)/failed))"; exit 1; fi
+	@echo "eco-check-layout: PASS"
 
 eco-check-flat-timing: $(ECO_BUILD)/final/crs.odb
 	@$(MAKE) --no-print-directory check-flat-timing CHECKS=$(ECO_BUILD)/checks \
