@@ -2,16 +2,19 @@ Design review
 =============
 
 This table keeps the faults found in the design plan before design work
-(R1 to R13), in a second review of the changed plan (S1 to S6), and in the
-review of the two-level plan with eight banks (R14 to R18). Each row gives the
-failing case, its severity, the fix and the bench run or layout run that
+(R1 to R13), in a second review of the changed plan (S1 to S6), in the
+review of the two-level plan with eight banks (R14 to R18), and in the
+review of the floorplan at the locked outline (R19 to R21). Each row gives
+the failing case, its severity, the fix and the bench run or layout run that
 covers it. Where the built fix differs from the one first planned, the row
 says so. Behaviour that the reviews left open is settled in the interface
 specification.
 
 Rows R1 to R13 and S1 to S6 were closed on the flat block with four banks,
 and their figures are from that layout. Rows R14 to R18 give the fix of the
-two-level plan.
+two-level plan. Rows R19 to R21 give the fixes of the plan's floorplan at
+the locked outline as the fourth outline attempt built them (record 028).
+That attempt was not adopted, and the released layout stays release 1.0's.
 
 A bench run is named by its plusargs, and a synthesis or layout run by its
 record in runs/.
@@ -286,3 +289,71 @@ record in runs/.
        each channel and the utilization of each level, recorded in runs/.
        170 to 357 repeaters a channel at 10% to 15%; the bank 57.3% of its
        own area, the top's rows 31.5%, the block 46.6% (record 017).
+   * - R19
+     - At 16 um the band's M2, M4 and M6 give about 514 usable horizontal
+       tracks for about 600 wires (117%), and every one of them passes the
+       crossing into the spine, because the merges of banks 0, 1, 4 and 5
+       cross the spine to the egress. The east edge needs 310 pins where
+       16 um holds 291, and a crossbar at the die centre would bring all
+       1,040 spine wires through the band.
+     - serious
+     - Not fixed in the locked die. With each bank's spine channel on its
+       side edge no spine wire enters the band, but the cut count still
+       finds a 21.60 um band at 179% to 229% of half its tracks and the
+       crossings between band and spine at 157% and 168%, and asks for a
+       band of 49.5 um and a spine of 45.2 um. The fourth outline attempt
+       kept the 21.60 um band and a router setting that holds the 1,792
+       nets at the banks' band edges to M6 and M7, and missed setup at
+       global route. The released layout is release 1.0's, with a 24 um
+       band and a 46.22 um spine in its larger die.
+     - Record 027 (cut count of every cut, before the first layout). The
+       first global routes of the top at the locked die (record 028), with
+       no overflow at best and setup at -164.1 ps at the slow corner
+       (run 2), and overflow when the spine and band logic is held where
+       the plan puts it (runs 3 and 5).
+   * - R20
+     - Four banks of 88.9 um, a 30 um spine and two 6 um channels come to
+       397.6 um against a 395.712 um core, and the top region to about
+       16,000 um2, not 15,500. With the whole block at 58% and the top at
+       33%, the banks come to about 65%, and about 67% once the band is
+       widened, too near the 70% at which the cancel-wins ECO moved clock
+       sinks (record 024) to rely on free room.
+     - serious
+     - The fourth outline attempt tiled the core with banks of 90.72 x
+       112.32 um, a band of 21.60 um, a spine of 26.78 um and channels of
+       3.02 um. The room for the ECO was 162 spare gates placed at the base
+       by the bank's engine, walker, completions and head RAM readers, and
+       the ECO took a spare only where its output keeps 80 ps of setup
+       slack. The attempt was not adopted. The released layout is release
+       1.0's, whose cancel-wins ECO (record 019) stands.
+     - The floorplan's printed utilization at the locked die (record 028),
+       the whole block 58.00%, the bank 65.41% and the top 32.98%. The
+       cancel-wins ECO on the attempt's routed bank (record 028), with 145
+       new cells, 10 spares rewired, 0 cells moved and 0 clock nets changed,
+       find-first steps of 142.9, 62.3 and 218.6 ps, and the worst path
+       through the change at +34.4 ps.
+   * - R21
+     - Banks 2, 3, 6 and 7 stand MY or R180. A width of 88.9 um is
+       0.016 um over a whole number of M3 pitches and 0.004 um over M5, so
+       every band-edge pin of a mirrored bank lies between the top's tracks.
+       A height of 115 um is 0.040 um over M4, so the side-edge pins of the
+       north row do too. Off-track pins at pitches of 36 to 48 nm give
+       router violations or pins that cannot be reached.
+     - serious
+     - The floorplan check holds a mirroring grid rule at both levels. The
+       bank is a whole number of 0.432 um across and 2.16 um up, its pins
+       and straps stand on tracks that mirror onto tracks, and every bank's
+       corner lies on that grid. The attempt's bank met the rule with M4
+       and M5 tracks that start half a pitch from the mirror origin
+       (record 028). The release 1.0 bank keeps the kit's tracks and stands
+       R0 or MX only, so every placed bank pin lands on a top track. Its
+       pins mirrored about the y axis, its M5 straps and its bank corners
+       miss the rule, and those misses are listed in ``signoff/pending``.
+     - The floorplan check in CI, seen to fail on the bad inputs
+       ``tests/cases/checks/floorplan_grid_bank.def``,
+       ``floorplan_grid_bank.lef`` and ``floorplan_grid_top.def`` (a bank
+       0.016 um over the width step with a strap 4 nm off its track, placed
+       eight times with one copy 0.2 um off the step and copies MY, MX and
+       R180), with 14 of 24 bank pins and 13 of 16 straps off the top's
+       tracks. The attempt's top was not routed in detail, so the detailed
+       route at the mirrored banks' pins was not run.

@@ -262,6 +262,25 @@ its instance) and checks setup and hold across the boundary, the skew
 between the registers of both levels and the insertion delay, at the slow and
 fast corners. A chip team that times the block flat does the same.
 
+Bank copies
+-----------
+
+The bank's abstract (``crs_bank.lef``) is 92.016 um by 120.960 um, with
+every signal pin on its north edge on M3 and M5. The top places banks 0 to 3
+R0 in the south row and banks 4 to 7 MX in the north row, so the pins of
+every copy face the centre band.
+
+The floorplan check holds a mirroring grid rule at both levels. A bank's pins
+and straps must stand on tracks that mirror onto tracks, and each copy's
+corner on a grid of 0.432 um across and 2.16 um up. The bank's M3 and M5
+pins stand on the kit's tracks, a quarter pitch in, so its copies may stand
+R0 or MX only, which keep each pin's x. Mirrored about the y axis, its pins
+would fall half a pitch off the top's tracks. All 4,584 bank signal pins of
+the top land on its tracks. The bank's M5 straps stand off the M5 tracks and
+the copies' corners off the 2.16 um step, and these misses are listed in
+``signoff/pending`` as ``floorplan_pin_tracks_bank``,
+``floorplan_pin_tracks_top`` and ``floorplan_bank_origin``.
+
 Bank port budgets
 -----------------
 

@@ -939,12 +939,77 @@ of both levels there, 58% at 1.6:1 gives a core of 395.712 x 246.240 um,
 which is the outline to lock as a goal on ``die_area_um2``. The layout of
 record 017 is larger (428.976 x 268.380 um, 46.6% of the whole block),
 because the hardened bank came out at 92.016 x 120.960 um and the centre
-band needs 24 um; that miss is listed as pending. Both levels built at the
-58% outline itself (record 024, a bank of 88.992 x 110.160 um at 70% of its
-free area, a spine of 27.22 um) leave the top over capacity at global route
-where the band meets the spine, and the bank's cancel-wins ECO then moves
-cells of the clock tree. Meeting the figure needs another floorplan, such
-as bank pins on two edges so that band and spine share the bank traffic.
+band needs 24 um. That layout is release 1.0, and it stays the released
+one, because no layout in the locked outline has met timing yet.
+
+Attempts at the locked outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked die is 397.872 x 248.400 um (98,831 um2) with a core of
+395.712 x 246.240 um, under the specification's limit of 98,900 um2. Four
+floorplans have been tried against the 58% figure. Only the second routed
+at the top, in a larger die, and it is release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - outcome
+   * - 017
+     - bank 92.016 x 120.960 um with every signal pin on the north edge,
+       centre band 12 um
+     - 23% of the die over capacity at global route, up to 268% in the band
+   * - 017, 018
+     - the same bank, band 24 um, spine 46.22 um, channels 6 um, die
+       428.976 x 268.380 um
+     - routed and released as release 1.0, 46.68% of the whole block at
+       placement
+   * - 024
+     - locked die, bank 88.992 x 110.160 um at 70% of its free area with
+       every signal pin on the north edge, spine 27.22 um
+     - 1,076 gcell edges of the top still over capacity where the band meets
+       the spine, and the bank's cancel-wins ECO moved 8 cells, 2 of them
+       clock sinks
+   * - 028
+     - locked die, bank 90.72 x 112.32 um with its spine channel on the east
+       edge (M4) and every other pin on the north edge (M5), banks 0 and 1
+       R0, 2 and 3 MY, 4 and 5 MX, 6 and 7 R180, band 21.60 um, spine
+       26.78 um, channels 3.02 um
+     - the bank routed at +26.1 ps and its cancel-wins ECO moved no cell,
+       but the top's global route missed setup without overflow, and
+       overflowed when its spine and band logic was held where the plan
+       puts it
+
+The best figure at the locked die is run 2 of record 028, with no overflow
+and setup at -164.1 ps at the slow corner at global route. Both attempts
+in the locked die crowd where the band meets the spine. The cut count of record 027 puts
+the band's cuts at 179% to 229% of half their tracks and the crossings
+between band and spine at 157% and 168%, and asks for a band of 49.5 um and
+a spine of 45.2 um. Inside the locked core those leave banks of 85.968 x
+97.200 um at about 79% of their free area, above the 70% at which the
+cancel-wins ECO moved clock sinks in record 024. The goals
+``crs:goals:die_area_um2`` and ``crs_eco:goals:die_area_um2`` therefore
+stay listed in ``signoff/pending`` with release 1.0's 115,129 um2.
+
+The fourth attempt placed its banks in all four orientations, so it held
+every bank pin on a top track by three rules:
+
+- The bank is a whole number of 0.432 um across and of 2.16 um up, so that
+  a pin on a track has its mirror image on a track.
+- The M4 and M5 tracks of both levels start half a pitch (0.024 um) from
+  the mirror origin, the bank's origin in the bank and the core origin in
+  the top. The kit's tracks start a quarter pitch from the die origin, which
+  puts every pin of a mirrored copy half a pitch off. M3 kept the kit's
+  tracks, so the band edge used M5 alone and the spine edge M4.
+- Every bank's lower-left corner lies a whole number of 0.432 um steps
+  across and 2.16 um steps up from the core origin.
+
+The floorplan check keeps this mirroring grid rule. Release 1.0's bank keeps
+the kit's tracks and its copies stand R0 or MX only, which keep each pin's
+x, so every placed bank signal pin lands on a top track. Its pins mirrored
+about the y axis, its M5 straps and its bank origins miss the rule, and the
+misses are listed in ``signoff/pending``.
 
 Clocks
 ------
@@ -1248,9 +1313,11 @@ The data flow sets the floorplan of both levels. Requests and prices enter on
 the west edge and are broadcast to the banks, the banks stand in two rows,
 the crossbar and the wheel engines sit in the spine at the die centre, and
 releases and acks leave on the east edge. The figures are the plan's
-estimates. The floorplan scripts compute every position from the outline and
-find the banks and macros by instance name, so they follow the outline when
-it changes.
+estimates. Release 1.0 is built with a bank of 92.016 x 120.960 um, a band
+of 24 um, a spine of 46.22 um and channels of 6 um, in a die of 428.976 x
+268.380 um (records 017 and 028). The floorplan scripts compute every
+position from the outline and find the banks and macros by instance name,
+so they follow the outline when it changes.
 
 Top
 ~~~
