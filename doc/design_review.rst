@@ -310,7 +310,8 @@ record in runs/.
        first global routes of the top at the locked die (record 028), with
        no overflow at best and setup at -164.1 ps at the slow corner
        (run 2), and overflow when the spine and band logic is held where
-       the plan puts it (runs 3 and 5).
+       the plan puts it (runs 3 and 5); with a 25.92 um band, -88.7 ps,
+       on banks that miss setup by 86.6 ps (run 6).
    * - R20
      - Four banks of 88.9 um, a 30 um spine and two 6 um channels come to
        397.6 um against a 395.712 um core, and the top region to about

@@ -981,9 +981,13 @@ at the top, in a larger die, and it is release 1.0.
        overflowed when its spine and band logic was held where the plan
        puts it
 
-The best figure at the locked die is run 2 of record 028, with no overflow
-and setup at -164.1 ps at the slow corner at global route. Both attempts
-in the locked die crowd where the band meets the spine. The cut count of record 027 puts
+The best figure at the locked die with the plan's tiling is run 2 of
+record 028, with no overflow and setup at -164.1 ps at the slow corner at
+global route. With banks of 90.72 x 110.16 um and a 25.92 um band (run 6)
+the top's global route came to -88.7 ps with almost no crowding, but that
+bank missed setup by 86.6 ps at 67.74% of its free area. Both attempts in
+the locked die crowd where the band meets the spine. The cut count of
+record 027 puts
 the band's cuts at 179% to 229% of half their tracks and the crossings
 between band and spine at 157% and 168%, and asks for a band of 49.5 um and
 a spine of 45.2 um. Inside the locked core those leave banks of 85.968 x

@@ -127,8 +127,14 @@ floorplan.
      - 9,854 tracks over on 9,165 gcell edges, worst 212% at (212.0,
        96.9) um
      - not timed
+   * - 6
+     - run 4 with banks of 90.72 x 110.16 um (51 steps of 2.16 um, 67.74%
+       of their free area), which widens the band to 25.92 um
+     - none; 23 gcell edges over the adjusted capacity, 9.6% of the die
+       over what detailed routing fills, worst 133%
+     - -88.7 ps (-494.0 ps before repair), hold +6.7 ps, TNS -1.2 ns
 
-The maps show the last congestion report of runs 4 and 5 over the
+The maps show the last congestion report of runs 4, 5 and 6 over the
 floorplan, drawn by ``scripts/congestion_map.py`` from that build's DEF and
 report (yellow just over capacity, red at twice it):
 
@@ -137,6 +143,17 @@ report (yellow just over capacity, red at twice it):
 
 .. image:: 028_congestion_channels_blocked.png
    :width: 600
+
+.. image:: 028_congestion_band_25.png
+   :width: 600
+
+Run 6 took its bank from the same tree with ``die_height`` 110.16 (not
+committed). That bank did not close: +21.9 ps after placement repair,
+-93.0 ps at global route, -57.4 ps after detailed routing and -86.6 ps
+after its eco stage, on paths from the trigger's mark counters to the
+bank's clock gate enable (a loaded register output of 235 ps and an
+INVx1 of 152 ps that repair left) and from the link RAM to its read
+data ports. Its cancel-wins ECO was not run.
 
 Cause
 -----
@@ -159,7 +176,9 @@ reached from the top's M6 and M7, answers overflow; these runs route
 without overflow at their best and miss setup instead, so it was not run.
 The miss is the band's and the spine's width: the cut count asks for a
 band of 49.5 um and a spine of 45.2 um, which inside the locked core leave
-banks of 85.968 x 97.200 um at about 79% of their free area.
+banks of 85.968 x 97.200 um at about 79% of their free area. Run 6 shows
+the trade: 4.32 um more band halves the top's miss and all but clears its
+crowding, and costs the bank its timing at 67.74%.
 
 Outcome
 -------
@@ -167,5 +186,7 @@ Outcome
 Not adopted. Release 1.0's layout (428.976 x 268.380 um) stays the
 released one, and ``crs:goals:die_area_um2`` and
 ``crs_eco:goals:die_area_um2`` stay in ``signoff/pending`` with its figure.
-The best figure at the locked die is run 2: no overflow, setup -164.1 ps at
-global route.
+The best figures at the locked die: with the plan's tiling, run 2 (no
+overflow, setup -164.1 ps at global route); with a 25.92 um band, run 6
+(no overflow, -88.7 ps), whose bank misses setup by 86.6 ps. A next
+attempt would start from run 6 and close the bank at 110.16 um.

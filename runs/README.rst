@@ -272,8 +272,9 @@ floorplan's cuts from a netlist, with no layout.
    * - `028 <028_outline_two_edges.rst>`_
      - the tree of ``06a1b33``: bank 90.72 x 112.32 um with pins on two
        edges, the top in the locked die
-     - bank routed and its ECO; five global routes of the top; not adopted
-     - bank +26.1 (flow); top -164.1 at best at global route
+     - bank routed and its ECO; six global routes of the top; not adopted
+     - bank +26.1 (flow); top -164.1 at global route with the plan's
+       tiling, -88.7 with a 25.92 um band (bank -86.6)
      - 
      - bank +14.5 FF (flow)
      - bank 0; top none at best, 9,854 tracks with the channels blocked
