@@ -280,3 +280,14 @@ floorplan's cuts from a netlist, with no layout.
      - bank 0; top none at best, 9,854 tracks with the channels blocked
      - bank 0 by the router; top not routed
      - 58.00% at the floorplan
+   * - `029 <029_clean_signoff.rst>`_
+     - a clean checkout of ``b023cd8`` (release 1.0's layout), the locked
+       limits compared
+     - ``make signoff``: GDS, the four whole runs and the own checks
+     - crs_bank +63.8, crs +34.1, crs_bank_eco +55.6, crs_eco +34.0
+       (sign-off)
+     - 0.0
+     - as 022
+     - 0
+     - 0; sign-off DRC passes at every configuration
+     - 46.68% placed, 52.04% routed (whole block)

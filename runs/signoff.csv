@@ -5,11 +5,13 @@ crs,bench_tick_to_release_cycles,9
 crs,cell_area_um2,6001.46
 crs,core_area_um2,113627
 crs,die_area_um2,115129
+crs,die_aspect_ratio,1.59839
 crs,excepted_endpoints,356
 crs,exceptions,10
 crs,hold_slack_ns,0.010589
 crs,max_delays_ns,14.952
 crs,period_ns,0.952
+crs,power_mw,187.822
 crs,setup_slack_ns,0.034119
 crs,synth_cells,25655
 crs,timed_endpoints,34508
@@ -50,11 +52,13 @@ crs_eco,bench_tick_to_release_cycles,9
 crs_eco,cell_area_um2,6003.53
 crs_eco,core_area_um2,113627
 crs_eco,die_area_um2,115129
+crs_eco,die_aspect_ratio,1.59839
 crs_eco,excepted_endpoints,356
 crs_eco,exceptions,10
 crs_eco,hold_slack_ns,0.010586
 crs_eco,max_delays_ns,14.952
 crs_eco,period_ns,0.952
+crs_eco,power_mw,187.943
 crs_eco,setup_slack_ns,0.034046
 crs_eco,synth_cells,25735
 crs_eco,timed_endpoints,34514
