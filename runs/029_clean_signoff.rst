@@ -63,5 +63,10 @@ Own checks
 once fast-forwarded to ``369ebc0``, on the layouts of this run, and rebuilt
 nothing.
 
-Not run: ``signoff run --release`` at any configuration (its bars admit
-nothing open, and both tops are open on the outline), and the local CI.
+``.ci/run`` from a fresh clone of ``7a8c70c`` under ``/var/cache``, with
+an empty HOME, passed its 20 steps in 34.3 minutes (``ci: 20 passed, 0
+failed``); there the command finds no locked limits, so its lock check is
+not applicable in CI.
+
+Not run: ``signoff run --release`` at any configuration: its bars admit
+nothing open, and both tops are open on the outline.
