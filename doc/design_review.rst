@@ -3,8 +3,9 @@ Design review
 
 This table keeps the faults found in the design plan before design work
 (R1 to R13), in a second review of the changed plan (S1 to S6), in the
-review of the two-level plan with eight banks (R14 to R18), and in the
-review of the floorplan at the locked outline (R19 to R21). Each row gives
+review of the two-level plan with eight banks (R14 to R18), in the
+review of the floorplan at the locked outline (R19 to R21), and in the
+review of the top's interconnect by row (R22 to R26). Each row gives
 the failing case, its severity, the fix and the bench run or layout run that
 covers it. Where the built fix differs from the one first planned, the row
 says so. Behaviour that the reviews left open is settled in the interface
@@ -15,7 +16,9 @@ and their figures are from that layout. Rows R14 to R18 give the fix of the
 two-level plan. Rows R19 to R21 give the fixes of the plan's floorplan at
 the locked outline as the fourth outline attempt built them (record 028),
 with the plan's second floorplan step in the fifth (record 030). Neither
-attempt was adopted, and the released layout stays release 1.0's.
+attempt was adopted, and the released layout stays release 1.0's. Rows
+R22 to R26 give the fixes of the top's interconnect by row, with the runs
+and bench cases that cover them.
 
 A bench run is named by its plusargs, and a synthesis or layout run by its
 record in runs/.
@@ -369,3 +372,83 @@ record in runs/.
        the band edges), so whether the mirrored banks' pins route clean
        is not shown; a rough count of violations near each bank's pin
        edges shows no orientation standing out.
+   * - R22
+     - Bank 0's release register loads on edge 7 and the lane output
+       register at the east edge must load on edge 8. With the round robin
+       at the east end and gating at each position, the valid goes east, the
+       grant comes back west and the gated bus goes east again, about
+       1,050 um in one cycle, where one pass (``ack_ready`` to a west bank's
+       clock gate enable) already missed by 57.5 ps (record 030). A
+       registered grant makes tick to release 10 cycles, and acks with a
+       registered grant leave one every two cycles.
+     - serious
+     - Every decision of a row merge is made in one pass from west to east:
+       a bypass bit per position registered a cycle ahead, a taken bit that
+       travels east with the partial bus, entries granted by a round robin
+       from registered entry-valid bits with the grant registered at each
+       position. Acks always pass through their entries, with a grant
+       registered a cycle ahead for an ack already waiting.
+     - The latency run (``+test=latency``) at 9 cycles. Bench cases with
+       releases from all four positions of a row in one cycle with the lane
+       busy, and bank 0 releasing to an idle lane at 9 cycles. The placed
+       and global-routed timing of bank 0's release register to the lane
+       output register at the locked die.
+   * - R23
+     - Engine 0 (south) unlinks A with neighbours P in bank 5 and N in bank
+       6 (north). Read P crosses at c0 and read N at c1. Bank 5's port
+       serves engine 2 at c2, so P waits and N is served at once, and both
+       return at c4 on the north row's one read bus for engine 0. One is
+       lost, since returns are always accepted. About 7% of unlinks meet
+       this.
+     - serious
+     - Each engine has in each row either one read in flight or a return
+       buffer with an entry for every read in flight, so a row's return bus
+       for an engine never carries two returns in one cycle.
+     - A bench case with two reads of one engine to two banks of the other
+       row, the first held a cycle at its port. An assertion that no return
+       bus carries two returns in a cycle, seen to fail once on a broken
+       RTL.
+   * - R24
+     - With registered crossings a link access takes about 3 cycles in a row
+       and 5 across, and a wheel operation about 6.25 cycles, so four free
+       engines carry 0.64 operations a cycle against the mix's 0.5. A row
+       stage and a two-stage dispatcher that pass transfers in order let one
+       busy engine stop the rest, and the fronts then keep the banks' wheel
+       credits and ``req_ready`` falls.
+     - serious
+     - Each engine has a two-entry input queue per row with a credit per
+       entry back to the row stage, which sends only transfers whose engine
+       holds a credit. The snoop also covers the words waiting in those
+       queues. The cycle counts are in the plan (section Top
+       interconnect), and a queue model of the mix was run before the RTL.
+     - The queue model (record 032): refusals at a bank queue of 4 fall
+       from 2.43% to 1.19% with the credits, and a 2,040-order cascade at a
+       level-0 wrap ends in 14,495 cycles against a bound of 49,024. It
+       also shows that the credits do not give the other levels their rate
+       during a wrap, because each bank's wheel operations leave in order.
+       The workload run at ``requests_per_cycle`` 1.000 and the stress run
+       with a full slot at a wrap within the lateness bound.
+   * - R25
+     - The band items come to about 780 wires with trees and grants, 113% of
+       the 693 usable tracks of a 21.6 um band. A 25.92 um band needs banks
+       110.16 um tall, the bank that missed by 86.6 ps (record 028). The
+       row merges cannot take M6, since they are chains and not
+       flop-to-flop buses. Each crossing carries all four engines'
+       cross-row buses (312 wires), so about 580 wires.
+     - moderate
+     - Banks stay 112.32 um tall and the band 21.6 um. The request broadcast
+       (136 wires) and the ingress-to-ack-merge bus (about 55, registered
+       at the ingress) are assigned by name to M6 over the south row, with
+       repeaters in the channels and the spine. The band then needs about
+       613 wires (88%).
+     - The cut count of the new netlist against the track model written in
+       the plan (section Top interconnect), every cut at most 100%, before
+       the first layout.
+   * - R26
+     - With 3 um channels and a 26.83 um spine, bank 1 starts at 93.72 um
+       (216.94 steps of 0.432 um) and bank 2 at 211.27 um, off the step
+       that the mirroring rule and the floorplan check require.
+     - moderate
+     - Channels of 3.024 um (7 steps) and a spine of 26.784 um (62 steps),
+       as record 028 used.
+     - The floorplan check in CI at the new tiling.

@@ -698,7 +698,8 @@ The link RAM of a bank sits in the bank, while the crossbar that drives its
 port sits in the spine. The port registers are the bank's input registers at
 its pins, the access reaches the macro at the next edge, and the read data
 is registered back in the crossbar at the edge after the access. A read
-therefore returns three edges after its grant, as in the flat block.
+therefore returns three edges after its grant inside a row, and five across
+the band (section Top interconnect).
 
 Single writer per level
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,6 +824,178 @@ A burst to one bank or one wheel level is served at that resource's rate, and
 ``req_ready`` falls when the target queue is full. The market-data port has no
 ready, so every price is taken in the cycle in which it arrives. It updates the
 trigger state in flops and never waits for a RAM.
+
+Top interconnect
+----------------
+
+The top's netlist of releases 1.0 and 1.1 carries far more wires across the
+band and the spine than the locked die has tracks for. The cut count of
+record 027 put the band's cuts at 1,239 to 1,590 wires against 693 usable
+tracks, and the crossings between band and spine at 1,348 and 1,450 against
+861. Three structures carry the excess:
+
+- The row merges. The lanes and the ack merge choose centrally among
+  per-bank entries and the bank pins, and synthesis folded each bank's
+  choice into the OR with the next bank, so about two wires a bit pass each
+  cut of a row.
+- The wheel and the crossbar. Each engine drives a request lane to all
+  eight link RAM ports and muxes all eight read buses, each front sees the
+  pending inserts of all four engines, and the dispatcher takes the
+  offered words and re-insert ticks of all eight banks.
+- Long combinational paths across the die, such as an engine's state to
+  bank 0's link write data (-98.6 ps), a front's handle to its request ready
+  (-83.0 ps) and ``ack_ready`` to the banks' clock gate enables (-57.5 ps)
+  at the best global route (record 030).
+
+A floorplan moves these wires but cannot remove them, so the top's
+interconnect is arranged by row. The bank's RTL, its pins and every
+pipeline figure at the ports stay as they are.
+
+Row merges
+~~~~~~~~~~
+
+Each bank position of a row has its own merge stage, one instance that
+synthesis keeps: the position's entry, the choice between entry and pins,
+and the OR with the partial result from the west. A cut of a row then
+carries one partial release bus and one partial ack bus. Every decision is
+made in one pass from west to east:
+
+- The lane registers a bypass bit for every position a cycle ahead. It is
+  set only when the lane grants no entry in that cycle, can take one more
+  release with its ready low, and sees no valid entry in the row.
+- A position drives its pin release onto the chain only with its bypass bit
+  set and no taken bit from the west. The taken bit travels east with the
+  partial bus. A release that does not pass loads the position's entry.
+- The round robin grants entries only, from registered entry-valid bits,
+  and the grant is registered at each position.
+
+An uncontended release still loads the lane output register on edge 8, so
+tick to release stays at 9 cycles. A grant sent back west from the east end
+would have made three passes along the row in one cycle (about 1,050 um).
+Acks always pass through their entries, and the ack order sends a registered
+grant a cycle ahead for an ack already waiting in its entry, so one ack can
+leave every cycle.
+
+No port input reaches a bank combinationally. ``ack_ready`` and the lane
+readies enable only their output skid registers, and each bank's wake and
+credits come from flops.
+
+Wheel and crossbar by row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row's half of the spine holds that row's four fronts, link RAM ports,
+re-insert queues and completion channels, and a row stage that passes the
+row's offers and re-inserts on as one transfer a cycle, registered where it
+leaves the half. The dispatcher stands where band and spine meet. The
+engines of levels 0 and 1 stand in the south half beside their level RAMs,
+and levels 2 and 3 in the north half.
+
+- Each engine sends one request bus into each row, and each row returns
+  one read bus for each engine, selected inside the row. A bus that crosses
+  the band is launched from a flop and captured in a flop.
+- An engine no longer learns in the cycle of a request whether the port took
+  it. Two reads of one engine to two banks of the other row could then
+  return in one cycle when the first waited at its port. Each engine
+  therefore has in each row either one read in flight or a return buffer
+  with an entry for every read in flight, and a row's return bus for an
+  engine never carries two returns in one cycle.
+- Each engine has an input queue of two entries for each row, with a credit
+  per entry returned to that row's stage. A row stage sends only transfers
+  whose engine holds a credit, so a transfer for a busy engine does not hold
+  the others.
+
+The snoop that marks an offered link word stale, and each front's check for
+a pending insert of the same handle, still see every write and insert that
+can overtake them. Where a crossing register delays a write or an insert,
+the compare is made on the side where the write happens, and only its
+one-bit result crosses. A write from the other half passes a crossing flop
+and a bank input flop, so the snoop's window there is two cycles, and the
+snoop also covers the words waiting in the engines' input queues. The
+forwarding of a neighbour pointer written in the previous cycle stays one
+cycle.
+
+Wheel cycle counts
+~~~~~~~~~~~~~~~~~~
+
+An engine issues at most one link access a cycle. A read takes 3 cycles from
+issue to data when its bank stands in the engine's row, and 5 across the
+band, which adds a crossing flop each way. A write is posted, and an
+engine's accesses reach one port in the order of issue. The counts below
+are engine cycles from taking an operation to being free for the next,
+with r the read time of the bank concerned. They are the plan's figures;
+the bench's unit runs measure the built ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - accesses
+     - cycles
+   * - insert into an empty slot
+     - slot word read, element write, slot word write
+     - 3
+   * - insert at a slot's tail
+     - slot word read, the old tail's read with the element's write beside
+       it, the old tail's write and the slot word's write
+     - 3 + r (6 or 8)
+   * - unlink
+     - both neighbour reads in flight at once, the element's own write
+       beside them, both neighbour writes, and the slot word at an end
+       beside the reads
+     - 3 + the later neighbour read (6 or 8)
+   * - time release of a slot's head
+     - the next element's read ahead, its write, the element's own write,
+       the slot word's write
+     - about 4 in the row, 6 across
+   * - cascade of one order
+     - a time release on the upper level, then an insert on the lower level
+       from the bank's re-insert
+     - as those two
+
+Over the workload mix an insert averages 5.0 cycles and an unlink 7.5, so
+an operation averages 6.25 cycles and four engines can carry about 0.64
+operations a cycle against the mix's 0.5. The margin is small, so a queue
+model of the mix was run before the RTL (record 032). It halves the
+refusals at a bank's wheel queue with the credits, and at a level-0 wrap of
+a full slot (2,040 orders) the cascade ends at about 30% of the lateness
+bound. During the cascade the other levels get almost nothing in the model,
+because each bank's wheel operations leave in order. The specification
+bounds lateness, not that rate.
+
+The gate before layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+No layout at the locked die starts until the cut count of the new synthesized
+netlist holds at the plan's tiling. The count is the method of record 027
+with this track model:
+
+- A cut's tracks are the pitches of its layers across the cut's length,
+  in the direction that crosses it, from the tech LEF. Half of them are
+  usable after power and blockages.
+- The band (21.6 um) is crossed on M2, M4 and M6 (pitches 0.036, 0.048
+  and 0.064 um), 600, 450 and 337 tracks, 693 usable. Over a bank only M6
+  and M7 belong to the top.
+- A band-to-spine crossing (26.784 um) is crossed on M3, M5 and M7
+  (0.036, 0.048 and 0.064 um), 744, 558 and 418 tracks, 860 usable.
+- M6 over the south row carries only two buses named by the plan, both
+  launched and captured by flops: the request broadcast from the ingress
+  register to the bank input registers, and the ingress's rejects and
+  order record to the ack merge, registered at the ingress. Their wires
+  are counted against M6 over the south row, not against the band.
+  Nothing else is counted there.
+- Registers, RAMs, ports and bank pins stand where this plan puts them:
+  each merge stage beside its bank in the band, the lanes and the ack
+  merge's output at the band's east end, each row's fronts, link ports,
+  re-insert queues, completions and row stage in its row's half of the
+  spine, each engine in its level RAM's half, the dispatcher where band
+  and spine meet, and each crossing register on the side that it launches
+  or captures. Every other cell goes where its nets are shortest.
+- A net crosses a cut when it has pins on both sides. Nets of more than 40
+  pins (clock, reset, scan enable, test mode) count once.
+
+Every band cut and both crossings must be at most 100% of their usable
+tracks. A cut that is over is traced to its groups of nets and the netlist
+is changed again before any layout.
 
 Sizes and margins
 -----------------
@@ -1011,6 +1184,12 @@ a spine of 45.2 um. Inside the locked core those leave banks of 85.968 x
 cancel-wins ECO moved clock sinks in record 024. The goals
 ``crs:goals:die_area_um2`` and ``crs_eco:goals:die_area_um2`` therefore
 stay listed in ``signoff/pending`` with release 1.0's 115,129 um2.
+
+All five attempts carried the same top netlist. The next attempt keeps the
+floorplan of record 028 (bank 90.72 x 112.32 um, band 21.6 um, channels of
+3.024 um and a spine of 26.784 um, so that every bank origin stays on the
+grid) and takes the netlist of section Top interconnect, once its cut count
+holds.
 
 The fourth attempt placed its banks in all four orientations, so it held
 every bank pin on a top track by three rules:

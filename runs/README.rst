@@ -11,7 +11,8 @@ From run 012 on, a row is a routed run: WNS and TNS are at the slow corner
 on extracted wires, hold is the worst of both modes at both corners, and
 area is after routing, without the fill. A figure marked sign-off comes
 from the sign-off command's own extraction. Record 015 declares the RTL
-freeze and is not a run of the flow, and record 027 counts wires across the
+freeze and is not a run of the flow, record 032 is a queue model with no
+netlist, and record 027 counts wires across the
 floorplan's cuts from a netlist, with no layout.
 
 .. list-table::
@@ -313,3 +314,14 @@ floorplan's cuts from a netlist, with no layout.
      - 0
      - 0; sign-off DRC passes at every configuration
      - as 029
+   * - `032 <032_wheel_queue_model.rst>`_
+     - none: a cycle model of the wheel's queues by row, from the plan's
+       cycle counts
+     - queue model of the workload mix and of a level-0 wrap with a full
+       slot, before the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
