@@ -2,7 +2,7 @@
 =======================================
 
 A fresh clone of commit ``01d9433``, with ``build/`` a link to an empty
-folder under ``/var/cache``, and then ``make signoff``: synthesis and layout
+folder, and then ``make signoff``: synthesis and layout
 of both levels and both revisions, the four whole sign-off runs, and the
 project's own checks. Nothing was taken from an earlier build.
 

@@ -1,9 +1,9 @@
 029: make signoff from a clean checkout, the locked limits compared
 ===================================================================
 
-A fresh clone of commit ``b023cd8`` at ``/work/clean11``, where the sign-off
-command finds the locked limits to compare, with ``build/`` a link to an
-empty folder under ``/var/cache``, then ``make signoff``: synthesis and
+A fresh clone of commit ``b023cd8``, placed where the sign-off command finds
+the locked limits to compare, with ``build/`` a link to an empty folder,
+then ``make signoff``: synthesis and
 layout of both levels and both revisions (release 1.0's layout), the four
 whole runs and the project's own checks. Nothing was taken from an earlier
 build. It took 160 minutes (19:18 to 21:58 UTC) and ended with exit status
@@ -63,7 +63,7 @@ Own checks
 once fast-forwarded to ``369ebc0``, on the layouts of this run, and rebuilt
 nothing.
 
-``.ci/run`` from a fresh clone of ``7a8c70c`` under ``/var/cache``, with
+``.ci/run`` from a fresh clone of ``7a8c70c``, with
 an empty HOME, passed its 20 steps in 34.3 minutes (``ci: 20 passed, 0
 failed``); there the command finds no locked limits, so its lock check is
 not applicable in CI.

@@ -14,7 +14,7 @@ Release runs
 ------------
 
 ``signoff run signoff/NAME.toml --release -j N --out build/release/NAME``
-in the clean clone of record 029 (``/work/clean11``), fast-forwarded to
+in the fresh clone of record 029, fast-forwarded to
 commit ``eced349`` for the banks and to ``1795748`` for the tops, neither
 of which changes an input of synthesis, layout or sign-off, on the layouts
 that record 029 built, with the locked limits compared:
@@ -147,7 +147,7 @@ carry the slow delays. No ``tool:`` row is listed, so none was tried again.
 Continuous integration
 ----------------------
 
-``.ci/run`` from a fresh clone of commit ``a766128`` under ``/var/cache``,
+``.ci/run`` from a fresh clone of commit ``a766128``,
 with ``build/`` a link to an empty folder and an empty HOME, passed its 20
 steps (``ci: 20 passed, 0 failed``) in 28.4 minutes, while the two tops'
 release runs above ran beside it (load 17 to 20 on 15 cores). The steps now
