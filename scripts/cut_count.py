@@ -2,7 +2,7 @@
 """Count the top's wires across each cut of the floorplan against the usable tracks there.
 
 usage: cut_count.py TOP_NETLIST TECH_LEF SLOT_RAM_LEF [--band UM] [--spine UM] [--channel UM]
-    [--bank-width UM] [--bank-height UM] [--usable SHARE] [--merge-at-egress]
+    [--bank-width UM] [--bank-height UM] [--usable SHARE] [--merge-at-egress] [--m6-south REGEX ...]
 """
 import argparse
 import re
@@ -244,14 +244,16 @@ def main():
     parser.add_argument("tech_lef")
     parser.add_argument("slot_ram_lef")
     parser.add_argument("--band", type=float, default=21.6)
-    parser.add_argument("--spine", type=float, default=26.83)
-    parser.add_argument("--channel", type=float, default=3.0)
+    parser.add_argument("--spine", type=float, default=26.784)
+    parser.add_argument("--channel", type=float, default=3.024)
     parser.add_argument("--bank-width", type=float, default=90.72)
     parser.add_argument("--bank-height", type=float, default=112.32)
     parser.add_argument("--usable", type=float, default=0.5)
     parser.add_argument("--detail", type=int, default=0, help="largest source and sink groups per cut")
     parser.add_argument("--merge-at-egress", action="store_true",
                         help="per-bank lane and ack entries at the east end, not beside their bank")
+    parser.add_argument("--m6-south", action="append", default=[],
+                        help="driver instances of a named flop-to-flop bus that runs on M6 over the south row")
     options = parser.parse_args()
 
     tracks = layer_tracks(options.tech_lef)
@@ -481,6 +483,21 @@ def main():
 
     # WIRES ACROSS EACH CUT
     net_class = {}
+    # A named bus's net is driven by one of its registers, or by an inverter
+    # or buffer on that register's output, since a scan flop has only QN.
+    def named_bus(net):
+        for _ in range(4):
+            driver = net_driver.get(net)
+            if driver is None or driver[0] != "cell":
+                return False
+            cell, name, _ = instances[driver[1]]
+            if any(re.match(pattern, name) for pattern in options.m6_south):
+                return True
+            if not re.match(r"(INV|BUF|HB)", cell) or len(cell_inputs[driver[1]]) != 1:
+                return False
+            net = cell_inputs[driver[1]][0]
+        return False
+
     crossing = defaultdict(lambda: defaultdict(int))
     flows = defaultdict(lambda: defaultdict(int))
     for net, pins in net_pins.items():
@@ -499,7 +516,11 @@ def main():
         else:
             kind = "top"
         net_class[net] = kind
+        # A named bus leaves the band for M6 over the south row
+        on_m6 = kind != "trees" and named_bus(net)
         for cut in tree.cuts(mask):
+            if on_m6 and cut.startswith("band_"):
+                cut = "m6_south_" + cut
             crossing[cut][kind] += 1
             if options.detail:
                 flow = ", ".join(sorted(sources(net))) + " > " + ", ".join(sorted(sinks(net)))
@@ -523,6 +544,16 @@ def main():
         ("spine_south", "spine south, at level RAMs", options.spine, vertical),
         ("spine_north", "spine north, at level RAMs", options.spine, vertical),
     ]
+    # M6 over the south row carries the named buses and, over the inner
+    # banks, the outer banks' spine wires
+    if options.m6_south:
+        for cut, over in [("band_channel_01", "over_bank_1"), ("band_spine_west", "over_bank_1"),
+                          ("band_in_spine", None), ("band_spine_east", "over_bank_2"),
+                          ("band_channel_23", "over_bank_2")]:
+            if over:
+                crossing["m6_south_" + cut]["spine"] += sum(crossing[over].values())
+            cuts.append(("m6_south_" + cut, "M6 south row at " + cut[5:].replace("_", " "),
+                         options.bank_height, ["M6"]))
     for side, inner in [("01", "1"), ("23", "2"), ("01", "5"), ("23", "6")]:
         row = "south" if inner in "12" else "north"
         cuts.append((f"channel_{side}_{row}", f"channel {side[0]}|{side[1]} {row}", options.bank_height, horizontal))
