@@ -4,6 +4,7 @@
     "rtl/crs_pkg.sv",
     "rtl/crs.sv",
     "rtl/crs_ack_merge.sv",
+    "rtl/crs_ack_stage.sv",
     "rtl/crs_bank.sv",
     "rtl/crs_bank_band.sv",
     "rtl/crs_bank_engine.sv",
@@ -17,6 +18,7 @@
     "rtl/crs_clock_gate.sv",
     "rtl/crs_egress.sv",
     "rtl/crs_egress_lane.sv",
+    "rtl/crs_egress_stage.sv",
     "rtl/crs_fifo.sv",
     "rtl/crs_ingress.sv",
     "rtl/crs_reg_front.sv",

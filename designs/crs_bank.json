@@ -35,8 +35,10 @@
     "files": [
       "rtl/crs.sv",
       "rtl/crs_ack_merge.sv",
+      "rtl/crs_ack_stage.sv",
       "rtl/crs_egress.sv",
       "rtl/crs_egress_lane.sv",
+      "rtl/crs_egress_stage.sv",
       "rtl/crs_fifo.sv",
       "rtl/crs_ingress.sv",
       "rtl/crs_reg_front.sv",

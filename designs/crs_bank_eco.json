@@ -35,8 +35,10 @@
     "files": [
       "build/eco/crs_bank_eco/rtl/crs.sv",
       "build/eco/crs_bank_eco/rtl/crs_ack_merge.sv",
+      "build/eco/crs_bank_eco/rtl/crs_ack_stage.sv",
       "build/eco/crs_bank_eco/rtl/crs_egress.sv",
       "build/eco/crs_bank_eco/rtl/crs_egress_lane.sv",
+      "build/eco/crs_bank_eco/rtl/crs_egress_stage.sv",
       "build/eco/crs_bank_eco/rtl/crs_fifo.sv",
       "build/eco/crs_bank_eco/rtl/crs_ingress.sv",
       "build/eco/crs_bank_eco/rtl/crs_reg_front.sv",

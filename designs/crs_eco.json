@@ -4,6 +4,7 @@
     "build/eco/crs_eco/rtl/crs_pkg.sv",
     "build/eco/crs_eco/rtl/crs.sv",
     "build/eco/crs_eco/rtl/crs_ack_merge.sv",
+    "build/eco/crs_eco/rtl/crs_ack_stage.sv",
     "build/eco/crs_eco/rtl/crs_bank.sv",
     "build/eco/crs_eco/rtl/crs_bank_band.sv",
     "build/eco/crs_eco/rtl/crs_bank_engine.sv",
@@ -17,6 +18,7 @@
     "build/eco/crs_eco/rtl/crs_clock_gate.sv",
     "build/eco/crs_eco/rtl/crs_egress.sv",
     "build/eco/crs_eco/rtl/crs_egress_lane.sv",
+    "build/eco/crs_eco/rtl/crs_egress_stage.sv",
     "build/eco/crs_eco/rtl/crs_fifo.sv",
     "build/eco/crs_eco/rtl/crs_ingress.sv",
     "build/eco/crs_eco/rtl/crs_reg_front.sv",

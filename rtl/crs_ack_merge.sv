@@ -17,7 +17,7 @@ module crs_ack_merge
   output logic                       reject_ready,
   input  logic [47:0]                reject_data,
 
-  // Order FIFO head
+  // Order FIFO head, popped by a registered request
   input  logic                       order_valid,
   input  logic [3:0]                 order_source,
   output logic                       order_pop,
@@ -33,46 +33,55 @@ module crs_ack_merge
   output logic                       rejected
 );
 
+  localparam int ROW_BANKS = NUM_BANKS / 2;
   localparam int SOURCES = MAX_BANKS + 1;
   localparam int INGRESS = MAX_BANKS;
 
-  // SOURCES
-  // Sources 0 to 7 are banks and 8 is the ingress, as the order FIFO names them. A
-  // bank's ack is taken straight from its pins when it is next in request order, or
-  // else waits in the bank's entry. Taking it returns the credit as a registered pulse.
-  logic [SOURCES-1:0] source_pop;
-  logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0][47:0] source_head;
-  logic reject_full;
+  // BANK POSITIONS
+  // Banks 0 to ROW_BANKS-1 form the south row and the rest the north row,
+  // each chained from west to east.
+  logic [SOURCES-1:0] grant_next;
+  logic [SOURCES-1:0] entry_valid;
+  logic [47:0]        chain_data [NUM_BANKS+1];
 
-  for (genvar s = 0; s < MAX_BANKS; s++) begin : g_source
-    if (s < NUM_BANKS) begin : g_present
-      logic entry_valid;
-      logic [47:0] entry_data;
+  assign chain_data[0] = '0;
 
-      assign source_valid[s] = entry_valid | bank_ack_valid[s];
-      assign source_head[s] = entry_valid ? entry_data : bank_ack_data[s];
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_stage
+    logic [47:0] west_data;
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          entry_valid <= 1'b0;
-          bank_ack_credit[s] <= 1'b0;
-        end else begin
-          entry_valid <= source_valid[s] & !source_pop[s];
-          bank_ack_credit[s] <= source_pop[s];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (bank_ack_valid[s] && !entry_valid) begin
-          entry_data <= bank_ack_data[s];
-        end
-      end
-    end else begin : g_absent
-      assign source_valid[s] = 1'b0;
-      assign source_head[s] = '0;
+    if (b == ROW_BANKS) begin : g_row_start
+      assign west_data = '0;
+    end else begin : g_row_next
+      assign west_data = chain_data[b];
     end
+
+    crs_ack_stage u_stage (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .bank_valid  (bank_ack_valid[b]),
+      .bank_data   (bank_ack_data[b]),
+      .bank_credit (bank_ack_credit[b]),
+      .grant_next  (grant_next[b]),
+      .entry_valid (entry_valid[b]),
+      .west_data   (west_data),
+      .east_data   (chain_data[b+1])
+    );
   end
+
+  for (genvar s = NUM_BANKS; s < MAX_BANKS; s++) begin : g_no_bank
+    assign entry_valid[s] = 1'b0;
+  end
+
+  // INGRESS REJECTS
+  // The count lets a reject follow another in the next cycle, since the one
+  // behind the head is known to stand there once the head leaves.
+  logic        reject_full;
+  logic        reject_push;
+  logic [47:0] reject_head;
+  logic [2:0]  reject_count;
+  logic [SOURCES-1:0] granted;              // copy of the positions' grants
+
+  assign reject_push = reject_valid & !reject_full;
 
   crs_fifo #(
     .WIDTH (48),
@@ -80,35 +89,98 @@ module crs_ack_merge
   ) u_reject_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (reject_valid & !reject_full),
+    .push       (reject_push),
     .push_data  (reject_data),
     .full       (reject_full),
-    .pop        (source_pop[INGRESS]),
-    .head_valid (source_valid[INGRESS]),
-    .head_data  (source_head[INGRESS])
+    .pop        (granted[INGRESS]),
+    .head_valid (),
+    .head_data  (reject_head)
   );
 
-  assign reject_ready = !reject_full;
-
-  // SELECT BY REQUEST ORDER
-  logic [SOURCES-1:0] source_select;
-  logic merge_ready;
-  logic merge_valid;
-  logic [47:0] merge_data;
-
-  always_comb begin
-    merge_data = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      source_select[s] = order_valid & (order_source == 4'(s));
-      if (source_select[s]) begin
-        merge_data = merge_data | source_head[s];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reject_count <= 3'd0;
+    end else begin
+      reject_count <= reject_count + 3'(reject_push) - 3'(granted[INGRESS]);
     end
   end
 
-  assign merge_valid = |(source_select & source_valid);
-  assign order_pop = merge_valid & merge_ready;
-  assign source_pop = merge_ready ? source_select & source_valid : '0;
+  assign reject_ready = !reject_full;
+  assign entry_valid[INGRESS] = reject_count > 3'(granted[INGRESS]);
+
+  // ORDER QUEUE
+  // The order FIFO at the ingress is popped by a register, so no choice made
+  // here reaches back across the band in the same cycle. A pop finds the FIFO
+  // empty at times and then takes nothing. The pop is raised only while this
+  // queue has room for every source still on its way.
+  logic       order_arrival;
+  logic [1:0] order_held;
+  logic       next_valid;
+  logic [3:0] next_source;
+  logic       go;
+
+  assign order_arrival = order_valid & order_pop;
+
+  crs_fifo #(
+    .WIDTH (4),
+    .DEPTH (3)
+  ) u_order_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (order_arrival),
+    .push_data  (order_source),
+    .full       (),
+    .pop        (go),
+    .head_valid (next_valid),
+    .head_data  (next_source)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_held <= 2'd0;
+      order_pop <= 1'b0;
+    end else begin
+      order_held <= order_held + 2'(order_arrival) - 2'(go);
+      order_pop <= (3'(order_held) + 3'(order_pop)) <= (3'd2 + 3'(go));
+    end
+  end
+
+  // GRANT
+  // The source that the order names next is granted a cycle ahead once its ack
+  // stands in its entry, and the output buffer can take it with ack_ready low.
+  logic [SOURCES-1:0] select;
+  logic [SOURCES-1:0] available;
+  logic [1:0]         held;
+  logic               room;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      select[s] = next_valid & (next_source == 4'(s));
+    end
+  end
+
+  always_comb begin
+    available = entry_valid & ~granted;
+    available[INGRESS] = entry_valid[INGRESS];
+  end
+  assign room = (held < 2'd2) | ((held == 2'd2) & !(|granted));
+  assign go = room & |(select & available);
+  assign grant_next = go ? select : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= grant_next;
+    end
+  end
+
+  // ROW MERGE
+  logic        merge_valid;
+  logic [47:0] merge_data;
+
+  assign merge_valid = |granted;
+  assign merge_data = chain_data[ROW_BANKS] | chain_data[NUM_BANKS] | (granted[INGRESS] ? reject_head : '0);
 
   // ACK OUTPUT REGISTER
   crs_skid_buffer #(
@@ -117,8 +189,8 @@ module crs_ack_merge
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (merge_valid),
-    .in_ready  (merge_ready),
     .in_data   (merge_data),
+    .held      (held),
     .out_valid (ack_valid),
     .out_ready (ack_ready),
     .out_data  (ack_data)

@@ -1,4 +1,4 @@
-// Release egress: lane 0 serves the lower half of the banks and lane 1 the upper half.
+// Release egress: lane 0 serves the south row of banks and lane 1 the north row.
 module crs_egress #(
   parameter int NUM_BANKS = 8
 ) (

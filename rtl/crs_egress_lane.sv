@@ -1,117 +1,122 @@
-// One release lane: an entry per bank and a round robin over them into an output skid register.
+// One release lane: a chain of bank positions along a row into an output skid register.
 module crs_egress_lane
   import crs_pkg::*;
 #(
   parameter int PORTS = 4
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  // Bank releases, one-cycle pulses on one credit per bank
-  input  logic [PORTS-1:0]       bank_valid,
+  // Bank releases from west to east, one-cycle pulses on one credit per bank
+  input  logic [PORTS-1:0]        bank_valid,
   input  logic [PORTS-1:0][127:0] bank_data,
-  output logic [PORTS-1:0]       bank_credit,
+  output logic [PORTS-1:0]        bank_credit,
 
   // Lane port
-  output logic                   lane_valid,
-  input  logic                   lane_ready,
-  output logic [127:0]           lane_data,
+  output logic                    lane_valid,
+  input  logic                    lane_ready,
+  output logic [127:0]            lane_data,
 
   // Counter events
-  output logic                   price_release,
-  output logic                   time_release
+  output logic                    price_release,
+  output logic                    time_release
 );
 
-  // BANK ENTRIES
-  // A release is taken straight from the bank's pins when its bank wins and the lane
-  // is free, so an idle lane adds no cycle; otherwise it waits in the bank's entry.
-  // Taking it returns the credit as a registered pulse.
+  // POSITIONS
   logic [PORTS-1:0] entry_valid;
-  logic [127:0] entry_data [PORTS];
-  logic [PORTS-1:0] offer_valid;
-  logic [127:0] offer_data [PORTS];
-  logic [PORTS-1:0] taken;
+  logic [PORTS-1:0] grant_next;
+  logic             bypass_next;
+  logic [PORTS:0]   chain_taken;
+  logic [127:0]     chain_data [PORTS+1];
 
-  always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      offer_valid[i] = entry_valid[i] | bank_valid[i];
-      offer_data[i] = entry_valid[i] ? entry_data[i] : bank_data[i];
-    end
+  assign chain_taken[0] = 1'b0;
+  assign chain_data[0] = '0;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_stage
+    crs_egress_stage u_stage (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .bank_valid  (bank_valid[i]),
+      .bank_data   (bank_data[i]),
+      .bank_credit (bank_credit[i]),
+      .grant_next  (grant_next[i]),
+      .bypass_next (bypass_next),
+      .entry_valid (entry_valid[i]),
+      .west_taken  (chain_taken[i]),
+      .west_data   (chain_data[i]),
+      .east_taken  (chain_taken[i+1]),
+      .east_data   (chain_data[i+1])
+    );
   end
 
-  assign taken = lane_in_ready ? grant : '0;
+  // ROOM
+  // Every choice for the next cycle is made from flops, with lane_ready taken
+  // as low: the output buffer must then still hold what it has, what may
+  // arrive in this cycle and one word more.
+  logic [1:0]       held;
+  logic [PORTS-1:0] granted;                // copy of the positions' grants
+  logic             bypass;                 // copy of the positions' bypass bits
+  logic             incoming;
+  logic             room;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      bank_credit <= '0;
-    end else begin
-      entry_valid <= offer_valid & ~taken;
-      bank_credit <= taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PORTS; i++) begin
-      if (bank_valid[i] && !entry_valid[i]) begin
-        entry_data[i] <= bank_data[i];
-      end
-    end
-  end
+  assign incoming = (|granted) | bypass;
+  assign room = (held < 2'd2) | ((held == 2'd2) & !incoming);
 
   // ROUND ROBIN
-  // after_last[i] is set for the ports that follow the last one granted.
+  // Entries are granted from their registered valid bits, leaving out the one
+  // that drains in this cycle. after_last[i] is set for the positions that
+  // follow the last one granted.
+  logic [PORTS-1:0] waiting;
   logic [PORTS-1:0] after_last;
   logic [PORTS-1:0] masked;
   logic [PORTS-1:0] first_masked;
   logic [PORTS-1:0] first_any;
-  logic [PORTS-1:0] grant;
-  logic [PORTS-1:0] after_grant;
+  logic [PORTS-1:0] pick;
+  logic [PORTS-1:0] after_pick;
   logic masked_seen;
   logic any_seen;
-  logic grant_seen;
-  logic lane_in_ready;
-  logic lane_in_valid;
-  logic [127:0] lane_in_data;
+  logic pick_seen;
 
-  assign masked = offer_valid & after_last;
+  assign waiting = entry_valid & ~granted;
+  assign masked = waiting & after_last;
 
   always_comb begin
     masked_seen = 1'b0;
     any_seen = 1'b0;
     for (int i = 0; i < PORTS; i++) begin
       first_masked[i] = masked[i] & !masked_seen;
-      first_any[i] = offer_valid[i] & !any_seen;
+      first_any[i] = waiting[i] & !any_seen;
       masked_seen = masked_seen | masked[i];
-      any_seen = any_seen | offer_valid[i];
+      any_seen = any_seen | waiting[i];
     end
   end
 
-  assign grant = masked_seen ? first_masked : first_any;
-  assign lane_in_valid = any_seen;
+  assign pick = masked_seen ? first_masked : first_any;
 
   always_comb begin
-    grant_seen = 1'b0;
+    pick_seen = 1'b0;
     for (int i = 0; i < PORTS; i++) begin
-      after_grant[i] = grant_seen;
-      grant_seen = grant_seen | grant[i];
+      after_pick[i] = pick_seen;
+      pick_seen = pick_seen | pick[i];
     end
   end
+
+  // BYPASS
+  // The pins of the row may pass straight to the lane only in a cycle that
+  // grants no entry and finds none waiting.
+  assign grant_next = room ? pick : '0;
+  assign bypass_next = room & !any_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      granted <= '0;
+      bypass <= 1'b0;
       after_last <= '0;
-    end else if (any_seen && lane_in_ready) begin
-      after_last <= after_grant;
-    end
-  end
-
-  // DATA SELECT
-  always_comb begin
-    lane_in_data = '0;
-    for (int i = 0; i < PORTS; i++) begin
-      if (grant[i]) begin
-        lane_in_data = lane_in_data | offer_data[i];
+    end else begin
+      granted <= grant_next;
+      bypass <= bypass_next;
+      if (room && any_seen) begin
+        after_last <= after_pick;
       end
     end
   end
@@ -122,9 +127,9 @@ module crs_egress_lane
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (lane_in_valid),
-    .in_ready  (lane_in_ready),
-    .in_data   (lane_in_data),
+    .in_valid  (chain_taken[PORTS]),
+    .in_data   (chain_data[PORTS]),
+    .held      (held),
     .out_valid (lane_valid),
     .out_ready (lane_ready),
     .out_data  (lane_data)
