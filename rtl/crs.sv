@@ -75,6 +75,7 @@ module crs
   logic [NUM_BANKS-1:0]        bank_req_valid;
   logic [NUM_BANKS-1:0]        bank_req_ready;
   logic [127:0]                bank_req_data;
+  logic [NUM_BANKS-1:0]        bank_req_target;
   logic                        reject_valid;
   logic                        reject_ready;
   logic [47:0]                 reject_data;
@@ -83,6 +84,7 @@ module crs
   logic                        order_pop;
   logic                        bank_md_valid;
   logic [63:0]                 bank_md_data;
+  logic [NUM_BANKS-1:0]        bank_md_select;
   logic                        md_dropped;
   logic [NUM_BANKS-1:0]        bank_init_done;
   logic                        wheel_init_done;
@@ -99,6 +101,7 @@ module crs
     .bank_req_valid  (bank_req_valid),
     .bank_req_ready  (bank_req_ready),
     .bank_req_data   (bank_req_data),
+    .bank_req_target (bank_req_target),
     .reject_valid    (reject_valid),
     .reject_ready    (reject_ready),
     .reject_data     (reject_data),
@@ -109,6 +112,7 @@ module crs
     .md_data         (md_data),
     .bank_md_valid   (bank_md_valid),
     .bank_md_data    (bank_md_data),
+    .bank_md_select  (bank_md_select),
     .md_dropped      (md_dropped),
     .bank_init_done  (bank_init_done),
     .wheel_init_done (wheel_init_done),
@@ -147,10 +151,12 @@ module crs
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     // The bank registers its wake with its other inputs, so it covers everything that
-    // the top drives towards the bank in this cycle.
-    assign bank_wake[b] = (bank_md_valid && bank_md_data[63:61] == 3'(b)) || bank_req_valid[b]
-                          || band_valid[b] || wheel_cpl_valid[b] || bank_ack_credit[b]
-                          || bank_rel_credit[b] || wheel_req_credit[b];
+    // the top drives towards the bank in this cycle. Every term is a flop, so no port
+    // input reaches the bank's clock gate in the cycle it arrives. A request that
+    // waits on the order FIFO wakes the bank without reaching it.
+    assign bank_wake[b] = bank_md_select[b] || bank_req_target[b] || band_valid[b]
+                          || wheel_cpl_valid[b] || bank_ack_credit[b] || bank_rel_credit[b]
+                          || wheel_req_credit[b];
 
     crs_bank u_bank (
       .clk              (clk),

@@ -16,6 +16,7 @@ module crs_ingress
   output logic [NUM_BANKS-1:0] bank_req_valid,
   input  logic [NUM_BANKS-1:0] bank_req_ready,
   output logic [127:0]         bank_req_data,
+  output logic [NUM_BANKS-1:0] bank_req_target,
 
   // Own rejects to the ack merge
   output logic                 reject_valid,
@@ -32,6 +33,7 @@ module crs_ingress
   input  logic [63:0]          md_data,
   output logic                 bank_md_valid,
   output logic [63:0]          bank_md_data,
+  output logic [NUM_BANKS-1:0] bank_md_select,
   output logic                 md_dropped,
 
   // Initialization
@@ -66,9 +68,13 @@ module crs_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_md_valid <= 1'b0;
+      bank_md_select <= '0;
       md_dropped <= 1'b0;
     end else begin
       bank_md_valid <= md_valid & init_done;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_md_select[b] <= md_valid & init_done & (md_data[63:61] == 3'(b));
+      end
       md_dropped <= md_valid & !init_done;
     end
   end
@@ -205,6 +211,7 @@ module crs_ingress
   // dispatch pushes into it, so a raised valid never falls without a transfer.
   assign bank_req_valid = order_full ? '0 : decode_target;
   assign bank_req_data = decode_data;
+  assign bank_req_target = decode_target;
 
   // REJECT ACK
   ack_t reject_ack;
