@@ -22,6 +22,14 @@ foreach module $::env(SYNTH_BLACK_BOXES) {
 }
 read_rtl -top $top {*}$parameters {*}$black_boxes $::env(RTL_FILES)
 
+# HIERARCHY
+# Each bank position of the release and ack merges stays its own instance
+# with the ports of its text, so that placement keeps one partial bus per
+# cut of a row. Everything else is flattened.
+if {$top eq "crs"} {
+  set_keep_hierarchy -ports crs_egress_stage crs_ack_stage
+}
+
 # REGISTERS
 # Registers stay as written, so that simulation and equivalence checks pair
 # them by name, and each stores its own value, never the complement.
