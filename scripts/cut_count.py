@@ -83,18 +83,26 @@ def macro_width(lef):
     return float(found.group(1))
 
 
-def read_netlist(path):
-    """Ports with widths, and every instance with its type and pin nets."""
+def read_netlist(path, top):
+    """Ports with widths, every instance of the top with its type and pin nets,
+    and the port directions of each module kept below it."""
     with open(path) as handle:
         text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
-    body = text[text.index("module"):]
+    modules = dict(re.findall(r"\bmodule\s+(\S+?)\s*\((.*?)\bendmodule\b", text, flags=re.S))
+    if top not in modules:
+        sys.exit(f"cut_count: no module {top} in {path}")
+    kept = {}
+    for module, body in modules.items():
+        if module != top:
+            kept[module] = dict((name, direction) for direction, name in
+                                re.findall(r"(input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", body))
     ports = {}
     directions = {}
     instances = []
-    for statement in body.split(";"):
+    for statement in modules[top].split(";")[1:]:
         statement = statement.strip()
-        if not statement or statement.startswith(("module", "wire", "endmodule")):
+        if not statement or statement.startswith("wire"):
             continue
         declared = re.match(r"(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
         if declared:
@@ -126,17 +134,19 @@ def read_netlist(path):
                 bit_pin = f"{pin}[{width - 1 - index}]" if width > 1 or nets.startswith("{") else pin
                 connections.append((bit_pin, net.lstrip("\\").strip()))
         instances.append((cell, name, connections))
-    return ports, directions, instances
+    return ports, directions, instances, kept
+
+
+def stage_tile(name, merge_at_egress):
+    """Region of a kept merge stage: beside its bank, else None."""
+    found = re.match(r"u_(egress\.u_lane\d|ack_merge)\.g_stage\[(\d)\]\.u_stage$", name)
+    if not found:
+        return None
+    return "B3" if merge_at_egress else BAND_TILES[int(found.group(2)) % 4]
 
 
 def fixed_tile(name, merge_at_egress):
     """Region of a sequential cell or macro by the plan's placement, else None."""
-    found = re.match(r"u_egress\.u_lane(\d)\.(entry_data|entry_valid|bank_credit)\[(\d)\]", name)
-    if found and not merge_at_egress:
-        return BAND_TILES[int(found.group(3))]
-    found = re.match(r"u_ack_merge\.(g_source\[(\d)\]|bank_ack_credit\[(\d)\])", name)
-    if found and not merge_at_egress:
-        return BAND_TILES[int(found.group(2) or found.group(3)) % 4]
     found = re.match(r"u_xbar\.(g_bank\[(\d)\]|wheel_req_credit\[(\d)\]|u_wheel\.g_front\[(\d)\])", name)
     if found:
         bank = int(next(group for group in found.groups()[1:] if group is not None))
@@ -171,9 +181,9 @@ def unit_of(name):
         (r"u_xbar\.u_wheel\.u_dispatch", "wheel dispatch"),
         (r"u_xbar\.u_wheel\.u_tick|u_xbar\.time_q", "tick tracker"),
         (r"u_xbar\.", "crossbar (shared)"),
-        (r"u_egress\.u_lane\d\.(entry_data|entry_valid|bank_credit)", "lane entry (per bank)"),
+        (r"u_egress\.u_lane\d\.g_stage", "release stage (per bank)"),
         (r"u_egress\.", "egress lane"),
-        (r"u_ack_merge\.(g_source|bank_ack_credit)", "ack entry (per bank)"),
+        (r"u_ack_merge\.g_stage", "ack stage (per bank)"),
         (r"u_ack_merge\.", "ack merge"),
         (r"u_ingress\.", "ingress"),
         (r"u_regfile\.", "register file"),
@@ -251,12 +261,12 @@ def main():
     parser.add_argument("--usable", type=float, default=0.5)
     parser.add_argument("--detail", type=int, default=0, help="largest source and sink groups per cut")
     parser.add_argument("--merge-at-egress", action="store_true",
-                        help="per-bank lane and ack entries at the east end, not beside their bank")
+                        help="per-bank release and ack stages at the east end, not beside their bank")
     options = parser.parse_args()
 
     tracks = layer_tracks(options.tech_lef)
     ram_width = macro_width(options.slot_ram_lef)
-    ports, port_direction, instances = read_netlist(options.netlist)
+    ports, port_direction, instances, kept = read_netlist(options.netlist, "crs")
     banks = {}
     for cell, name, connections in instances:
         found = re.match(r"g_bank\[(\d)\]\.u_bank$", name)
@@ -281,9 +291,14 @@ def main():
             for pin, net in connections:
                 net_pins[net].append(("bank", name, pin))
             continue
-        if SEQUENTIAL.search(cell):
+        # A kept merge stage stands beside its bank and counts as an endpoint,
+        # as a register does.
+        if SEQUENTIAL.search(cell) or cell in kept:
             cell_kind[index] = "sequential"
-            tile = fixed_tile(name, options.merge_at_egress)
+            if cell in kept:
+                tile = stage_tile(name, options.merge_at_egress)
+            else:
+                tile = fixed_tile(name, options.merge_at_egress)
             if tile is None:
                 sys.exit(f"cut_count: no region for {cell} {name}")
             cell_tile[index] = tile
@@ -293,7 +308,8 @@ def main():
             cell_kind[index] = "clock gate" if cell.startswith("ICG") else "logic"
         for pin, net in connections:
             net_pins[net].append(("cell", index, pin))
-            if OUTPUT_PINS.match(pin):
+            if (kept[cell].get(re.sub(r"\[\d+\]$", "", pin)) == "output" if cell in kept
+                    else OUTPUT_PINS.match(pin)):
                 net_driver[net] = ("cell", index, pin)
                 cell_outputs[index].append(net)
             else:
@@ -535,7 +551,7 @@ def main():
           f"channel {options.channel} um, bank {options.bank_width} x {options.bank_height} um; "
           f"M3 beside the level RAMs {free_m3:.2f} um")
     if options.merge_at_egress:
-        print("per-bank lane and ack entries at the east end of the band")
+        print("per-bank release and ack stages at the east end of the band")
     print(f"  {'cut':<30} {'band':>5} {'spine':>5} {'top':>5} {'trees':>5} {'wires':>6}  "
           f"{'tracks per layer':<36} {'usable':>6} {'share':>6}  size that holds")
     for key, label, length, layers in cuts:
