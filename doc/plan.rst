@@ -71,6 +71,8 @@ Instance names (the floorplan scripts find macros and banks by these):
      - ``crs_ingress``
    * - ``u_ack_merge``
      - ``crs_ack_merge``
+   * - ``u_ack_merge.g_stage[b].u_stage``, ``b`` = 0 to 7
+     - ``crs_ack_stage`` (bank ``b``'s position in the ack merge)
    * - ``g_bank[b].u_bank``, ``b`` = 0 to 7
      - ``crs_bank``, with ``bank_id`` tied to ``b``
    * - ``g_bank[b].u_bank.u_head_ram.u_macro``
@@ -89,6 +91,8 @@ Instance names (the floorplan scripts find macros and banks by these):
      - ``fakeram7_256x32`` behind ``crs_sram_256x32``
    * - ``u_egress``
      - ``crs_egress``
+   * - ``u_egress.u_laneN.g_stage[i].u_stage``, ``i`` = 0 to 3
+     - ``crs_egress_stage`` (bank ``4N + i``'s position in lane ``N``)
    * - ``u_reg_front``
      - ``crs_reg_front`` (``reg_clk``)
    * - ``u_regfile``
@@ -154,8 +158,9 @@ therefore run on credits:
   taken.
 - The bank sends one transfer as a one-cycle valid pulse, and only while it
   holds the credit for that entry.
-- The receiver returns the credit as a registered one-cycle pulse once the
-  entry is free again.
+- The receiver returns the credit as a one-cycle pulse from a flop, at the
+  latest in the cycle in which the entry drains, which is early enough
+  because the bank's next transfer cannot arrive before the entry is empty.
 - The bank holds the credit of each channel from reset. The first release of
   an idle bank therefore leaves at edge 7 and reaches the lane register at
   edge 8, as before.
@@ -295,9 +300,10 @@ Egress and acks
    Each bank has one release register, loaded by its walker or its engine,
    and sends each release to its lane on a credit. Lane 0 takes banks 0 to
    ``NUM_BANKS/2 - 1`` (0 to 3) and lane 1 the others (4 to 7), round robin
-   among the banks that have a release. The ingress records the source of
-   every accepted request in the order FIFO, and the ack merge takes each ack
-   from the FIFO of the source that the order FIFO names next.
+   among the banks that have a release waiting. The ingress records the
+   source of every accepted request in the order FIFO, and the ack merge
+   takes each ack from the entry or FIFO of the source that the order FIFO
+   names next.
 
 Register port
    The register front end runs on ``reg_clk`` and passes each access to the
@@ -402,14 +408,20 @@ one in its input register, and leaves a flop.
 
 Ingress to ack merge: the order FIFO (64 entries) holds the source of every
 accepted request, 0 to 7 for a bank and 8 for the ingress's own rejects. The
-ingress's own acks use a second valid/ready channel.
+ack merge pops it with a register into a queue of three entries, so no choice
+at the east end reaches back to the ingress in the same cycle; a pop of an
+empty FIFO takes nothing. The ingress's own acks use a second valid/ready
+channel.
 
 Bank to ack merge: ``ack_valid`` and ``ack_data`` (48 bits) on one credit,
 returned by ``ack_credit``. A bank acks its requests in the order it took
-them. The ack merge holds one entry for each bank and a 4-entry FIFO for the
-ingress's own rejects, and takes the next ack from the source that the order
-FIFO names, straight from the bank's pins or from its entry. Taking a bank's
-ack returns that bank's credit.
+them. Each bank has a stage with one entry beside it, chained along its row
+as the release stages are, and the ack merge holds a 4-entry FIFO for the
+ingress's own rejects. Every ack waits in its entry. When the source that
+the order names next has its ack in its entry, the ack merge grants it a
+cycle ahead, registered in the stage, and the granted entry drives the chain
+in the next cycle, so one ack can leave every cycle. The grant is also the
+bank's credit.
 
 Market data: the ingress registers ``md_valid`` and ``md_data`` at the west
 edge (edge 0) and broadcasts the instrument and price (40 bits) to every
@@ -463,13 +475,33 @@ stale when a later write to the same handle reaches the RAM.
 
 Bank ``b`` to egress: ``rel_valid`` and ``rel_data`` (128 bits) from the
 bank's release register, on one credit returned by ``rel_credit``. Lane 0
-takes banks 0 to 3 and lane 1 banks 4 to 7, round robin, into its output
-register. Each lane holds one entry for each of its banks.
+takes banks 0 to 3 and lane 1 banks 4 to 7. Each bank has its own stage
+beside it, and the stages of a row form a chain from west to east, each
+passing on the OR of its own word with the partial word from the west, into
+the lane's output register at the east end. Every choice is made in that one
+pass:
+
+- The lane decides each cycle for the next one, from flops, and registers
+  its decision in every stage: either a grant to one waiting entry, round
+  robin, or the bypass bit, or nothing. It takes ``relN_ready`` as low, so
+  it grants or bypasses only while the output register and its two skid
+  entries can hold what they have, what may arrive in this cycle and one
+  release more.
+- The bypass bit is set only when no entry is waiting. A stage then drives
+  its bank's release onto the chain unless a stage to the west has already
+  taken the chain (the taken bit travels east with the partial word), and
+  otherwise loads it into its entry.
+- So an idle lane takes a release at edge 8, as before, and two releases of
+  one row in one cycle leave one straight away and the others from their
+  entries.
 
 Clock gate enable: the top raises ``wake`` for a bank in every cycle in which
 it drives a request, a price, a band write, a completion or a credit to that
-bank. The bank registers it with the input registers, and its gate enable is
-the registered ``wake`` or the bank's own busy state, both from flops.
+bank. Every term of ``wake`` is a flop (the ingress registers the bank of
+each price beside the price itself), so no port input reaches a bank in the
+cycle in which it arrives. The bank registers it with the input registers,
+and its gate enable is the registered ``wake`` or the bank's own busy state,
+both from flops.
 
 Initialization: each bank clears its head RAM (64 rows of 255s) and writes
 every record with generation 4095, so that the first allocation gives 0. The
