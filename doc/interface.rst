@@ -855,8 +855,10 @@ each bank. Each channel obeys these rules:
   spends the credit. The receiver takes every such transfer at the edge at
   which it samples the valid high.
 - The receiver returns the credit by raising the channel's ``*_credit`` for
-  exactly one cycle, once the bank's entry is free again. It returns one
-  credit for each transfer, and never a credit that the bank holds already.
+  exactly one cycle, at the earliest in the cycle in which the bank's entry
+  drains, so the entry is empty again before the next transfer can reach it.
+  It returns one credit for each transfer, and never a credit that the bank
+  holds already.
 - A credit that the bank samples at edge E can be spent by a valid that
   rises at edge E + 2 at the earliest.
 
