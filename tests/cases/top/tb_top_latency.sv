@@ -160,10 +160,13 @@ module tb_top_latency;
     transfer_edge[lane] = -1;
     trade(instrument, crossing_price);
     repeat (40) @(posedge clk);
-    $display("tick to release, %s: md_valid at edge 0, rel%0d_valid at edge %0d, transfer at edge %0d",
-             name, lane, rise_edge[lane] - trade_edge, transfer_edge[lane] - trade_edge);
-    if (rise_edge[lane] - trade_edge != 8) fail($sformatf("%s: rel%0d_valid not at edge 8", name, lane));
-    if (transfer_edge[lane] - trade_edge != 9) fail($sformatf("%s: tick to release not 9 cycles", name));
+    if (rise_edge[lane] < 0)
+      $display("tick to release, %s: md_valid at edge 0, no release on lane %0d", name, lane);
+    else
+      $display("tick to release, %s: md_valid at edge 0, rel%0d_valid at edge %0d, transfer at edge %0d",
+               name, lane, rise_edge[lane] - trade_edge, transfer_edge[lane] - trade_edge);
+    if (rise_edge[lane] < 0 || rise_edge[lane] - trade_edge != 8) fail($sformatf("%s: rel%0d_valid not at edge 8", name, lane));
+    if (transfer_edge[lane] < 0 || transfer_edge[lane] - trade_edge != 9) fail($sformatf("%s: tick to release not 9 cycles", name));
     if (releases[lane].size() != 1 || releases[1 - lane].size() != 0) begin
       fail($sformatf("%s: %0d and %0d releases on lanes %0d and %0d", name, releases[lane].size(),
                      releases[1 - lane].size(), lane, 1 - lane));
