@@ -36,6 +36,11 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # The package comes first, then every other file of rtl/.
 RTL_FILES = rtl/crs_pkg.sv $(filter-out rtl/crs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The bank reads only its own files, those of its design file, so that a
+# change of the top's RTL leaves the bank's stages as they are.
+bank_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/crs_bank.json'))['files']))")
+top_RTL_FILES = $(RTL_FILES)
+
 # INPUT HASHES
 # A stage runs again when the hash of its input files and settings changes,
 # whatever the files' dates and wherever the build folder lies. Its stamp is
@@ -117,8 +122,9 @@ $(1)_SDC_FILES = $$(call level_sdc,$(1),common) $$(call level_sdc,$(1),func) $$(
 $$($(1)_PREFIX)synth: $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
 
 $$($(1)_BUILD)/synth/inputs.sha: $$($(1)_BLOCK_LIBS) FORCE
-	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC_FILES) $$($(1)_BLOCK_LIBS) tools/synth.tcl,$$($(1)_PARAMETERS) $$($(1)_BLACK_BOXES) $$(SYNTH_SETTINGS))
+	$$(call stamp,$$($(1)_RTL_FILES) $$($(1)_SDC_FILES) $$($(1)_BLOCK_LIBS) tools/synth.tcl,$$($(1)_PARAMETERS) $$($(1)_BLACK_BOXES) $$(SYNTH_SETTINGS))
 
+$$($(1)_BUILD)/synth/$$($(1)_DESIGN).v: private RTL_FILES = $$($(1)_RTL_FILES)
 $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v: $$($(1)_BUILD)/synth/inputs.sha
 	@rm -rf $$@ $$(@D)/hints
 	@echo "synthesis of $$($(1)_DESIGN) $$($(1)_PARAMETERS), log in $$(@D)/synth.log"
@@ -147,8 +153,9 @@ $$($(1)_BUILD)/synth/timing_%.log: $$($(1)_BUILD)/synth/timing.sha
 $$($(1)_PREFIX)equivalence: $$($(1)_BUILD)/equivalence/passed
 
 $$($(1)_BUILD)/equivalence/inputs.sha: $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v FORCE
-	$$(call stamp,$$(RTL_FILES) $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v $$(EQUIV_SCRIPTS),$$($(1)_PARAMETERS) $$($(1)_RESET) $$($(1)_BLACK_BOXES) $$(EQUIV_SETTINGS) $$(CELL_LIBS) $$(MACRO_LIBS))
+	$$(call stamp,$$($(1)_RTL_FILES) $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v $$(EQUIV_SCRIPTS),$$($(1)_PARAMETERS) $$($(1)_RESET) $$($(1)_BLACK_BOXES) $$(EQUIV_SETTINGS) $$(CELL_LIBS) $$(MACRO_LIBS))
 
+$$($(1)_BUILD)/equivalence/passed: private RTL_FILES = $$($(1)_RTL_FILES)
 $$($(1)_BUILD)/equivalence/passed: $$($(1)_BUILD)/equivalence/inputs.sha
 	@rm -f $$@
 	@echo "equivalence of $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v and the RTL, in $$(@D)/run"
@@ -158,8 +165,9 @@ $$($(1)_BUILD)/equivalence/passed: $$($(1)_BUILD)/equivalence/inputs.sha
 $$($(1)_PREFIX)equivalence-layout: $$($(1)_BUILD)/equivalence_layout/passed
 
 $$($(1)_BUILD)/equivalence_layout/inputs.sha: $$($(1)_BUILD)/final/$$($(1)_DESIGN).odb FORCE
-	$$(call stamp,$$(RTL_FILES) $$($(1)_BUILD)/final/$$($(1)_DESIGN).v $$(EQUIV_SCRIPTS),$$($(1)_PARAMETERS) $$($(1)_RESET) $$($(1)_BLACK_BOXES) $$(EQUIV_SETTINGS) $$(CELL_LIBS) $$(MACRO_LIBS))
+	$$(call stamp,$$($(1)_RTL_FILES) $$($(1)_BUILD)/final/$$($(1)_DESIGN).v $$(EQUIV_SCRIPTS),$$($(1)_PARAMETERS) $$($(1)_RESET) $$($(1)_BLACK_BOXES) $$(EQUIV_SETTINGS) $$(CELL_LIBS) $$(MACRO_LIBS))
 
+$$($(1)_BUILD)/equivalence_layout/passed: private RTL_FILES = $$($(1)_RTL_FILES)
 $$($(1)_BUILD)/equivalence_layout/passed: $$($(1)_BUILD)/equivalence_layout/inputs.sha
 	@rm -f $$@
 	@echo "equivalence of $$($(1)_BUILD)/final/$$($(1)_DESIGN).v and the RTL, in $$(@D)/run"

@@ -13,7 +13,7 @@ BANK_ECO_BENCH_PATCHES = eco/cancel_wins/bench.patch
 
 # The patched sources: every file of rtl/ and any that the patch adds, the
 # package first.
-bank_eco_patched_rtl := $(sort $(RTL_FILES) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(BANK_ECO_RTL_PATCHES)))
+bank_eco_patched_rtl := $(sort $(bank_RTL_FILES) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(BANK_ECO_RTL_PATCHES)))
 BANK_ECO_RTL_FILES := $(BANK_ECO_COPY)/rtl/crs_pkg.sv $(addprefix $(BANK_ECO_COPY)/,$(filter-out rtl/crs_pkg.sv,$(bank_eco_patched_rtl)))
 
 bank_eco_env = FLOW_LEVEL=bank BUILD_DIR=$(BANK_ECO_BUILD) NETLIST=$(BANK_ECO_BUILD)/synth/crs_bank.v \
@@ -32,7 +32,7 @@ bank-eco-copy: $(BANK_ECO_COPY)/rtl/patched
 bank-eco-bench-copy: $(BANK_ECO_COPY)/tb/patched
 
 $(BANK_ECO_COPY)/rtl.sha: FORCE
-	$(call stamp,$(BANK_ECO_RTL_PATCHES) $(RTL_FILES),)
+	$(call stamp,$(BANK_ECO_RTL_PATCHES) $(bank_RTL_FILES),)
 
 $(BANK_ECO_COPY)/rtl/patched: $(BANK_ECO_COPY)/rtl.sha
 	@rm -rf $(@D)
