@@ -138,11 +138,18 @@ def read_netlist(path, top):
 
 
 def stage_tile(name, merge_at_egress):
-    """Region of a kept merge stage: beside its bank, else None."""
+    """Region of a kept instance: a merge stage beside its bank, a wheel or
+    crossbar part in the spine half of its row or engine, else None."""
     found = re.match(r"u_(egress\.u_lane\d|ack_merge)\.g_stage\[(\d)\]\.u_stage$", name)
-    if not found:
-        return None
-    return "B3" if merge_at_egress else BAND_TILES[int(found.group(2)) % 4]
+    if found:
+        return "B3" if merge_at_egress else BAND_TILES[int(found.group(2)) % 4]
+    found = re.match(r"u_xbar\.(u_wheel\.)?g_row\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(2)) == 0 else "NM"
+    found = re.match(r"u_xbar\.g_engine\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(1)) < 2 else "NM"
+    return None
 
 
 def fixed_tile(name, merge_at_egress):
@@ -157,6 +164,18 @@ def fixed_tile(name, merge_at_egress):
         if found.group(2):
             return "SE" if south else "NE"
         return "SM" if south else "NM"
+    # Engine links stand in their engine's half, and the capture registers
+    # of the other half's pending inserts in the row that they serve.
+    found = re.match(r"u_xbar\.g_engine\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(1)) < 2 else "NM"
+    found = re.match(r"u_xbar\.(u_wheel\.)?g_row\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(2)) == 0 else "NM"
+    found = re.match(r"u_xbar\.u_wheel\.row_insert(_handle)?\[(\d+)\]", name)
+    if found:
+        row = int(found.group(2)) // (132 if found.group(1) else 12)
+        return "SM" if row == 0 else "NM"
     if name.startswith(("u_xbar.u_wheel.u_tick", "u_xbar.time_q")):
         return "NE"
     if name.startswith("u_xbar."):
@@ -176,6 +195,11 @@ def unit_of(name):
     """The top unit that a cell belongs to, for the table of bank pins."""
     rules = [
         (r"u_xbar\.g_bank\[\d\]|u_xbar\.wheel_req_credit", "crossbar (per bank)"),
+        (r"u_xbar\.g_engine\[\d\]\.(u_cpl_launch|u_link\.u_launch)", "crossing launch (per engine)"),
+        (r"u_xbar\.g_engine\[\d\]", "engine link (per engine)"),
+        (r"u_xbar\.g_row\[\d\]\.g_far\[\d\]\.g_landing", "crossing landing (per row)"),
+        (r"u_xbar\.g_row\[\d\]\.u_return_select", "return select (per row)"),
+        (r"u_xbar\.u_wheel\.g_row\[\d\]", "row stage"),
         (r"u_xbar\.u_wheel\.g_front", "wheel front (per bank)"),
         (r"u_xbar\.u_wheel\.g_level", "wheel engine"),
         (r"u_xbar\.u_wheel\.u_dispatch", "wheel dispatch"),
