@@ -39,7 +39,7 @@ RTL_FILES = rtl/crs_pkg.sv $(filter-out rtl/crs_pkg.sv,$(sort $(wildcard rtl/*.s
 # The bank reads only its own files, those of its design file, so that a
 # change of the top's RTL leaves the bank's stages as they are.
 bank_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/crs_bank.json'))['files']))")
-top_RTL_FILES = $(RTL_FILES)
+top_RTL_FILES := $(RTL_FILES)
 
 # INPUT HASHES
 # A stage runs again when the hash of its input files and settings changes,
