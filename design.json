@@ -34,8 +34,12 @@
     "rtl/crs_wheel_tick.sv",
     "rtl/crs_xbar.sv",
     "rtl/crs_xbar_completion.sv",
+    "rtl/crs_xbar_engine_link.sv",
+    "rtl/crs_xbar_landing.sv",
+    "rtl/crs_xbar_launch.sv",
     "rtl/crs_xbar_link_port.sv",
-    "rtl/crs_xbar_reinsert_queue.sv"
+    "rtl/crs_xbar_reinsert_queue.sv",
+    "rtl/crs_xbar_return_select.sv"
   ],
   "inc": [],
   "clocks": [

@@ -51,8 +51,12 @@
       "build/eco/crs_bank_eco/rtl/crs_wheel_tick.sv",
       "build/eco/crs_bank_eco/rtl/crs_xbar.sv",
       "build/eco/crs_bank_eco/rtl/crs_xbar_completion.sv",
+      "build/eco/crs_bank_eco/rtl/crs_xbar_engine_link.sv",
+      "build/eco/crs_bank_eco/rtl/crs_xbar_landing.sv",
+      "build/eco/crs_bank_eco/rtl/crs_xbar_launch.sv",
       "build/eco/crs_bank_eco/rtl/crs_xbar_link_port.sv",
       "build/eco/crs_bank_eco/rtl/crs_xbar_reinsert_queue.sv",
+      "build/eco/crs_bank_eco/rtl/crs_xbar_return_select.sv",
       "build/eco/crs_bank_eco/tb/models/crs_tb_probe_pkg.sv",
       "build/eco/crs_bank_eco/model/crs_model.sv",
       "build/eco/crs_bank_eco/tb/crs_tb.sv"

@@ -34,8 +34,12 @@
     "build/eco/crs_eco/rtl/crs_wheel_tick.sv",
     "build/eco/crs_eco/rtl/crs_xbar.sv",
     "build/eco/crs_eco/rtl/crs_xbar_completion.sv",
+    "build/eco/crs_eco/rtl/crs_xbar_engine_link.sv",
+    "build/eco/crs_eco/rtl/crs_xbar_landing.sv",
+    "build/eco/crs_eco/rtl/crs_xbar_launch.sv",
     "build/eco/crs_eco/rtl/crs_xbar_link_port.sv",
-    "build/eco/crs_eco/rtl/crs_xbar_reinsert_queue.sv"
+    "build/eco/crs_eco/rtl/crs_xbar_reinsert_queue.sv",
+    "build/eco/crs_eco/rtl/crs_xbar_return_select.sv"
   ],
   "inc": [],
   "clocks": [

@@ -50,7 +50,9 @@ module crs_wheel
   output logic [3:0][2:0]                 cpl_bank,
   output logic [3:0][1:0]                 cpl_kind,
   output logic [3:0][7:0]                 cpl_local,
-  input  logic [3:0]                      cpl_ready
+  input  logic [3:0]                      cpl_ready,
+  // link accesses of each engine not yet performed
+  input  logic [3:0]                      lane_busy
 );
 
   logic                       tick_valid;
@@ -226,6 +228,7 @@ module crs_wheel
       .lane_grant     (lane_grant[level]),
       .lane_return    (lane_return[level]),
       .lane_data      (lane_data[level]),
+      .lane_busy      (lane_busy[level]),
       .cpl_valid      (cpl_valid[level]),
       .cpl_bank       (cpl_bank[level]),
       .cpl_kind       (cpl_kind[level]),

@@ -37,6 +37,7 @@ module crs_wheel_level
   input  logic                      lane_grant,
   input  logic                      lane_return,
   input  logic [31:0]               lane_data,
+  input  logic                      lane_busy,
   // completion to the element's bank
   output logic                      cpl_valid,
   output logic [2:0]                cpl_bank,
@@ -146,14 +147,21 @@ module crs_wheel_level
   logic        sweeping;
   logic [10:0] ahead_next;
   logic [9:0]  ahead_place;
+  logic        reads_done;
+  logic        insert_settling;
+  logic [10:0] settling_handle;
 
   assign room = (queue_count != 2'd2);
   assign sweep_free = !sweep_requested;
 
   // SCHEDULING
+  // An access to the other row is granted when it is launched and performed
+  // later. The next operation waits until every one has reached its port, so
+  // that the snoops of the stale check have seen the writes of this one.
   assign queue_head_before = queue_before_sweep[queue_read];
-  assign resume_sweep = sweep_active && !sweep_paused;
-  assign start_sweep = sweep_requested && !sweep_active && !(queue_count != 2'd0 && queue_head_before);
+  assign resume_sweep = sweep_active && !sweep_paused && !lane_busy;
+  assign start_sweep = sweep_requested && !sweep_active && !(queue_count != 2'd0 && queue_head_before)
+                       && !lane_busy;
 
   always_comb begin
     if (!sweep_requested) begin
@@ -165,7 +173,8 @@ module crs_wheel_level
     end
   end
 
-  assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (queue_count != 2'd0);
+  assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (queue_count != 2'd0)
+               && !lane_busy;
 
   // QUEUE STORAGE
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
@@ -260,6 +269,7 @@ module crs_wheel_level
   end
 
   assign read_word = link_t'(lane_data);
+  assign reads_done = !wait_next && (!wait_prev || lane_return);
   assign ahead_next = (lane_return && wait_prev) ? read_word.next : prev_link;
   assign ahead_place = (lane_return && wait_prev) ? {read_word.level, read_word.slot} : prev_place;
   assign sweeping = (state == SWEEP_READ_AHEAD) || (state == SWEEP_WRITE_NEXT)
@@ -424,7 +434,7 @@ module crs_wheel_level
             end else begin
               state <= SWEEP_READ_AHEAD;
             end
-          end else if (queue_count != 2'd0) begin
+          end else if (queue_count != 2'd0 && reads_done && !lane_busy) begin
             state <= IDLE;
           end
         end
@@ -456,7 +466,7 @@ module crs_wheel_level
       end else if (state == IDLE && start_sweep) begin
         sweep_active <= 1'b1;
       end
-      if (state == SWEEP_COMPLETE && !cpl_ready && queue_count != 2'd0) begin
+      if (state == SWEEP_COMPLETE && !cpl_ready && queue_count != 2'd0 && reads_done && !lane_busy) begin
         sweep_paused <= 1'b1;
       end else if (state == IDLE && cpl_ready) begin
         sweep_paused <= 1'b0;
@@ -695,12 +705,33 @@ module crs_wheel_level
                               && (queue_count == 2'd2 || (queue_count == 2'd1 && queue_read == 1'(entry)));
       pending_handle[entry] = queue_handle[entry];
     end
-    pending_insert[2] = (state == INSERT_SLOT) || (state == INSERT_READ_TAIL) || (state == INSERT_WRITE);
-    pending_handle[2] = handle;
+    pending_insert[2] = (state == INSERT_SLOT) || (state == INSERT_READ_TAIL) || (state == INSERT_WRITE)
+                        || insert_settling;
+    pending_handle[2] = insert_settling ? settling_handle : handle;
+  end
+
+  // An element word written to the other row stays pending until it reaches
+  // its port, so that an unlink of the same handle cannot read ahead of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_settling <= 1'b0;
+    end else if (state == INSERT_WRITE && lane_grant) begin
+      insert_settling <= 1'b1;
+    end else if (!lane_busy) begin
+      insert_settling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == INSERT_WRITE && lane_grant) begin
+      settling_handle <= handle;
+    end
   end
 
   // COMPLETIONS
-  // A paused sweep offers its completion whenever the engine is idle.
+  // A paused sweep offers its completion whenever the engine is idle. No
+  // completion leaves before the operation's writes have reached their ports,
+  // and a sweep's completion waits for its read ahead.
   always_comb begin
     cpl_valid = 1'b0;
     cpl_bank = handle[10:8];
@@ -716,7 +747,7 @@ module crs_wheel_level
         cpl_kind = WHEEL_NOT_LINKED;
       end
       SWEEP_COMPLETE: begin
-        cpl_valid = 1'b1;
+        cpl_valid = reads_done;
       end
       IDLE: begin
         cpl_valid = sweep_paused;
@@ -726,6 +757,9 @@ module crs_wheel_level
       default: begin
       end
     endcase
+    if (lane_busy) begin
+      cpl_valid = 1'b0;
+    end
   end
 
 endmodule

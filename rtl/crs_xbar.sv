@@ -28,6 +28,18 @@ module crs_xbar
   localparam int ENGINES = 4;
   localparam int SOURCES = ENGINES + 2;
 
+  // Banks below SOUTH_BANKS form the south row. Engines 0 and 1 stand in the
+  // south half of the spine and 2 and 3 in the north half.
+  localparam int SOUTH_BANKS = (NUM_BANKS + 1) / 2;
+
+  function automatic logic bank_row(input int bank);
+    return (bank >= SOUTH_BANKS);
+  endfunction
+
+  function automatic logic engine_row(input int engine);
+    return (engine >= 2);
+  endfunction
+
   logic [63:0]                time_q;
   logic                       wheel_ready;
   logic [8:0]                 init_count;
@@ -52,7 +64,7 @@ module crs_xbar
   logic [NUM_BANKS-1:0]        port_write;
   logic [NUM_BANKS-1:0][7:0]   port_addr;
   logic [NUM_BANKS-1:0][ENGINES-1:0] port_engine_grant;
-  logic [NUM_BANKS-1:0][ENGINES-1:0] port_engine_return;
+  logic [NUM_BANKS-1:0][ENGINES-1:0] port_data_valid;
 
   logic [ENGINES-1:0]          lane_valid;
   logic [ENGINES-1:0]          lane_we;
@@ -61,7 +73,20 @@ module crs_xbar
   logic [ENGINES-1:0]          lane_grant;
   logic [ENGINES-1:0]          lane_return;
   logic [ENGINES-1:0][31:0]    lane_data;
-  logic [ENGINES-1:0][7:0]     lane_addr;
+  logic [ENGINES-1:0]          lane_busy;
+
+  // engine accesses as each row sees them
+  logic [1:0][ENGINES-1:0]        row_valid;
+  logic [1:0][ENGINES-1:0]        row_we;
+  logic [1:0][ENGINES-1:0][10:0]  row_handle;
+  logic [1:0][ENGINES-1:0][31:0]  row_wdata;
+  logic [1:0][ENGINES-1:0]        row_grant;
+  logic [1:0][ENGINES-1:0]        row_return_valid;
+  logic [1:0][ENGINES-1:0][31:0]  row_return_data;
+  logic [1:0][ENGINES-1:0]        row_credit;
+  logic [ENGINES-1:0]             far_valid;
+  logic [ENGINES-1:0][43:0]       far_request;
+  logic [ENGINES-1:0]             near_valid;
 
   logic [NUM_BANKS-1:0]        answer_valid;
   logic [NUM_BANKS-1:0][7:0]   answer_local;
@@ -75,6 +100,14 @@ module crs_xbar
   logic [ENGINES-1:0][1:0]     cpl_kind;
   logic [ENGINES-1:0][7:0]     cpl_local;
   logic [ENGINES-1:0]          cpl_ready;
+  logic [ENGINES-1:0]          cpl_far;
+  logic [ENGINES-1:0]          cpl_far_ready;
+  logic [ENGINES-1:0]          cpl_launch_valid;
+  logic [ENGINES-1:0][12:0]    cpl_launch;
+  logic [1:0][ENGINES-1:0]     cpl_landing_valid;
+  logic [1:0][ENGINES-1:0][12:0] cpl_landing;
+  logic [1:0][ENGINES-1:0]     cpl_landing_taken;
+  logic [1:0][ENGINES-1:0]     cpl_credit;
   logic [NUM_BANKS-1:0][SOURCES-1:0] source_ready;
 
   // TIME BASE REGISTER
@@ -142,28 +175,163 @@ module crs_xbar
     .cpl_bank            (cpl_bank),
     .cpl_kind            (cpl_kind),
     .cpl_local           (cpl_local),
-    .cpl_ready           (cpl_ready)
+    .cpl_ready           (cpl_ready),
+    .lane_busy           (lane_busy)
   );
 
-  // ENGINE LANES TO PORTS
+  // ENGINE LINK LANES
+  // Each engine reaches its own row's ports directly and the other row's
+  // through a launch register and a landing queue in that row.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
+    localparam logic HOME = engine_row(engine);
+
+    crs_xbar_engine_link #(
+      .SOUTH_BANKS (SOUTH_BANKS),
+      .HOME_ROW    (HOME)
+    ) u_link (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .lane_valid  (lane_valid[engine]),
+      .lane_we     (lane_we[engine]),
+      .lane_handle (lane_handle[engine]),
+      .lane_wdata  (lane_wdata[engine]),
+      .lane_grant  (lane_grant[engine]),
+      .lane_return (lane_return[engine]),
+      .lane_data   (lane_data[engine]),
+      .lane_busy   (lane_busy[engine]),
+      .near_valid  (near_valid[engine]),
+      .near_grant  (row_grant[HOME][engine]),
+      .near_return (row_return_valid[HOME][engine]),
+      .near_data   (row_return_data[HOME][engine]),
+      .far_valid   (far_valid[engine]),
+      .far_request (far_request[engine]),
+      .far_credit  (row_credit[!HOME][engine]),
+      .far_return  (row_return_valid[!HOME][engine]),
+      .far_data    (row_return_data[!HOME][engine])
+    );
+
+    assign row_valid[HOME][engine] = near_valid[engine];
+    assign row_we[HOME][engine] = lane_we[engine];
+    assign row_handle[HOME][engine] = lane_handle[engine];
+    assign row_wdata[HOME][engine] = lane_wdata[engine];
+    assign row_credit[HOME][engine] = 1'b0;
+
+    // completions to the other row
+    assign cpl_far[engine] = (bank_row(int'(cpl_bank[engine])) != HOME);
+
+    crs_xbar_launch #(
+      .WIDTH   (13),
+      .CREDITS (2)
+    ) u_cpl_launch (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (cpl_valid[engine] && cpl_far[engine]),
+      .in_ready  (cpl_far_ready[engine]),
+      .in_data   ({cpl_bank[engine], cpl_kind[engine], cpl_local[engine]}),
+      .out_valid (cpl_launch_valid[engine]),
+      .out_data  (cpl_launch[engine]),
+      .credit    (cpl_credit[!HOME][engine]),
+      .idle      ()
+    );
+
+    assign cpl_landing_valid[HOME][engine] = 1'b0;
+    assign cpl_landing[HOME][engine] = '0;
+    assign cpl_credit[HOME][engine] = 1'b0;
+  end
+
+  // ROWS
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    localparam int FIRST = row * SOUTH_BANKS;
+    localparam int COUNT = (row == 0) ? SOUTH_BANKS : NUM_BANKS - SOUTH_BANKS;
+
+    logic [SOUTH_BANKS-1:0][ENGINES-1:0] data_valid;
+    logic [SOUTH_BANKS-1:0][31:0]        rdata;
+
+    // landings of the other half's engines
+    for (genvar engine = 0; engine < ENGINES; engine++) begin : g_far
+      if (engine_row(engine) != row) begin : g_landing
+        logic [43:0] request;
+
+        crs_xbar_landing #(
+          .WIDTH (44)
+        ) u_landing (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .in_valid  (far_valid[engine]),
+          .in_data   (far_request[engine]),
+          .out_valid (row_valid[row][engine]),
+          .out_data  (request),
+          .out_taken (row_grant[row][engine]),
+          .credit    (row_credit[row][engine])
+        );
+
+        assign row_we[row][engine] = request[43];
+        assign row_handle[row][engine] = request[42:32];
+        assign row_wdata[row][engine] = request[31:0];
+
+        crs_xbar_landing #(
+          .WIDTH (13)
+        ) u_cpl_landing (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .in_valid  (cpl_launch_valid[engine]),
+          .in_data   (cpl_launch[engine]),
+          .out_valid (cpl_landing_valid[row][engine]),
+          .out_data  (cpl_landing[row][engine]),
+          .out_taken (cpl_landing_taken[row][engine]),
+          .credit    (cpl_credit[row][engine])
+        );
+      end
+    end
+
+    // grants and returns of the row
+    logic [ENGINES-1:0] grant;
+    logic [ENGINES-1:0] cpl_taken;
+
+    always_comb begin
+      grant = '0;
+      cpl_taken = '0;
+      for (int bank = FIRST; bank < FIRST + COUNT; bank++) begin
+        grant = grant | port_engine_grant[bank];
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          cpl_taken[engine] = cpl_taken[engine] || source_ready[bank][engine];
+        end
+      end
+    end
+
+    assign row_grant[row] = grant;
+    assign cpl_landing_taken[row] = cpl_taken;
+
+    always_comb begin
+      data_valid = '0;
+      rdata = '0;
+      for (int index = 0; index < COUNT; index++) begin
+        data_valid[index] = port_data_valid[FIRST + index];
+        rdata[index] = link_rdata[FIRST + index];
+      end
+    end
+
+    crs_xbar_return_select #(
+      .BANKS   (SOUTH_BANKS),
+      .ENGINES (ENGINES)
+    ) u_return_select (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .data_valid   (data_valid),
+      .link_rdata   (rdata),
+      .return_valid (row_return_valid[row]),
+      .return_data  (row_return_data[row])
+    );
+  end
+
+  // COMPLETION AND DUE READIES
   always_comb begin
-    lane_grant = '0;
-    lane_return = '0;
-    lane_data = '0;
     due_ready = 1'b0;
-    cpl_ready = '0;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      lane_addr[engine] = lane_handle[engine][7:0];
+      cpl_ready[engine] = cpl_valid[engine] && cpl_far[engine] && cpl_far_ready[engine];
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (lane_handle[engine][10:8] == 3'(bank)) begin
-          lane_grant[engine] = port_engine_grant[bank][engine];
-        end
-        if (cpl_bank[engine] == 3'(bank)) begin
+        if (!cpl_far[engine] && cpl_bank[engine] == 3'(bank)) begin
           cpl_ready[engine] = source_ready[bank][engine];
-        end
-        if (port_engine_return[bank][engine]) begin
-          lane_return[engine] = 1'b1;
-          lane_data[engine] = port_return_data[bank];
         end
       end
     end
@@ -231,8 +399,17 @@ module crs_xbar
     );
 
     // link RAM port
+    localparam logic ROW = bank_row(bank);
+
+    logic [ENGINES-1:0]       engine_we;
+    logic [ENGINES-1:0][7:0]  engine_addr;
+    logic [ENGINES-1:0][31:0] engine_wdata;
+
     for (genvar engine = 0; engine < ENGINES; engine++) begin : g_lane
-      assign engine_valid[engine] = lane_valid[engine] && (lane_handle[engine][10:8] == 3'(bank));
+      assign engine_valid[engine] = row_valid[ROW][engine] && (row_handle[ROW][engine][10:8] == 3'(bank));
+      assign engine_we[engine] = row_we[ROW][engine];
+      assign engine_addr[engine] = row_handle[ROW][engine][7:0];
+      assign engine_wdata[engine] = row_wdata[ROW][engine];
     end
 
     crs_xbar_link_port #(
@@ -244,9 +421,9 @@ module crs_xbar
       .init_addr     (init_count[7:0]),
       .init_wdata    ({3'(bank), init_count[7:0], 3'(bank), init_count[7:0], 10'd0}),
       .engine_valid  (engine_valid),
-      .engine_we     (lane_we),
-      .engine_addr   (lane_addr),
-      .engine_wdata  (lane_wdata),
+      .engine_we     (engine_we),
+      .engine_addr   (engine_addr),
+      .engine_wdata  (engine_wdata),
       .engine_grant  (port_engine_grant[bank]),
       .front_valid   (front_read_valid[bank]),
       .front_addr    (front_read_addr[bank]),
@@ -258,7 +435,7 @@ module crs_xbar
       .link_rdata    (link_rdata[bank]),
       .port_write    (port_write[bank]),
       .port_addr     (port_addr[bank]),
-      .engine_return (port_engine_return[bank]),
+      .engine_data_valid (port_data_valid[bank]),
       .front_return  (front_return[bank]),
       .return_data   (port_return_data[bank])
     );
@@ -267,9 +444,15 @@ module crs_xbar
     // completion channel: engines, then due inserts, then the front
     always_comb begin
       for (int engine = 0; engine < ENGINES; engine++) begin
-        source_valid[engine] = cpl_valid[engine] && (cpl_bank[engine] == 3'(bank));
-        source_kind[engine] = cpl_kind[engine];
-        source_local[engine] = cpl_local[engine];
+        if (engine_row(engine) == ROW) begin
+          source_valid[engine] = cpl_valid[engine] && !cpl_far[engine] && (cpl_bank[engine] == 3'(bank));
+          source_kind[engine] = cpl_kind[engine];
+          source_local[engine] = cpl_local[engine];
+        end else begin
+          source_valid[engine] = cpl_landing_valid[ROW][engine] && (cpl_landing[ROW][engine][12:10] == 3'(bank));
+          source_kind[engine] = cpl_landing[ROW][engine][9:8];
+          source_local[engine] = cpl_landing[ROW][engine][7:0];
+        end
       end
       source_valid[ENGINES] = due_valid && (due_bank == 3'(bank));
       source_kind[ENGINES] = WHEEL_TIME_RELEASE;

@@ -27,8 +27,9 @@ module crs_xbar_link_port #(
   // copy of the bank's port registers, for the writes that make a read stale
   output logic                     port_write,
   output logic [7:0]               port_addr,
-  // read returns, one per lane
-  output logic [ENGINES-1:0]       engine_return,
+  // engine reads whose data the RAM drives in this cycle
+  output logic [ENGINES-1:0]       engine_data_valid,
+  // read return of the front
   output logic                     front_return,
   output logic [31:0]              return_data
 );
@@ -40,7 +41,7 @@ module crs_xbar_link_port #(
   logic [LANES-1:0] issued_read;
   logic [LANES-1:0] ram_read;
   logic [LANES-1:0] data_ready;
-  logic [LANES-1:0] returned;
+  logic             returned;
   logic             selected_we;
   logic [7:0]       selected_addr;
   logic [31:0]      selected_wdata;
@@ -117,16 +118,17 @@ module crs_xbar_link_port #(
     end else begin
       ram_read <= issued_read;
       data_ready <= ram_read;
-      returned <= data_ready;
+      returned <= data_ready[ENGINES];
     end
   end
 
-  // The RAM output is taken every cycle; the lane flags say when it counts.
+  // The front's copy of the RAM output is taken every cycle; its flag says
+  // when it counts. Engine reads are selected and registered by the row.
   always_ff @(posedge clk) begin
     return_data <= link_rdata;
   end
 
-  assign engine_return = returned[ENGINES-1:0];
-  assign front_return = returned[ENGINES];
+  assign engine_data_valid = data_ready[ENGINES-1:0];
+  assign front_return = returned;
 
 endmodule
