@@ -48,6 +48,7 @@
       "rtl/crs_wheel_dispatch.sv",
       "rtl/crs_wheel_front.sv",
       "rtl/crs_wheel_level.sv",
+      "rtl/crs_wheel_row_stage.sv",
       "rtl/crs_wheel_tick.sv",
       "rtl/crs_xbar.sv",
       "rtl/crs_xbar_completion.sv",

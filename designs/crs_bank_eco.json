@@ -48,6 +48,7 @@
       "build/eco/crs_bank_eco/rtl/crs_wheel_dispatch.sv",
       "build/eco/crs_bank_eco/rtl/crs_wheel_front.sv",
       "build/eco/crs_bank_eco/rtl/crs_wheel_level.sv",
+      "build/eco/crs_bank_eco/rtl/crs_wheel_row_stage.sv",
       "build/eco/crs_bank_eco/rtl/crs_wheel_tick.sv",
       "build/eco/crs_bank_eco/rtl/crs_xbar.sv",
       "build/eco/crs_bank_eco/rtl/crs_xbar_completion.sv",

@@ -31,6 +31,7 @@
     "build/eco/crs_eco/rtl/crs_wheel_dispatch.sv",
     "build/eco/crs_eco/rtl/crs_wheel_front.sv",
     "build/eco/crs_eco/rtl/crs_wheel_level.sv",
+    "build/eco/crs_eco/rtl/crs_wheel_row_stage.sv",
     "build/eco/crs_eco/rtl/crs_wheel_tick.sv",
     "build/eco/crs_eco/rtl/crs_xbar.sv",
     "build/eco/crs_eco/rtl/crs_xbar_completion.sv",

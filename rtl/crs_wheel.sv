@@ -1,4 +1,4 @@
-// Timing wheel: tick tracker, bank fronts, dispatcher and four level engines.
+// Timing wheel: tick tracker, bank fronts, row stages, dispatcher and four level engines.
 module crs_wheel
   import crs_pkg::*;
 #(
@@ -42,23 +42,28 @@ module crs_wheel
   output logic [NUM_BANKS-1:0]            answer_valid,
   output logic [NUM_BANKS-1:0][7:0]       answer_local,
   input  logic [NUM_BANKS-1:0]            answer_ready,
-  output logic                            due_valid,
-  output logic [2:0]                      due_bank,
-  output logic [7:0]                      due_local,
-  input  logic                            due_ready,
+  output logic [1:0]                      due_valid,
+  output logic [1:0][2:0]                 due_bank,
+  output logic [1:0][7:0]                 due_local,
+  input  logic [1:0]                      due_ready,
   output logic [3:0]                      cpl_valid,
   output logic [3:0][2:0]                 cpl_bank,
   output logic [3:0][1:0]                 cpl_kind,
   output logic [3:0][7:0]                 cpl_local,
   input  logic [3:0]                      cpl_ready,
-  // link accesses of each engine not yet performed
-  input  logic [3:0]                      lane_busy
+  // writes of each engine to the other row not yet at their ports
+  input  logic [3:0][1:0]                 flight_write,
+  input  logic [3:0][1:0][10:0]           flight_handle
 );
+
+  // Banks below SOUTH_BANKS form the south row.
+  localparam int SOUTH_BANKS = (NUM_BANKS + 1) / 2;
 
   logic                       tick_valid;
   logic [3:0]                 level_ready;
-  logic [MAX_BANKS-1:0]       snoop_write;
-  logic [MAX_BANKS-1:0][7:0]  snoop_addr;
+  logic                       started;
+  logic                       hold;
+  logic [31:0]                position;
 
   logic [NUM_BANKS-1:0]       offer_valid;
   logic [NUM_BANKS-1:0]       offer_unlink;
@@ -67,41 +72,26 @@ module crs_wheel
   logic [NUM_BANKS-1:0]       offer_dirty;
   logic [NUM_BANKS-1:0]       offer_taken;
 
-  logic [3:0]                 queue_room;
-  logic [3:0]                 push_valid;
-  logic                       push_unlink;
-  logic [7:0]                 push_slot;
   logic [3:0]                 sweep_free;
   logic [3:0]                 sweep_valid;
   logic [3:0][7:0]            sweep_slot;
-  logic [10:0]                push_handle;
-  logic [10:0]                push_prev;
-  logic [10:0]                push_next;
-  logic                       push_dirty;
-  logic [3:0][2:0]            pending_insert;
-  logic [3:0][2:0][10:0]      pending_handle;
-  logic [11:0]                engine_insert_valid;
-  logic [11:0][10:0]          engine_insert_handle;
+
+  // row stage transfers and the engines' credits, by row
+  logic [1:0][3:0]            push_valid;
+  logic [1:0]                 push_unlink;
+  logic [1:0][7:0]            push_slot;
+  logic [1:0][10:0]           push_handle;
+  logic [1:0][10:0]           push_prev;
+  logic [1:0][10:0]           push_next;
+  logic [1:0]                 push_dirty;
+  logic [1:0]                 transfer_insert;
+  logic [1:0][10:0]           transfer_handle;
+  logic [3:0][1:0]            engine_credit;
+  logic [1:0][3:0]            row_credit;
+  logic [3:0][4:0]            pending_insert;
+  logic [3:0][4:0][10:0]      pending_handle;
 
   assign ready = tick_valid && (level_ready == 4'hF);
-
-  // link port writes, padded to eight banks
-  always_comb begin
-    snoop_write = '0;
-    snoop_addr = '0;
-    snoop_write[NUM_BANKS-1:0] = port_write;
-    snoop_addr[NUM_BANKS-1:0] = port_addr;
-  end
-
-  // INSERTS NOT YET WRITTEN
-  always_comb begin
-    for (int level = 0; level < 4; level++) begin
-      for (int entry = 0; entry < 3; entry++) begin
-        engine_insert_valid[3 * level + entry] = pending_insert[level][entry];
-        engine_insert_handle[3 * level + entry] = pending_handle[level][entry];
-      end
-    end
-  end
 
   // TICK TRACKER
   crs_wheel_tick u_tick (
@@ -113,18 +103,35 @@ module crs_wheel
   );
 
   // BANK FRONTS
+  // A front checks its unlink against the inserts not yet written that can
+  // hold its handle: those of its own row in the engines' queues and in its
+  // row stage, each engine's current insert, and its bank's re-inserts.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_front
-    logic [13:0]       insert_valid;
-    logic [13:0][10:0] insert_handle;
+    localparam int ROW = (bank >= SOUTH_BANKS) ? 1 : 0;
 
-    assign insert_valid = {reinsert_held_valid[bank], engine_insert_valid};
-    assign insert_handle = {{3'(bank), reinsert_held_local[bank][1]},
-                            {3'(bank), reinsert_held_local[bank][0]},
-                            engine_insert_handle};
+    logic [14:0]       insert_valid;
+    logic [14:0][10:0] insert_handle;
+
+    always_comb begin
+      for (int level = 0; level < 4; level++) begin
+        insert_valid[3 * level] = pending_insert[level][2 * ROW];
+        insert_handle[3 * level] = pending_handle[level][2 * ROW];
+        insert_valid[3 * level + 1] = pending_insert[level][2 * ROW + 1];
+        insert_handle[3 * level + 1] = pending_handle[level][2 * ROW + 1];
+        insert_valid[3 * level + 2] = pending_insert[level][4];
+        insert_handle[3 * level + 2] = pending_handle[level][4];
+      end
+      insert_valid[12] = transfer_insert[ROW];
+      insert_handle[12] = transfer_handle[ROW];
+      insert_valid[13] = reinsert_held_valid[bank][0];
+      insert_handle[13] = {3'(bank), reinsert_held_local[bank][0]};
+      insert_valid[14] = reinsert_held_valid[bank][1];
+      insert_handle[14] = {3'(bank), reinsert_held_local[bank][1]};
+    end
 
     crs_wheel_front #(
       .BANK_ID (3'(bank)),
-      .INSERTS (14)
+      .INSERTS (15)
     ) u_front (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -153,41 +160,65 @@ module crs_wheel
   end
 
   // DISPATCHER
-  crs_wheel_dispatch #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_dispatch (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (start),
-    .current_tick   (current_tick),
-    .offer_valid    (offer_valid),
-    .offer_unlink   (offer_unlink),
-    .offer_local    (offer_local),
-    .offer_word     (offer_word),
-    .offer_dirty    (offer_dirty),
-    .offer_taken    (offer_taken),
-    .reinsert_valid (reinsert_valid),
-    .reinsert_local (reinsert_local),
-    .reinsert_tick  (reinsert_tick),
-    .reinsert_taken (reinsert_taken),
-    .port_write     (snoop_write),
-    .port_addr      (snoop_addr),
-    .queue_room     (queue_room),
-    .push_valid     (push_valid),
-    .push_unlink    (push_unlink),
-    .push_slot      (push_slot),
-    .push_handle    (push_handle),
-    .push_prev      (push_prev),
-    .push_next      (push_next),
-    .push_dirty     (push_dirty),
-    .sweep_free     (sweep_free),
-    .sweep_valid    (sweep_valid),
-    .sweep_slot     (sweep_slot),
-    .due_valid      (due_valid),
-    .due_bank       (due_bank),
-    .due_local      (due_local),
-    .due_ready      (due_ready)
+  crs_wheel_dispatch u_dispatch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .current_tick (current_tick),
+    .started      (started),
+    .hold         (hold),
+    .position     (position),
+    .sweep_free   (sweep_free),
+    .sweep_valid  (sweep_valid),
+    .sweep_slot   (sweep_slot)
   );
+
+  // ROW STAGES
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    localparam int FIRST = row * SOUTH_BANKS;
+    localparam int COUNT = (row == 0) ? SOUTH_BANKS : NUM_BANKS - SOUTH_BANKS;
+
+    crs_wheel_row_stage #(
+      .BANKS      (COUNT),
+      .FIRST_BANK (3'(FIRST))
+    ) u_stage (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .started        (started),
+      .hold           (hold),
+      .position       (position),
+      .offer_valid    (offer_valid[FIRST +: COUNT]),
+      .offer_unlink   (offer_unlink[FIRST +: COUNT]),
+      .offer_local    (offer_local[FIRST +: COUNT]),
+      .offer_word     (offer_word[FIRST +: COUNT]),
+      .offer_dirty    (offer_dirty[FIRST +: COUNT]),
+      .offer_taken    (offer_taken[FIRST +: COUNT]),
+      .reinsert_valid (reinsert_valid[FIRST +: COUNT]),
+      .reinsert_local (reinsert_local[FIRST +: COUNT]),
+      .reinsert_tick  (reinsert_tick[FIRST +: COUNT]),
+      .reinsert_taken (reinsert_taken[FIRST +: COUNT]),
+      .port_write     (port_write[FIRST +: COUNT]),
+      .port_addr      (port_addr[FIRST +: COUNT]),
+      .credit         (row_credit[row]),
+      .push_valid     (push_valid[row]),
+      .push_unlink    (push_unlink[row]),
+      .push_slot      (push_slot[row]),
+      .push_handle    (push_handle[row]),
+      .push_prev      (push_prev[row]),
+      .push_next      (push_next[row]),
+      .push_dirty     (push_dirty[row]),
+      .pending_valid  (transfer_insert[row]),
+      .pending_handle (transfer_handle[row]),
+      .due_valid      (due_valid[row]),
+      .due_bank       (due_bank[row]),
+      .due_local      (due_local[row]),
+      .due_ready      (due_ready[row])
+    );
+
+    for (genvar level = 0; level < 4; level++) begin : g_credit
+      assign row_credit[row][level] = engine_credit[level][row];
+    end
+  end
 
   // LEVEL ENGINES AND SLOT RAMS
   for (genvar level = 0; level < 4; level++) begin : g_level
@@ -203,19 +234,19 @@ module crs_wheel
       .clk            (clk),
       .rst_n          (rst_n),
       .init_done      (level_ready[level]),
-      .push_valid     (push_valid[level]),
+      .push_valid     ({push_valid[1][level], push_valid[0][level]}),
       .push_unlink    (push_unlink),
       .push_slot      (push_slot),
       .push_handle    (push_handle),
       .push_prev      (push_prev),
       .push_next      (push_next),
       .push_dirty     (push_dirty),
-      .room           (queue_room[level]),
+      .credit         (engine_credit[level]),
       .sweep_valid    (sweep_valid[level]),
       .sweep_slot     (sweep_slot[level]),
       .sweep_free     (sweep_free[level]),
-      .port_write     (snoop_write),
-      .port_addr      (snoop_addr),
+      .flight_write   (flight_write[level]),
+      .flight_handle  (flight_handle[level]),
       .slot_ce        (slot_ce),
       .slot_we        (slot_we),
       .slot_addr      (slot_addr),
@@ -228,7 +259,6 @@ module crs_wheel
       .lane_grant     (lane_grant[level]),
       .lane_return    (lane_return[level]),
       .lane_data      (lane_data[level]),
-      .lane_busy      (lane_busy[level]),
       .cpl_valid      (cpl_valid[level]),
       .cpl_bank       (cpl_bank[level]),
       .cpl_kind       (cpl_kind[level]),

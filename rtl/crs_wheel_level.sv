@@ -7,22 +7,22 @@ module crs_wheel_level
   input  logic                      clk,
   input  logic                      rst_n,
   output logic                      init_done,
-  // operations from the dispatcher
-  input  logic                      push_valid,
-  input  logic                      push_unlink,
-  input  logic [7:0]                push_slot,
-  input  logic [10:0]               push_handle,
-  input  logic [10:0]               push_prev,
-  input  logic [10:0]               push_next,
-  input  logic                      push_dirty,
-  output logic                      room,
+  // operations from the two row stages, each into its own queue
+  input  logic [1:0]                push_valid,
+  input  logic [1:0]                push_unlink,
+  input  logic [1:0][7:0]           push_slot,
+  input  logic [1:0][10:0]          push_handle,
+  input  logic [1:0][10:0]          push_prev,
+  input  logic [1:0][10:0]          push_next,
+  input  logic [1:0]                push_dirty,
+  output logic [1:0]                credit,
   // sweep of one slot for a tick
   input  logic                      sweep_valid,
   input  logic [7:0]                sweep_slot,
   output logic                      sweep_free,
-  // writes seen at the link RAM ports
-  input  logic [MAX_BANKS-1:0]      port_write,
-  input  logic [MAX_BANKS-1:0][7:0] port_addr,
+  // own writes to the other row not yet at their ports
+  input  logic [1:0]                flight_write,
+  input  logic [1:0][10:0]          flight_handle,
   // slot RAM of this level
   output logic                      slot_ce,
   output logic                      slot_we,
@@ -37,16 +37,15 @@ module crs_wheel_level
   input  logic                      lane_grant,
   input  logic                      lane_return,
   input  logic [31:0]               lane_data,
-  input  logic                      lane_busy,
   // completion to the element's bank
   output logic                      cpl_valid,
   output logic [2:0]                cpl_bank,
   output logic [1:0]                cpl_kind,
   output logic [7:0]                cpl_local,
   input  logic                      cpl_ready,
-  // inserts not yet written: the two queue entries and the current operation
-  output logic [2:0]                pending_insert,
-  output logic [2:0][10:0]          pending_handle
+  // inserts not yet written: the queue entries, two a row, and the current operation
+  output logic [4:0]                pending_insert,
+  output logic [4:0][10:0]          pending_handle
 );
 
   localparam slot_t EMPTY_SLOT = '{zero: 10'd0, head: NULL_HANDLE, tail: NULL_HANDLE};
@@ -83,21 +82,32 @@ module crs_wheel_level
     SWEEP_COMPLETE
   } state_t;
 
-  // QUEUE
-  // Entries marked before_sweep were queued ahead of the requested sweep and
-  // are carried out before it starts.
-  logic        queue_unlink [2];
-  logic [7:0]  queue_slot [2];
-  logic [10:0] queue_handle [2];
-  logic [10:0] queue_prev [2];
-  logic [10:0] queue_next [2];
-  logic        queue_dirty [2];
-  logic        queue_before_sweep [2];
-  logic [1:0]  queue_hit;
-  logic        queue_write;
-  logic        queue_read;
-  logic [1:0]  queue_count;
+  // QUEUES
+  // One queue of two entries for each row, entry {row, pointer}. Entries
+  // marked before_sweep were queued ahead of the requested sweep and are
+  // carried out before it starts.
+  logic        queue_unlink [4];
+  logic [7:0]  queue_slot [4];
+  logic [10:0] queue_handle [4];
+  logic [10:0] queue_prev [4];
+  logic [10:0] queue_next [4];
+  logic        queue_dirty [4];
+  logic        queue_before_sweep [4];
+  logic [3:0]  queue_valid;
+  logic [3:0]  queue_hit;
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [1:0][1:0] queue_count;
+  logic [1:0]  row_valid;
+  logic [1:0]  row_before;
+  logic [1:0]  row_eligible;
+  logic        pop_row;
+  logic        turn;
+  logic [1:0]  head;
+  logic        queued;
   logic        queue_head_before;
+  logic        last_write;
+  logic [10:0] last_handle;
   logic        head_dirty;
   logic        head_one_end;
   state_t      head_first;
@@ -149,46 +159,89 @@ module crs_wheel_level
   logic [9:0]  ahead_place;
   logic        reads_done;
   logic        insert_settling;
+  logic        cpl_blocked;
   logic [10:0] settling_handle;
 
-  assign room = (queue_count != 2'd2);
   assign sweep_free = !sweep_requested;
 
   // SCHEDULING
-  // An access to the other row is granted when it is launched and performed
-  // later. The next operation waits until every one has reached its port, so
-  // that the snoops of the stale check have seen the writes of this one.
-  assign queue_head_before = queue_before_sweep[queue_read];
-  assign resume_sweep = sweep_active && !sweep_paused && !lane_busy;
-  assign start_sweep = sweep_requested && !sweep_active && !(queue_count != 2'd0 && queue_head_before)
-                       && !lane_busy;
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      row_valid[row] = (queue_count[row] != 2'd0);
+      row_before[row] = row_valid[row] && queue_before_sweep[{1'(row), queue_read[row]}];
+    end
+  end
+
+  assign queued = (row_valid != 2'b00);
+  assign queue_head_before = (row_before != 2'b00);
+  assign resume_sweep = sweep_active && !sweep_paused;
+  assign start_sweep = sweep_requested && !sweep_active && !queue_head_before;
 
   always_comb begin
     if (!sweep_requested) begin
       pop_allowed = 1'b1;
+      row_eligible = row_valid;
     end else if (!sweep_active) begin
       pop_allowed = queue_head_before;
+      row_eligible = row_before;
     end else begin
       pop_allowed = sweep_paused;
+      row_eligible = row_valid;
     end
   end
 
-  assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (queue_count != 2'd0)
-               && !lane_busy;
+  // The rows take turns when both have an operation.
+  assign pop_row = (row_eligible == 2'b11) ? turn : row_eligible[1];
+  assign head = {pop_row, queue_read[pop_row]};
+
+  assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (row_eligible != 2'b00)
+               && !insert_settling;
 
   // QUEUE STORAGE
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    assign queue_hit[entry] = port_write[queue_handle[entry][10:8]]
-                              && (port_addr[queue_handle[entry][10:8]] == queue_handle[entry][7:0]);
+  // Every write to a queued element's word is this engine's own, so the
+  // entries watch its writes: those granted now, the one granted in the last
+  // cycle, whose port copy a row stage may have missed, and those still on
+  // their way to the other row.
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      queue_hit[entry] = (last_write && last_handle == queue_handle[entry])
+                         || (lane_valid && lane_we && lane_grant && lane_handle == queue_handle[entry]);
+      for (int flight = 0; flight < 2; flight++) begin
+        if (flight_write[flight] && flight_handle[flight] == queue_handle[entry]) begin
+          queue_hit[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_write <= 1'b0;
+    end else begin
+      last_write <= lane_valid && lane_we && lane_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_handle <= lane_handle;
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    localparam int ROW = entry / 2;
+    logic written;
+
+    assign written = push_valid[ROW] && queue_write[ROW] == 1'(entry % 2);
+    assign queue_valid[entry] = (queue_count[ROW] == 2'd2)
+                                || (queue_count[ROW] == 2'd1 && queue_read[ROW] == 1'(entry % 2));
 
     always_ff @(posedge clk) begin
-      if (push_valid && queue_write == 1'(entry)) begin
-        queue_unlink[entry] <= push_unlink;
-        queue_slot[entry] <= push_slot;
-        queue_handle[entry] <= push_handle;
-        queue_prev[entry] <= push_prev;
-        queue_next[entry] <= push_next;
-        queue_dirty[entry] <= push_dirty;
+      if (written) begin
+        queue_unlink[entry] <= push_unlink[ROW];
+        queue_slot[entry] <= push_slot[ROW];
+        queue_handle[entry] <= push_handle[ROW];
+        queue_prev[entry] <= push_prev[ROW];
+        queue_next[entry] <= push_next[ROW];
+        queue_dirty[entry] <= push_dirty[ROW];
       end else if (queue_hit[entry]) begin
         queue_dirty[entry] <= 1'b1;
       end
@@ -199,41 +252,50 @@ module crs_wheel_level
         queue_before_sweep[entry] <= 1'b0;
       end else if (sweep_valid) begin
         queue_before_sweep[entry] <= 1'b1;
-      end else if (push_valid && queue_write == 1'(entry)) begin
+      end else if (written) begin
         queue_before_sweep[entry] <= 1'b0;
-      end else if (pop && queue_read == 1'(entry)) begin
+      end else if (pop && head == 2'(entry)) begin
         queue_before_sweep[entry] <= 1'b0;
       end
     end
   end
 
+  // One credit goes back to a row stage for each entry popped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
-      queue_count <= 2'd0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      turn <= 1'b0;
+      credit <= '0;
     end else begin
-      if (push_valid) begin
-        queue_write <= !queue_write;
+      for (int row = 0; row < 2; row++) begin
+        if (push_valid[row]) begin
+          queue_write[row] <= !queue_write[row];
+        end
+        if (pop && pop_row == 1'(row)) begin
+          queue_read[row] <= !queue_read[row];
+        end
+        queue_count[row] <= queue_count[row] + {1'b0, push_valid[row]} - {1'b0, pop && pop_row == 1'(row)};
+        credit[row] <= pop && pop_row == 1'(row);
       end
       if (pop) begin
-        queue_read <= !queue_read;
+        turn <= !pop_row;
       end
-      queue_count <= queue_count + {1'b0, push_valid} - {1'b0, pop};
     end
   end
 
   // UNLINK STEPS
   // A slot word is read only when the element is at exactly one end of its list;
   // at both ends the slot simply becomes empty.
-  assign head_dirty = queue_dirty[queue_read] || queue_hit[queue_read];
-  assign head_one_end = (queue_prev[queue_read] == NULL_HANDLE) != (queue_next[queue_read] == NULL_HANDLE);
+  assign head_dirty = queue_dirty[head] || queue_hit[head];
+  assign head_one_end = (queue_prev[head] == NULL_HANDLE) != (queue_next[head] == NULL_HANDLE);
   assign one_end = (prev == NULL_HANDLE) != (next == NULL_HANDLE);
 
   always_comb begin
-    if (queue_prev[queue_read] != NULL_HANDLE) begin
+    if (queue_prev[head] != NULL_HANDLE) begin
       head_first = UNLINK_READ_PREV;
-    end else if (queue_next[queue_read] != NULL_HANDLE) begin
+    end else if (queue_next[head] != NULL_HANDLE) begin
       head_first = UNLINK_READ_NEXT;
     end else begin
       head_first = UNLINK_WRITE_SELF;
@@ -296,7 +358,7 @@ module crs_wheel_level
           if (resume_sweep || start_sweep) begin
             state <= SWEEP_SLOT;
           end else if (pop) begin
-            if (!queue_unlink[queue_read]) begin
+            if (!queue_unlink[head]) begin
               state <= INSERT_SLOT;
             end else begin
               state <= head_dirty ? UNLINK_REREAD : head_first;
@@ -434,7 +496,7 @@ module crs_wheel_level
             end else begin
               state <= SWEEP_READ_AHEAD;
             end
-          end else if (queue_count != 2'd0 && reads_done && !lane_busy) begin
+          end else if (queued && reads_done && !cpl_blocked) begin
             state <= IDLE;
           end
         end
@@ -466,7 +528,7 @@ module crs_wheel_level
       end else if (state == IDLE && start_sweep) begin
         sweep_active <= 1'b1;
       end
-      if (state == SWEEP_COMPLETE && !cpl_ready && queue_count != 2'd0 && reads_done && !lane_busy) begin
+      if (state == SWEEP_COMPLETE && !cpl_ready && queued && reads_done && !cpl_blocked) begin
         sweep_paused <= 1'b1;
       end else if (state == IDLE && cpl_ready) begin
         sweep_paused <= 1'b0;
@@ -491,10 +553,10 @@ module crs_wheel_level
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        handle <= queue_handle[queue_read];
-        slot <= queue_slot[queue_read];
-        prev <= queue_prev[queue_read];
-        next <= queue_next[queue_read];
+        handle <= queue_handle[head];
+        slot <= queue_slot[head];
+        prev <= queue_prev[head];
+        next <= queue_next[head];
       end
       INSERT_SLOT: begin
         prev <= slot_old.tail;
@@ -570,7 +632,7 @@ module crs_wheel_level
       if (resume_sweep || start_sweep) begin
         slot_read = 1'b1;
       end else if (pop) begin
-        slot_read = !queue_unlink[queue_read] || (!head_dirty && head_one_end);
+        slot_read = !queue_unlink[head] || (!head_dirty && head_one_end);
       end
     end
     if (state == UNLINK_START) begin
@@ -584,7 +646,7 @@ module crs_wheel_level
     slot_addr = slot;
     slot_wdata = EMPTY_SLOT;
     if (state == IDLE) begin
-      slot_addr = (resume_sweep || start_sweep) ? sweep_target : queue_slot[queue_read];
+      slot_addr = (resume_sweep || start_sweep) ? sweep_target : queue_slot[head];
     end
     case (state)
       CLEAR: begin
@@ -700,24 +762,35 @@ module crs_wheel_level
   // PENDING INSERTS
   // An unlink of the same handle waits until its element word is written.
   always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      pending_insert[entry] = !queue_unlink[entry]
-                              && (queue_count == 2'd2 || (queue_count == 2'd1 && queue_read == 1'(entry)));
+    for (int entry = 0; entry < 4; entry++) begin
+      pending_insert[entry] = !queue_unlink[entry] && queue_valid[entry];
       pending_handle[entry] = queue_handle[entry];
     end
-    pending_insert[2] = (state == INSERT_SLOT) || (state == INSERT_READ_TAIL) || (state == INSERT_WRITE)
+    pending_insert[4] = (state == INSERT_SLOT) || (state == INSERT_READ_TAIL) || (state == INSERT_WRITE)
                         || insert_settling;
-    pending_handle[2] = insert_settling ? settling_handle : handle;
+    pending_handle[4] = insert_settling ? settling_handle : handle;
   end
 
   // An element word written to the other row stays pending until it reaches
   // its port, so that an unlink of the same handle cannot read ahead of it.
+  // The next operation waits for that, since it may be another insert.
+  logic settling_flight;
+
+  always_comb begin
+    settling_flight = 1'b0;
+    for (int flight = 0; flight < 2; flight++) begin
+      if (flight_write[flight] && flight_handle[flight] == settling_handle) begin
+        settling_flight = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_settling <= 1'b0;
     end else if (state == INSERT_WRITE && lane_grant) begin
       insert_settling <= 1'b1;
-    end else if (!lane_busy) begin
+    end else if (!settling_flight) begin
       insert_settling <= 1'b0;
     end
   end
@@ -729,9 +802,19 @@ module crs_wheel_level
   end
 
   // COMPLETIONS
-  // A paused sweep offers its completion whenever the engine is idle. No
-  // completion leaves before the operation's writes have reached their ports,
-  // and a sweep's completion waits for its read ahead.
+  // A paused sweep offers its completion whenever the engine is idle, and a
+  // sweep's completion waits for its read ahead. No completion leaves while a
+  // write of its element is on its way to the other row, because the bank may
+  // reuse or insert the handle again through another engine.
+  always_comb begin
+    cpl_blocked = 1'b0;
+    for (int flight = 0; flight < 2; flight++) begin
+      if (flight_write[flight] && flight_handle[flight] == {cpl_bank, cpl_local}) begin
+        cpl_blocked = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     cpl_valid = 1'b0;
     cpl_bank = handle[10:8];
@@ -757,7 +840,7 @@ module crs_wheel_level
       default: begin
       end
     endcase
-    if (lane_busy) begin
+    if (cpl_blocked) begin
       cpl_valid = 1'b0;
     end
   end

@@ -73,7 +73,8 @@ module crs_xbar
   logic [ENGINES-1:0]          lane_grant;
   logic [ENGINES-1:0]          lane_return;
   logic [ENGINES-1:0][31:0]    lane_data;
-  logic [ENGINES-1:0]          lane_busy;
+  logic [ENGINES-1:0][1:0]     flight_write;
+  logic [ENGINES-1:0][1:0][10:0] flight_handle;
 
   // engine accesses as each row sees them
   logic [1:0][ENGINES-1:0]        row_valid;
@@ -91,10 +92,10 @@ module crs_xbar
   logic [NUM_BANKS-1:0]        answer_valid;
   logic [NUM_BANKS-1:0][7:0]   answer_local;
   logic [NUM_BANKS-1:0]        answer_ready;
-  logic                        due_valid;
-  logic [2:0]                  due_bank;
-  logic [7:0]                  due_local;
-  logic                        due_ready;
+  logic [1:0]                  due_valid;
+  logic [1:0][2:0]             due_bank;
+  logic [1:0][7:0]             due_local;
+  logic [1:0]                  due_ready;
   logic [ENGINES-1:0]          cpl_valid;
   logic [ENGINES-1:0][2:0]     cpl_bank;
   logic [ENGINES-1:0][1:0]     cpl_kind;
@@ -176,7 +177,8 @@ module crs_xbar
     .cpl_kind            (cpl_kind),
     .cpl_local           (cpl_local),
     .cpl_ready           (cpl_ready),
-    .lane_busy           (lane_busy)
+    .flight_write        (flight_write),
+    .flight_handle       (flight_handle)
   );
 
   // ENGINE LINK LANES
@@ -198,7 +200,8 @@ module crs_xbar
       .lane_grant  (lane_grant[engine]),
       .lane_return (lane_return[engine]),
       .lane_data   (lane_data[engine]),
-      .lane_busy   (lane_busy[engine]),
+      .flight_write  (flight_write[engine]),
+      .flight_handle (flight_handle[engine]),
       .near_valid  (near_valid[engine]),
       .near_grant  (row_grant[HOME][engine]),
       .near_return (row_return_valid[HOME][engine]),
@@ -326,7 +329,7 @@ module crs_xbar
 
   // COMPLETION AND DUE READIES
   always_comb begin
-    due_ready = 1'b0;
+    due_ready = '0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       cpl_ready[engine] = cpl_valid[engine] && cpl_far[engine] && cpl_far_ready[engine];
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -336,8 +339,8 @@ module crs_xbar
       end
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (due_bank == 3'(bank)) begin
-        due_ready = source_ready[bank][ENGINES];
+      if (due_bank[bank_row(bank)] == 3'(bank)) begin
+        due_ready[bank_row(bank)] = source_ready[bank][ENGINES];
       end
     end
   end
@@ -454,9 +457,9 @@ module crs_xbar
           source_local[engine] = cpl_landing[ROW][engine][7:0];
         end
       end
-      source_valid[ENGINES] = due_valid && (due_bank == 3'(bank));
+      source_valid[ENGINES] = due_valid[ROW] && (due_bank[ROW] == 3'(bank));
       source_kind[ENGINES] = WHEEL_TIME_RELEASE;
-      source_local[ENGINES] = due_local;
+      source_local[ENGINES] = due_local[ROW];
       source_valid[ENGINES + 1] = answer_valid[bank];
       source_kind[ENGINES + 1] = WHEEL_NOT_LINKED;
       source_local[ENGINES + 1] = answer_local[bank];

@@ -13,7 +13,8 @@ module crs_xbar_engine_link #(
   output logic        lane_grant,
   output logic        lane_return,
   output logic [31:0] lane_data,
-  output logic        lane_busy,                // accesses to the other row not yet performed
+  output logic [1:0]       flight_write,        // writes to the other row not yet performed
+  output logic [1:0][10:0] flight_handle,
   // own row
   output logic        near_valid,
   input  logic        near_grant,
@@ -29,14 +30,12 @@ module crs_xbar_engine_link #(
 
   logic        far;
   logic        far_ready;
-  logic        far_idle;
   logic        issued_read;
 
   // ROW OF THE ACCESS
   assign far = ((int'(lane_handle[10:8]) >= SOUTH_BANKS) != HOME_ROW);
   assign near_valid = lane_valid && !far;
   assign lane_grant = lane_valid && (far ? far_ready : near_grant);
-  assign lane_busy = !far_idle;
 
   // CROSSING TO THE OTHER ROW
   // The grant is given when the launch register takes the access; the row
@@ -53,8 +52,48 @@ module crs_xbar_engine_link #(
     .out_valid (far_valid),
     .out_data  (far_request),
     .credit    (far_credit),
-    .idle      (far_idle)
+    .idle      ()
   );
+
+  // ACCESSES IN FLIGHT
+  // A copy of the landing's entries, freed in order by its credits.
+  logic [1:0] flight_we;
+  logic       flight_head;
+  logic       flight_tail;
+  logic [1:0] flight_count;
+  logic       launched;
+
+  assign launched = lane_valid && far && far_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_head <= 1'b0;
+      flight_tail <= 1'b0;
+      flight_count <= 2'd0;
+    end else begin
+      if (launched) begin
+        flight_tail <= !flight_tail;
+      end
+      if (far_credit) begin
+        flight_head <= !flight_head;
+      end
+      flight_count <= flight_count + {1'b0, launched} - {1'b0, far_credit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launched) begin
+      flight_we[flight_tail] <= lane_we;
+      flight_handle[flight_tail] <= lane_handle;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      flight_write[entry] = flight_we[entry]
+                            && (flight_count == 2'd2 || (flight_count == 2'd1 && flight_head == 1'(entry)));
+    end
+  end
 
   // RETURN CAPTURE
   logic        far_return_q;
