@@ -51,8 +51,9 @@ module crs_wheel
   output logic [3:0][1:0]                 cpl_kind,
   output logic [3:0][7:0]                 cpl_local,
   input  logic [3:0]                      cpl_ready,
-  // writes of each engine to the other row not yet at their ports
+  // writes of each engine to the other row, up to a cycle after their ports, and those not there yet
   input  logic [3:0][1:0]                 flight_write,
+  input  logic [3:0][1:0]                 flight_open,
   input  logic [3:0][1:0][10:0]           flight_handle
 );
 
@@ -197,8 +198,6 @@ module crs_wheel
       .reinsert_local (reinsert_local[FIRST +: COUNT]),
       .reinsert_tick  (reinsert_tick[FIRST +: COUNT]),
       .reinsert_taken (reinsert_taken[FIRST +: COUNT]),
-      .port_write     (port_write[FIRST +: COUNT]),
-      .port_addr      (port_addr[FIRST +: COUNT]),
       .credit         (row_credit[row]),
       .push_valid     (push_valid[row]),
       .push_unlink    (push_unlink[row]),
@@ -246,6 +245,7 @@ module crs_wheel
       .sweep_slot     (sweep_slot[level]),
       .sweep_free     (sweep_free[level]),
       .flight_write   (flight_write[level]),
+      .flight_open    (flight_open[level]),
       .flight_handle  (flight_handle[level]),
       .slot_ce        (slot_ce),
       .slot_we        (slot_we),

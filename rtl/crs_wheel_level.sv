@@ -20,8 +20,9 @@ module crs_wheel_level
   input  logic                      sweep_valid,
   input  logic [7:0]                sweep_slot,
   output logic                      sweep_free,
-  // own writes to the other row not yet at their ports
+  // own writes to the other row, up to a cycle after their ports, and those not there yet
   input  logic [1:0]                flight_write,
+  input  logic [1:0]                flight_open,
   input  logic [1:0][10:0]          flight_handle,
   // slot RAM of this level
   output logic                      slot_ce,
@@ -106,8 +107,8 @@ module crs_wheel_level
   logic [1:0]  head;
   logic        queued;
   logic        queue_head_before;
-  logic        last_write;
-  logic [10:0] last_handle;
+  logic [1:0]  last_write;
+  logic [1:0][10:0] last_handle;
   logic        head_dirty;
   logic        head_one_end;
   state_t      head_first;
@@ -159,6 +160,7 @@ module crs_wheel_level
   logic [9:0]  ahead_place;
   logic        reads_done;
   logic        insert_settling;
+  logic        settling_flight;
   logic        cpl_blocked;
   logic [10:0] settling_handle;
 
@@ -195,16 +197,17 @@ module crs_wheel_level
   assign head = {pop_row, queue_read[pop_row]};
 
   assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (row_eligible != 2'b00)
-               && !insert_settling;
+               && !(insert_settling && settling_flight);
 
   // QUEUE STORAGE
   // Every write to a queued element's word is this engine's own, so the
-  // entries watch its writes: those granted now, the one granted in the last
-  // cycle, whose port copy a row stage may have missed, and those still on
-  // their way to the other row.
+  // entries watch its writes: those granted now, those granted in the last
+  // two cycles, which the front may not have seen before its word was taken,
+  // and those still on their way to the other row.
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      queue_hit[entry] = (last_write && last_handle == queue_handle[entry])
+      queue_hit[entry] = (last_write[0] && last_handle[0] == queue_handle[entry])
+                         || (last_write[1] && last_handle[1] == queue_handle[entry])
                          || (lane_valid && lane_we && lane_grant && lane_handle == queue_handle[entry]);
       for (int flight = 0; flight < 2; flight++) begin
         if (flight_write[flight] && flight_handle[flight] == queue_handle[entry]) begin
@@ -216,14 +219,14 @@ module crs_wheel_level
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_write <= 1'b0;
+      last_write <= 2'b00;
     end else begin
-      last_write <= lane_valid && lane_we && lane_grant;
+      last_write <= {last_write[0], lane_valid && lane_we && lane_grant};
     end
   end
 
   always_ff @(posedge clk) begin
-    last_handle <= lane_handle;
+    last_handle <= {last_handle[0], lane_handle};
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry
@@ -774,12 +777,11 @@ module crs_wheel_level
   // An element word written to the other row stays pending until it reaches
   // its port, so that an unlink of the same handle cannot read ahead of it.
   // The next operation waits for that, since it may be another insert.
-  logic settling_flight;
 
   always_comb begin
     settling_flight = 1'b0;
     for (int flight = 0; flight < 2; flight++) begin
-      if (flight_write[flight] && flight_handle[flight] == settling_handle) begin
+      if (flight_open[flight] && flight_handle[flight] == settling_handle) begin
         settling_flight = 1'b1;
       end
     end
@@ -809,7 +811,7 @@ module crs_wheel_level
   always_comb begin
     cpl_blocked = 1'b0;
     for (int flight = 0; flight < 2; flight++) begin
-      if (flight_write[flight] && flight_handle[flight] == {cpl_bank, cpl_local}) begin
+      if (flight_open[flight] && flight_handle[flight] == {cpl_bank, cpl_local}) begin
         cpl_blocked = 1'b1;
       end
     end

@@ -23,9 +23,6 @@ module crs_wheel_row_stage
   input  logic [BANKS-1:0][7:0]    reinsert_local,
   input  logic [BANKS-1:0][31:0]   reinsert_tick,
   output logic [BANKS-1:0]         reinsert_taken,
-  // writes seen at the row's link RAM ports
-  input  logic [BANKS-1:0]         port_write,
-  input  logic [BANKS-1:0][7:0]    port_addr,
   // engine input queues of this row, one credit per entry
   input  logic [3:0]               credit,
   output logic [3:0]               push_valid,
@@ -228,28 +225,23 @@ module crs_wheel_row_stage
   end
 
   // TRANSFER REGISTER
-  logic       transfer_valid;
-  logic [1:0] transfer_level;
-  logic [1:0] transfer_bank;
-  logic       transfer_dirty;
-  logic       transfer_written;
+  // The front has seen the writes that reached the element's port up to the
+  // cycle before this one. The engine watches its own writes from then on.
   link_t      chosen_link;
 
   assign chosen_link = link_t'(chosen_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      transfer_valid <= 1'b0;
+      push_valid <= '0;
     end else begin
-      transfer_valid <= select && !chosen_due;
+      push_valid <= spend;
     end
   end
 
   always_ff @(posedge clk) begin
     if (select) begin
-      transfer_level <= chosen_level;
-      transfer_bank <= choice;
-      transfer_dirty <= chosen_dirty;
+      push_dirty <= chosen_dirty;
       push_unlink <= chosen_unlink;
       push_slot <= chosen_slot;
       push_handle <= {FIRST_BANK + 3'(choice), chosen_local};
@@ -258,16 +250,7 @@ module crs_wheel_row_stage
     end
   end
 
-  // A write that reaches the element's port while the word waits here makes it stale.
-  assign transfer_written = port_write[transfer_bank] && (port_addr[transfer_bank] == push_handle[7:0]);
-  assign push_dirty = transfer_dirty || transfer_written;
-
-  always_comb begin
-    push_valid = '0;
-    push_valid[transfer_level] = transfer_valid;
-  end
-
-  assign pending_valid = transfer_valid && !push_unlink;
+  assign pending_valid = (push_valid != 4'd0) && !push_unlink;
   assign pending_handle = push_handle;
 
   // DUE RELEASE

@@ -74,6 +74,7 @@ module crs_xbar
   logic [ENGINES-1:0]          lane_return;
   logic [ENGINES-1:0][31:0]    lane_data;
   logic [ENGINES-1:0][1:0]     flight_write;
+  logic [ENGINES-1:0][1:0]     flight_open;
   logic [ENGINES-1:0][1:0][10:0] flight_handle;
 
   // engine accesses as each row sees them
@@ -178,6 +179,7 @@ module crs_xbar
     .cpl_local           (cpl_local),
     .cpl_ready           (cpl_ready),
     .flight_write        (flight_write),
+    .flight_open         (flight_open),
     .flight_handle       (flight_handle)
   );
 
@@ -201,6 +203,7 @@ module crs_xbar
       .lane_return (lane_return[engine]),
       .lane_data   (lane_data[engine]),
       .flight_write  (flight_write[engine]),
+      .flight_open   (flight_open[engine]),
       .flight_handle (flight_handle[engine]),
       .near_valid  (near_valid[engine]),
       .near_grant  (row_grant[HOME][engine]),

@@ -13,7 +13,8 @@ module crs_xbar_engine_link #(
   output logic        lane_grant,
   output logic        lane_return,
   output logic [31:0] lane_data,
-  output logic [1:0]       flight_write,        // writes to the other row not yet performed
+  output logic [1:0]       flight_write,        // writes to the other row, up to a cycle after their ports
+  output logic [1:0]       flight_open,         // those not yet at their ports
   output logic [1:0][10:0] flight_handle,
   // own row
   output logic        near_valid,
@@ -56,7 +57,10 @@ module crs_xbar_engine_link #(
   );
 
   // ACCESSES IN FLIGHT
-  // A copy of the landing's entries, freed in order by its credits.
+  // A copy of the landing's entries, freed in order by its credits. An entry
+  // stays a cycle after its credit, because the row stage may pass on a word
+  // that the write made stale before its front saw the write.
+  logic       freed;
   logic [1:0] flight_we;
   logic       flight_head;
   logic       flight_tail;
@@ -69,15 +73,17 @@ module crs_xbar_engine_link #(
     if (!rst_n) begin
       flight_head <= 1'b0;
       flight_tail <= 1'b0;
+      freed <= 1'b0;
       flight_count <= 2'd0;
     end else begin
       if (launched) begin
         flight_tail <= !flight_tail;
       end
-      if (far_credit) begin
+      freed <= far_credit;
+      if (freed) begin
         flight_head <= !flight_head;
       end
-      flight_count <= flight_count + {1'b0, launched} - {1'b0, far_credit};
+      flight_count <= flight_count + {1'b0, launched} - {1'b0, freed};
     end
   end
 
@@ -92,6 +98,7 @@ module crs_xbar_engine_link #(
     for (int entry = 0; entry < 2; entry++) begin
       flight_write[entry] = flight_we[entry]
                             && (flight_count == 2'd2 || (flight_count == 2'd1 && flight_head == 1'(entry)));
+      flight_open[entry] = flight_write[entry] && !(freed && flight_head == 1'(entry));
     end
   end
 
