@@ -1,7 +1,6 @@
-// Queue where a crossing lands, returning a credit for each transfer it passes on.
+// Two-entry queue where a crossing lands, returning a credit for each transfer it passes on.
 module crs_xbar_landing #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,9 +12,9 @@ module crs_xbar_landing #(
   output logic             credit
 );
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [WIDTH-1:0] entry [2];
+  logic             write_pointer;
+  logic             read_pointer;
   logic [1:0]       count;
   logic             store;
   logic             release_entry;
@@ -29,16 +28,16 @@ module crs_xbar_landing #(
   // POINTERS AND COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       count <= 2'd0;
       credit <= 1'b0;
     end else begin
       if (store) begin
-        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (release_entry) begin
-        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
       count <= count + {1'b0, store} - {1'b0, release_entry};
       credit <= out_valid && out_taken;
@@ -69,7 +68,7 @@ module crs_xbar_landing #(
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && store) begin
-      assert (count != 2'(DEPTH) || release_entry);
+      assert (count != 2'd2 || release_entry);
     end
   end
 `endif
