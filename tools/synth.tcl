@@ -22,6 +22,13 @@ foreach module $::env(SYNTH_BLACK_BOXES) {
 }
 read_rtl -top $top {*}$parameters {*}$black_boxes $::env(RTL_FILES)
 
+# HIERARCHY
+# The wheel's row stages, the crossbar's return selects and the two ends of
+# each crossing between the halves of the spine stay instances, so that the
+# floorplan can place each in its own half. The patterns fit nothing in the
+# bank, which only warns.
+set_keep_hierarchy -in_place {crs_wheel_row_stage* crs_xbar_return_select* crs_xbar_landing* crs_xbar_launch*}
+
 # REGISTERS
 # Registers stay as written, so that simulation and equivalence checks pair
 # them by name, and each stores its own value, never the complement.
