@@ -85,8 +85,10 @@ module crs_wheel
   logic [1:0][10:0]           push_prev;
   logic [1:0][10:0]           push_next;
   logic [1:0]                 push_dirty;
-  logic [1:0]                 transfer_insert;
-  logic [1:0][10:0]           transfer_handle;
+  logic [1:0][1:0]            transfer_insert;
+  logic [1:0][1:0][10:0]      transfer_handle;
+  logic [1:0][3:0][2:0]       row_insert;
+  logic [1:0][3:0][2:0][10:0] row_insert_handle;
   logic [3:0][1:0]            engine_credit;
   logic [1:0][3:0]            row_credit;
   logic [3:0][4:0]            pending_insert;
@@ -110,29 +112,27 @@ module crs_wheel
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_front
     localparam int ROW = (bank >= SOUTH_BANKS) ? 1 : 0;
 
-    logic [14:0]       insert_valid;
-    logic [14:0][10:0] insert_handle;
+    logic [15:0]       insert_valid;
+    logic [15:0][10:0] insert_handle;
 
     always_comb begin
       for (int level = 0; level < 4; level++) begin
-        insert_valid[3 * level] = pending_insert[level][2 * ROW];
-        insert_handle[3 * level] = pending_handle[level][2 * ROW];
-        insert_valid[3 * level + 1] = pending_insert[level][2 * ROW + 1];
-        insert_handle[3 * level + 1] = pending_handle[level][2 * ROW + 1];
-        insert_valid[3 * level + 2] = pending_insert[level][4];
-        insert_handle[3 * level + 2] = pending_handle[level][4];
+        for (int entry = 0; entry < 3; entry++) begin
+          insert_valid[3 * level + entry] = row_insert[ROW][level][entry];
+          insert_handle[3 * level + entry] = row_insert_handle[ROW][level][entry];
+        end
       end
-      insert_valid[12] = transfer_insert[ROW];
-      insert_handle[12] = transfer_handle[ROW];
-      insert_valid[13] = reinsert_held_valid[bank][0];
-      insert_handle[13] = {3'(bank), reinsert_held_local[bank][0]};
-      insert_valid[14] = reinsert_held_valid[bank][1];
-      insert_handle[14] = {3'(bank), reinsert_held_local[bank][1]};
+      insert_valid[13:12] = transfer_insert[ROW];
+      insert_handle[13:12] = transfer_handle[ROW];
+      insert_valid[14] = reinsert_held_valid[bank][0];
+      insert_handle[14] = {3'(bank), reinsert_held_local[bank][0]};
+      insert_valid[15] = reinsert_held_valid[bank][1];
+      insert_handle[15] = {3'(bank), reinsert_held_local[bank][1]};
     end
 
     crs_wheel_front #(
       .BANK_ID (3'(bank)),
-      .INSERTS (15)
+      .INSERTS (16)
     ) u_front (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -216,6 +216,35 @@ module crs_wheel
 
     for (genvar level = 0; level < 4; level++) begin : g_credit
       assign row_credit[row][level] = engine_credit[level][row];
+    end
+
+    // Each engine shows this row the inserts of its queue for the row and its
+    // current insert. Those of the other half are captured here a cycle late,
+    // which the row stage covers by keeping its last transfer pending.
+    for (genvar level = 0; level < 4; level++) begin : g_insert
+      logic [2:0]       held;
+      logic [2:0][10:0] held_handle;
+
+      assign held = {pending_insert[level][4], pending_insert[level][2 * row + 1], pending_insert[level][2 * row]};
+      assign held_handle = {pending_handle[level][4], pending_handle[level][2 * row + 1],
+                            pending_handle[level][2 * row]};
+
+      if ((level >= 2) != (row == 1)) begin : g_capture
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            row_insert[row][level] <= '0;
+          end else begin
+            row_insert[row][level] <= held;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          row_insert_handle[row][level] <= held_handle;
+        end
+      end else begin : g_direct
+        assign row_insert[row][level] = held;
+        assign row_insert_handle[row][level] = held_handle;
+      end
     end
   end
 

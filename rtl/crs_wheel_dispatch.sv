@@ -40,11 +40,13 @@ module crs_wheel_dispatch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 2'd0;
+      hold <= 1'b0;
     end else begin
       case (phase)
         2'd0: begin
           if (tick_pending && ((sweep_free | ~sweep_levels) == 4'hF)) begin
             phase <= 2'd1;
+            hold <= 1'b1;
           end
         end
         2'd1: begin
@@ -52,12 +54,12 @@ module crs_wheel_dispatch (
         end
         default: begin
           phase <= 2'd0;
+          hold <= 1'b0;
         end
       endcase
     end
   end
 
-  assign hold = (phase != 2'd0);
   assign sweep_push = (phase == 2'd2);
 
   // sweep_levels holds the levels whose lower bytes of next_position are all

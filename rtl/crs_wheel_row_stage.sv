@@ -32,9 +32,9 @@ module crs_wheel_row_stage
   output logic [10:0]              push_prev,
   output logic [10:0]              push_next,
   output logic                     push_dirty,
-  // insert on its way to an engine
-  output logic                     pending_valid,
-  output logic [10:0]              pending_handle,
+  // inserts sent to an engine in this cycle and the last
+  output logic [1:0]               pending_valid,
+  output logic [1:0][10:0]         pending_handle,
   // release of an insert that is already due
   output logic                     due_valid,
   output logic [2:0]               due_bank,
@@ -250,8 +250,22 @@ module crs_wheel_row_stage
     end
   end
 
-  assign pending_valid = (push_valid != 4'd0) && !push_unlink;
-  assign pending_handle = push_handle;
+  // An insert stays pending here for a cycle after it is pushed, because the
+  // other half's engines show their queued inserts to this row a cycle late.
+  assign pending_valid[0] = (push_valid != 4'd0) && !push_unlink;
+  assign pending_handle[0] = push_handle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid[1] <= 1'b0;
+    end else begin
+      pending_valid[1] <= pending_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_handle[1] <= push_handle;
+  end
 
   // DUE RELEASE
   // A due insert leaves through a holding register, so that taking it from

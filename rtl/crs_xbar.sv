@@ -236,8 +236,7 @@ module crs_xbar
       .in_data   ({cpl_bank[engine], cpl_kind[engine], cpl_local[engine]}),
       .out_valid (cpl_launch_valid[engine]),
       .out_data  (cpl_launch[engine]),
-      .credit    (cpl_credit[!HOME][engine]),
-      .idle      ()
+      .credit    (cpl_credit[!HOME][engine])
     );
 
     assign cpl_landing_valid[HOME][engine] = 1'b0;

@@ -13,8 +13,8 @@ module crs_xbar_engine_link #(
   output logic        lane_grant,
   output logic        lane_return,
   output logic [31:0] lane_data,
-  output logic [1:0]       flight_write,        // writes to the other row, up to a cycle after their ports
-  output logic [1:0]       flight_open,         // those not yet at their ports
+  output logic [1:0]  flight_write,             // writes to the other row, up to a cycle after their ports
+  output logic [1:0]  flight_open,              // those not yet at their ports
   output logic [1:0][10:0] flight_handle,
   // own row
   output logic        near_valid,
@@ -39,8 +39,8 @@ module crs_xbar_engine_link #(
   assign lane_grant = lane_valid && (far ? far_ready : near_grant);
 
   // CROSSING TO THE OTHER ROW
-  // The grant is given when the launch register takes the access; the row
-  // performs its accesses in order, so reads still follow the engine's writes.
+  // The grant is given when the launch register takes the access. The row
+  // performs the accesses in order, so reads still follow the engine's writes.
   crs_xbar_launch #(
     .WIDTH   (44),
     .CREDITS (2)
@@ -52,8 +52,7 @@ module crs_xbar_engine_link #(
     .in_data   ({lane_we, lane_handle, lane_wdata}),
     .out_valid (far_valid),
     .out_data  (far_request),
-    .credit    (far_credit),
-    .idle      ()
+    .credit    (far_credit)
   );
 
   // ACCESSES IN FLIGHT

@@ -10,8 +10,7 @@ module crs_xbar_launch #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             credit,
-  output logic             idle
+  input  logic             credit
 );
 
   logic [1:0] credits;
@@ -19,7 +18,6 @@ module crs_xbar_launch #(
 
   assign in_ready = (credits != 2'd0);
   assign send = in_valid && in_ready;
-  assign idle = (credits == 2'(CREDITS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -122,8 +122,8 @@ module crs_xbar_link_port #(
     end
   end
 
-  // The front's copy of the RAM output is taken every cycle; its flag says
-  // when it counts. Engine reads are selected and registered by the row.
+  // The front's copy of the RAM output is taken every cycle, and its flag
+  // says when it counts. Engine reads are selected and registered by the row.
   always_ff @(posedge clk) begin
     return_data <= link_rdata;
   end
