@@ -20,12 +20,27 @@ module crs_wheel_dispatch (
   // queued before it. Before the position moves, the row stages are held for
   // two cycles: the last transfer placed against the old position is pushed in
   // the cycle the sweeps start, and their copy of the new position is loaded
-  // before they select again.
+  // before they select again. While the wheel catches up over several ticks,
+  // the hold stays for a few cycles after each start, so that the next tick
+  // can start as soon as its sweeps are free.
+  localparam logic [1:0] LINGER = 2'd3;
+
+  typedef enum logic [1:0] {
+    OPEN,
+    CLOSING,
+    START,
+    LINGERING
+  } phase_t;
+
   logic [31:0] next_position;
   logic        tick_pending;
   logic [3:0]  sweep_levels;
   logic        sweep_push;
-  logic [1:0]  phase;
+  logic        sweeps_free;
+  phase_t      phase;
+  logic [1:0]  linger_count;
+
+  assign sweeps_free = ((sweep_free | ~sweep_levels) == 4'hF);
 
   // TICK SEQUENCE
   // Registered against the position that the next edge leaves.
@@ -39,28 +54,39 @@ module crs_wheel_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= 2'd0;
+      phase <= OPEN;
       hold <= 1'b0;
+      linger_count <= 2'd0;
     end else begin
       case (phase)
-        2'd0: begin
-          if (tick_pending && ((sweep_free | ~sweep_levels) == 4'hF)) begin
-            phase <= 2'd1;
+        OPEN: begin
+          if (tick_pending && sweeps_free) begin
+            phase <= CLOSING;
             hold <= 1'b1;
           end
         end
-        2'd1: begin
-          phase <= 2'd2;
+        CLOSING: begin
+          phase <= START;
+        end
+        START: begin
+          phase <= LINGERING;
+          linger_count <= 2'd0;
         end
         default: begin
-          phase <= 2'd0;
-          hold <= 1'b0;
+          if (tick_pending && sweeps_free) begin
+            linger_count <= 2'd0;
+          end else if (!tick_pending || linger_count == LINGER) begin
+            phase <= OPEN;
+            hold <= 1'b0;
+          end else begin
+            linger_count <= linger_count + 2'd1;
+          end
         end
       endcase
     end
   end
 
-  assign sweep_push = (phase == 2'd2);
+  assign sweep_push = (phase == START) || (phase == LINGERING && tick_pending && sweeps_free);
 
   // sweep_levels holds the levels whose lower bytes of next_position are all
   // zero, worked out from the position before it.

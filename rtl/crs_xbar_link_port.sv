@@ -46,17 +46,30 @@ module crs_xbar_link_port #(
   logic [7:0]       selected_addr;
   logic [31:0]      selected_wdata;
 
-  // FIXED PRIORITY, LOWER LEVELS FIRST
-  // No lane is granted while the initialization writes run.
+  // ROTATING PRIORITY AMONG THE ENGINES, THE FRONT LAST
+  // The engine that comes first moves on every cycle, so that no level waits
+  // behind the others' bursts. No lane is granted while the initialization
+  // writes run.
+  logic [1:0] first_engine;
+
   assign request = {front_valid, engine_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_engine <= 2'd0;
+    end else begin
+      first_engine <= (first_engine == 2'(ENGINES - 1)) ? 2'd0 : first_engine + 2'd1;
+    end
+  end
 
   always_comb begin
     grant = '0;
     if (!init_valid) begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (request[lane]) begin
+      grant[ENGINES] = request[ENGINES];
+      for (int offset = ENGINES - 1; offset >= 0; offset--) begin
+        if (request[(int'(first_engine) + offset) % ENGINES]) begin
           grant = '0;
-          grant[lane] = 1'b1;
+          grant[(int'(first_engine) + offset) % ENGINES] = 1'b1;
         end
       end
     end
