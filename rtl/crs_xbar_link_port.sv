@@ -27,8 +27,9 @@ module crs_xbar_link_port #(
   // copy of the bank's port registers, for the writes that make a read stale
   output logic                     port_write,
   output logic [7:0]               port_addr,
-  // read returns, one per lane
-  output logic [ENGINES-1:0]       engine_return,
+  // engine reads whose data the RAM drives in this cycle
+  output logic [ENGINES-1:0]       engine_data_valid,
+  // read return of the front
   output logic                     front_return,
   output logic [31:0]              return_data
 );
@@ -40,22 +41,35 @@ module crs_xbar_link_port #(
   logic [LANES-1:0] issued_read;
   logic [LANES-1:0] ram_read;
   logic [LANES-1:0] data_ready;
-  logic [LANES-1:0] returned;
+  logic             returned;
   logic             selected_we;
   logic [7:0]       selected_addr;
   logic [31:0]      selected_wdata;
 
-  // FIXED PRIORITY, LOWER LEVELS FIRST
-  // No lane is granted while the initialization writes run.
+  // ROTATING PRIORITY AMONG THE ENGINES, THE FRONT LAST
+  // The engine that comes first moves on every cycle, so that no level waits
+  // behind the others' bursts. No lane is granted while the initialization
+  // writes run.
+  logic [1:0] first_engine;
+
   assign request = {front_valid, engine_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_engine <= 2'd0;
+    end else begin
+      first_engine <= (first_engine == 2'(ENGINES - 1)) ? 2'd0 : first_engine + 2'd1;
+    end
+  end
 
   always_comb begin
     grant = '0;
     if (!init_valid) begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (request[lane]) begin
+      grant[ENGINES] = request[ENGINES];
+      for (int offset = ENGINES - 1; offset >= 0; offset--) begin
+        if (request[(int'(first_engine) + offset) % ENGINES]) begin
           grant = '0;
-          grant[lane] = 1'b1;
+          grant[(int'(first_engine) + offset) % ENGINES] = 1'b1;
         end
       end
     end
@@ -117,16 +131,17 @@ module crs_xbar_link_port #(
     end else begin
       ram_read <= issued_read;
       data_ready <= ram_read;
-      returned <= data_ready;
+      returned <= data_ready[ENGINES];
     end
   end
 
-  // The RAM output is taken every cycle; the lane flags say when it counts.
+  // The front's copy of the RAM output is taken every cycle, and its flag
+  // says when it counts. Engine reads are selected and registered by the row.
   always_ff @(posedge clk) begin
     return_data <= link_rdata;
   end
 
-  assign engine_return = returned[ENGINES-1:0];
-  assign front_return = returned[ENGINES];
+  assign engine_data_valid = data_ready[ENGINES-1:0];
+  assign front_return = returned;
 
 endmodule
