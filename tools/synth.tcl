@@ -25,9 +25,13 @@ read_rtl -top $top {*}$parameters {*}$black_boxes $::env(RTL_FILES)
 # HIERARCHY
 # Each bank position of the release and ack merges stays its own instance
 # with the ports of its text, so that placement keeps one partial bus per
-# cut of a row. Everything else is flattened.
+# cut of a row. The wheel's row stages, the crossbar's return selects and
+# the two ends of each crossing between the halves of the spine stay
+# instances, so that the floorplan can place each in its own half.
+# Everything else is flattened.
 if {$top eq "crs"} {
   set_keep_hierarchy -ports crs_egress_stage crs_ack_stage
+  set_keep_hierarchy -in_place {crs_wheel_row_stage* crs_xbar_return_select* crs_xbar_landing* crs_xbar_launch*}
 }
 
 # REGISTERS
