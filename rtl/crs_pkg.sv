@@ -7,7 +7,7 @@ package crs_pkg;
   localparam int LEVELS = 32;
   localparam int HANDLES_PER_BANK = 256;            // local 255 is the null handle
   localparam int BANK_SCAN_CHAINS = 3;             // per bank
-  localparam int TOP_SCAN_CHAINS = 5;              // the top's own, the register domain's last
+  localparam int TOP_SCAN_CHAINS = 7;              // the top's own, the register domain's last
   localparam int SCAN_CHAINS = BANK_SCAN_CHAINS * MAX_BANKS + TOP_SCAN_CHAINS;
   localparam int INIT_CYCLES = 300;
   localparam logic [7:0] NULL_LOCAL = 8'hFF;

@@ -47,7 +47,7 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # SCAN
-# Ports 0 to 23 pass the banks' chains, three a bank, and ports 24 to 28
+# Ports 0 to 23 pass the banks' chains, three a bank, and ports 24 to 30
 # the top's own, the register port's last.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -99,7 +99,7 @@ set clock_layers M4-M7
 # pins; the top's own chains take the ports from scan_first_chain up, the
 # register front end's last.
 set scan_first_chain 24
-set scan_chain_count 5
+set scan_chain_count 7
 set scan_max_length 1800
 set register_domain_pattern {^(u_reg_front|u_reg_reset)[./]}
 
