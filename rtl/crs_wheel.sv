@@ -65,6 +65,7 @@ module crs_wheel
   logic                       started;
   logic                       hold;
   logic [31:0]                position;
+  logic [31:0]                dispatch_tick;
 
   logic [NUM_BANKS-1:0]       offer_valid;
   logic [NUM_BANKS-1:0]       offer_unlink;
@@ -102,37 +103,66 @@ module crs_wheel
     .rst_n         (rst_n),
     .exchange_time (exchange_time),
     .current_tick  (current_tick),
+    .dispatch_tick (dispatch_tick),
     .tick_valid    (tick_valid)
   );
 
   // BANK FRONTS
   // A front checks its unlink against the inserts not yet written that can
-  // hold its handle: those of its own row in the engines' queues and in its
-  // row stage, each engine's current insert, and its bank's re-inserts.
+  // hold its handle: those of its own row in the queues of its own half's
+  // engines and in its row stage, each of those engines' current insert,
+  // and its bank's re-inserts. The other half's engines make the same check
+  // against a copy of the handle, and only the result comes back.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_front
     localparam int ROW = (bank >= SOUTH_BANKS) ? 1 : 0;
 
-    logic [15:0]       insert_valid;
-    logic [15:0][10:0] insert_handle;
+    logic [9:0]       insert_valid;
+    logic [9:0][10:0] insert_handle;
+    logic [7:0]       far_local;
+    logic             far_match;
+    logic             far_insert;
 
     always_comb begin
-      for (int level = 0; level < 4; level++) begin
+      for (int near = 0; near < 2; near++) begin
         for (int entry = 0; entry < 3; entry++) begin
-          insert_valid[3 * level + entry] = row_insert[ROW][level][entry];
-          insert_handle[3 * level + entry] = row_insert_handle[ROW][level][entry];
+          insert_valid[3 * near + entry] = row_insert[ROW][2 * ROW + near][entry];
+          insert_handle[3 * near + entry] = row_insert_handle[ROW][2 * ROW + near][entry];
         end
       end
-      insert_valid[13:12] = transfer_insert[ROW];
-      insert_handle[13:12] = transfer_handle[ROW];
-      insert_valid[14] = reinsert_held_valid[bank][0];
-      insert_handle[14] = {3'(bank), reinsert_held_local[bank][0]};
-      insert_valid[15] = reinsert_held_valid[bank][1];
-      insert_handle[15] = {3'(bank), reinsert_held_local[bank][1]};
+      insert_valid[7:6] = transfer_insert[ROW];
+      insert_handle[7:6] = transfer_handle[ROW];
+      insert_valid[8] = reinsert_held_valid[bank][0];
+      insert_handle[8] = {3'(bank), reinsert_held_local[bank][0]};
+      insert_valid[9] = reinsert_held_valid[bank][1];
+      insert_handle[9] = {3'(bank), reinsert_held_local[bank][1]};
+    end
+
+    // FAR CHECK
+    // The result covers the other half's inserts as of the last cycle. The
+    // row stage keeps its last transfer pending for the cycle this adds.
+    always_comb begin
+      far_match = 1'b0;
+      for (int far = 0; far < 2; far++) begin
+        for (int entry = 0; entry < 3; entry++) begin
+          if (row_insert[ROW][2 * (1 - ROW) + far][entry]
+              && row_insert_handle[ROW][2 * (1 - ROW) + far][entry] == {3'(bank), far_local}) begin
+            far_match = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        far_insert <= 1'b0;
+      end else begin
+        far_insert <= far_match;
+      end
     end
 
     crs_wheel_front #(
       .BANK_ID (3'(bank)),
-      .INSERTS (16)
+      .INSERTS (10)
     ) u_front (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -141,6 +171,8 @@ module crs_wheel
       .request       (request[bank]),
       .insert_valid  (insert_valid),
       .insert_handle (insert_handle),
+      .far_local     (far_local),
+      .far_insert    (far_insert),
       .read_valid    (front_read_valid[bank]),
       .read_addr     (front_read_addr[bank]),
       .read_grant    (front_read_grant[bank]),
@@ -165,7 +197,7 @@ module crs_wheel
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (start),
-    .current_tick (current_tick),
+    .current_tick (dispatch_tick),
     .started      (started),
     .hold         (hold),
     .position     (position),
@@ -219,32 +251,12 @@ module crs_wheel
     end
 
     // Each engine shows this row the inserts of its queue for the row and its
-    // current insert. Those of the other half are captured here a cycle late,
-    // which the row stage covers by keeping its last transfer pending.
+    // current insert.
     for (genvar level = 0; level < 4; level++) begin : g_insert
-      logic [2:0]       held;
-      logic [2:0][10:0] held_handle;
-
-      assign held = {pending_insert[level][4], pending_insert[level][2 * row + 1], pending_insert[level][2 * row]};
-      assign held_handle = {pending_handle[level][4], pending_handle[level][2 * row + 1],
-                            pending_handle[level][2 * row]};
-
-      if ((level >= 2) != (row == 1)) begin : g_capture
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            row_insert[row][level] <= '0;
-          end else begin
-            row_insert[row][level] <= held;
-          end
-        end
-
-        always_ff @(posedge clk) begin
-          row_insert_handle[row][level] <= held_handle;
-        end
-      end else begin : g_direct
-        assign row_insert[row][level] = held;
-        assign row_insert_handle[row][level] = held_handle;
-      end
+      assign row_insert[row][level] = {pending_insert[level][4], pending_insert[level][2 * row + 1],
+                                       pending_insert[level][2 * row]};
+      assign row_insert_handle[row][level] = {pending_handle[level][4], pending_handle[level][2 * row + 1],
+                                              pending_handle[level][2 * row]};
     end
   end
 
@@ -306,5 +318,54 @@ module crs_wheel
       .rdata (slot_rdata)
     );
   end
+
+  // CHECKS
+  // A front may read its unlink's link word only after every insert of the
+  // same handle has been written. Whatever was pending anywhere in the cycle
+  // that it decided must therefore have been seen by its delayed views.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
+    localparam int ROW = (bank >= SOUTH_BANKS) ? 1 : 0;
+
+    logic pending;
+    logic pending_q;
+    logic reading_q;
+
+    always_comb begin
+      pending = transfer_insert[ROW][0] && transfer_handle[ROW][0] == {3'(bank), front_read_addr[bank]};
+      for (int level = 0; level < 4; level++) begin
+        for (int entry = 0; entry < 5; entry++) begin
+          if (pending_insert[level][entry] && pending_handle[level][entry] == {3'(bank), front_read_addr[bank]}) begin
+            pending = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pending_q <= pending;
+      reading_q <= front_read_valid[bank];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && rst_n && front_read_valid[bank] && !reading_q) begin
+        assert (!pending_q)
+          else $error("bank %0d read the word of handle %0d with an insert of it pending", bank, front_read_addr[bank]);
+      end
+    end
+  end
+`endif
 
 endmodule

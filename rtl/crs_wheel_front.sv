@@ -11,9 +11,12 @@ module crs_wheel_front
   input  logic        request_valid,
   output logic        request_ready,
   input  wheel_req_t  request,
-  // inserts not yet written, anywhere in the wheel
+  // inserts not yet written in this half of the wheel
   input  logic [INSERTS-1:0]       insert_valid,
   input  logic [INSERTS-1:0][10:0] insert_handle,
+  // check of the unlink's handle by the other half's engines
+  output logic [7:0]  far_local,
+  input  logic        far_insert,
   // read of the bank's link RAM
   output logic        read_valid,
   output logic [7:0]  read_addr,
@@ -38,6 +41,8 @@ module crs_wheel_front
 
   typedef enum logic [2:0] {
     IDLE,
+    SEND,
+    CHECK,
     HOLD,
     READ,
     WAIT_DATA,
@@ -78,18 +83,32 @@ module crs_wheel_front
   assign written = port_write && (port_addr == local_handle);
   assign returned = link_t'(return_data);
 
+  // Copy of the handle beside the other half's engines, loaded from the
+  // front's own register so that the crossing runs from flop to flop.
+  always_ff @(posedge clk) begin
+    far_local <= local_handle;
+  end
+
   // SEQUENCE
   always_comb begin
     next_state = state;
     case (state)
       IDLE: begin
         if (request_valid && request_ready) begin
-          next_state = (request.op == WHEEL_UNLINK) ? HOLD : OFFER;
+          next_state = (request.op == WHEEL_UNLINK) ? SEND : OFFER;
         end
+      end
+      // The copy of the handle loads at the end of SEND and the other half's
+      // answer for it arrives after CHECK, so an unlink waits these two cycles.
+      SEND: begin
+        next_state = CHECK;
+      end
+      CHECK: begin
+        next_state = HOLD;
       end
       // an earlier insert of the same handle must be written before the read
       HOLD: begin
-        if (!insert_pending) begin
+        if (!insert_pending && !far_insert) begin
           next_state = READ;
         end
       end

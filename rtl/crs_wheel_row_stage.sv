@@ -251,7 +251,7 @@ module crs_wheel_row_stage
   end
 
   // An insert stays pending here for a cycle after it is pushed, because the
-  // other half's engines show their queued inserts to this row a cycle late.
+  // other half's engines answer a front's check a cycle late.
   assign pending_valid[0] = (push_valid != 4'd0) && !push_unlink;
   assign pending_handle[0] = push_handle;
 

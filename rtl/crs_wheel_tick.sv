@@ -4,6 +4,7 @@ module crs_wheel_tick (
   input  logic        rst_n,
   input  logic [63:0] exchange_time,
   output logic [31:0] current_tick,
+  output logic [31:0] dispatch_tick,
   output logic        tick_valid
 );
 
@@ -32,10 +33,15 @@ module crs_wheel_tick (
   logic        high_equal;
   logic        low_reached;
   logic        reached;
+  logic [31:0] tick_count;
+  logic [31:0] tick_next;
+  logic        tick_load;
+  logic [31:0] current_tick_band;           // copies where band and spine meet
+  logic [31:0] current_tick_dispatch;
 
   // The boundary register holds the captured time during the division and
   // rotates once per quotient bit, so after 64 steps it holds the time again.
-  // The quotient shifts into current_tick, whose low 32 bits are the tick.
+  // The quotient shifts into the tick count, which keeps its low 32 bits.
   assign trial = {remainder, boundary[63]};
   assign quotient_bit = (trial >= {1'b0, TICK_NS});
 
@@ -125,14 +131,32 @@ module crs_wheel_tick (
   end
 
   // CURRENT TICK
+  // The banks and the dispatcher read copies that load the same next value
+  // on the same edge as the count, so that only the next value travels from
+  // here and no cycle is added. The dispatcher has its own copy, because
+  // the banks' copy drives a broadcast along the whole band.
+  assign tick_load = (state == DIVIDE) || (state == ADVANCE);
+  assign tick_next = (state == DIVIDE) ? {tick_count[30:0], quotient_bit} : tick_count + 32'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current_tick <= 32'd0;
-    end else if (state == DIVIDE) begin
-      current_tick <= {current_tick[30:0], quotient_bit};
-    end else if (state == ADVANCE) begin
-      current_tick <= current_tick + 32'd1;
+      tick_count <= 32'd0;
+    end else if (tick_load) begin
+      tick_count <= tick_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_tick_band <= 32'd0;
+      current_tick_dispatch <= 32'd0;
+    end else if (tick_load) begin
+      current_tick_band <= tick_next;
+      current_tick_dispatch <= tick_next;
+    end
+  end
+
+  assign current_tick = current_tick_band;
+  assign dispatch_tick = current_tick_dispatch;
 
 endmodule
