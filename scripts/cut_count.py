@@ -154,6 +154,14 @@ def stage_tile(name, merge_at_egress):
 
 def fixed_tile(name, merge_at_egress):
     """Region of a sequential cell or macro by the plan's placement, else None."""
+    # A front's copy of its unlink's handle and the result of the check
+    # against it stand beside the other half's engines, and the tick's copies
+    # for the banks and the dispatcher where band and spine meet.
+    found = re.match(r"u_xbar\.u_wheel\.g_front\[(\d)\]\.(u_front\.far_local|far_insert)", name)
+    if found:
+        return "NM" if int(found.group(1)) < 4 else "SM"
+    if name.startswith("u_xbar.u_wheel.u_tick.current_tick_"):
+        return "X"
     found = re.match(r"u_xbar\.(g_bank\[(\d)\]|wheel_req_credit\[(\d)\]|u_wheel\.g_front\[(\d)\])", name)
     if found:
         bank = int(next(group for group in found.groups()[1:] if group is not None))
