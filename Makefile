@@ -324,7 +324,9 @@ $(BUILD)/final/reports/bank_clock.rpt: $(BUILD)/final/crs.odb flow/top/clock.tcl
 # usable tracks there, from the top's synthesized netlist and the tech LEF.
 .PHONY: cut-count
 CUT_NETLIST ?= $(BUILD)/synth/crs.v
-CUT_OPTIONS ?= --detail 6
+# The plan's two named buses, the ingress's request broadcast and its rejects
+# and order record to the ack merge, run on M6 over the south row.
+CUT_OPTIONS ?= --detail 6 --m6-south 'u_ingress\.decode_' --m6-south 'u_ingress\.u_order_fifo'
 
 cut-count: $(BUILD)/cut_count.txt
 	@cat $<
