@@ -32,7 +32,7 @@ bank-eco-copy: $(BANK_ECO_COPY)/rtl/patched
 bank-eco-bench-copy: $(BANK_ECO_COPY)/tb/patched
 
 $(BANK_ECO_COPY)/rtl.sha: FORCE
-	$(call stamp,$(BANK_ECO_RTL_PATCHES) $(bank_RTL_FILES),)
+	$(call stamp,$(BANK_ECO_RTL_PATCHES) $(RTL_FILES),)
 
 $(BANK_ECO_COPY)/rtl/patched: $(BANK_ECO_COPY)/rtl.sha
 	@rm -rf $(@D)
