@@ -21,6 +21,7 @@ module crs_xbar_completion
 
   localparam logic [3:0] CREDITS = 4'd8;
   localparam logic [2:0] REINSERT_ROOM = 3'd2;
+  localparam logic [3:0] ANSWER_ROOM = 4'd2;    // credits kept for unlink answers
 
   logic [3:0]         credits;
   logic [SOURCES-1:0] allowed;
@@ -42,6 +43,7 @@ module crs_xbar_completion
   logic       cascade_allowed;
   logic       send_cascade;
   logic       pop_cascade;
+  logic [SOURCES-1:0] answer;
 
   assign reserved = {1'b0, cascades_held} + {4'd0, answering} + {3'd0, reinserts_held};
   assign cascade_allowed = (reserved < {2'd0, REINSERT_ROOM});
@@ -77,10 +79,16 @@ module crs_xbar_completion
   end
 
   // FIXED PRIORITY, SOURCE 0 FIRST
+  // Time releases and cascades leave the last credits to unlink answers. A
+  // bank that holds a completion until it takes a cancel of the same handle
+  // pops nothing until its wheel requests drain, and those drain only as
+  // their answers arrive, so a queue filled by a sweep would never empty.
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
+      answer[source] = (source_kind[source] == WHEEL_UNLINKED) || (source_kind[source] == WHEEL_NOT_LINKED);
       allowed[source] = source_valid[source]
-                        && (cascade_allowed || source_kind[source] != WHEEL_CASCADE);
+                        && (cascade_allowed || source_kind[source] != WHEEL_CASCADE)
+                        && (answer[source] || credits > ANSWER_ROOM);
     end
   end
 
