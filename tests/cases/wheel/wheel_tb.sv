@@ -515,6 +515,49 @@ module wheel_tb #(
     check_structure();
   endtask
 
+  // UNLINK ANSWERS REACH A BANK THAT HOLDS ITS COMPLETIONS
+  // A cancel-wins bank pops nothing while a cancel waits for its wheel
+  // requests to drain, so a sweep of its own orders must leave room for the
+  // answers to those requests. The bank is in the north row, so the answers
+  // cross from the south half's engine.
+  task automatic test_held_bank();
+    logic [31:0] base;
+    int bank;
+    int answers;
+    restart(32'd6000);
+    base = current_tick;
+    bank = BANKS - 1;
+    for (int local_handle = 0; local_handle < 20; local_handle++) begin
+      insert(bank, local_handle, base + 2);
+    end
+    insert(bank, 100, base + 40000);
+    insert(bank, 101, base + 40000);
+    settle(100);
+    pop_enable[bank] = 1'b0;
+    set_tick(base + 2, 0);
+    wait_tick(base + 2);
+    wait_cycles(200);
+    cancel(bank, 100);
+    cancel(bank, 101);
+    wait_cycles(300);
+    answers = 0;
+    foreach (completion_fifo[bank][entry]) begin
+      if (completion_fifo[bank][entry].kind == WHEEL_UNLINKED) begin
+        answers++;
+      end
+    end
+    if (answers != 2) begin
+      fail($sformatf("held bank: %0d of 2 unlink answers arrived, %0d completions queued", answers,
+                     completion_fifo[bank].size()));
+    end
+    pop_enable[bank] = 1'b1;
+    settle(100);
+    if (unlinked != 2 || releases != 20) begin
+      fail($sformatf("held bank: expected 2 unlinked and 20 released, saw %0d and %0d", unlinked, releases));
+    end
+    check_structure();
+  endtask
+
   // FULL SLOT AT A WRAP OF THREE LEVELS, WITH CANCELS DURING THE CASCADE
   task automatic test_full_slot(input bit with_cancels);
     logic [31:0] wrap;
@@ -739,6 +782,7 @@ module wheel_tb #(
         test_levels();
         test_neighbours();
         test_not_linked();
+        test_held_bank();
         test_jumps();
         test_lateness();
       end
