@@ -463,6 +463,14 @@ re-inserts never wait and a completion never waits for a request. An insert
 that is due against the last tick whose sweeps have started is released at
 once with ``WHEEL_TIME_RELEASE``.
 
+Answer room. The crossbar sends a ``WHEEL_TIME_RELEASE`` or ``WHEEL_CASCADE``
+to a bank only while it holds more than two credits for that bank, and leaves
+the last two to ``UNLINKED`` and ``NOT_LINKED`` answers. The cancel-wins bank
+holds the completion of a waiting cancel's handle until it takes the cancel,
+and the cancel waits until the bank's wheel requests drain, which needs their
+answers. Without the room a sweep of that bank's orders can fill the FIFO
+behind the held completion, and the bank never pops again.
+
 Link RAM of bank ``b``: the RAM stands inside ``crs_bank`` for the floorplan,
 but the crossbar owns its port: ``link_ce``, ``link_we``, ``link_addr`` (8)
 and ``link_wdata`` (32) in, ``link_rdata`` (32) out. The crossbar's arbiter
