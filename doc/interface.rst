@@ -630,7 +630,8 @@ which the cancel transfers on ``req_valid`` and ``req_ready``.
    * - time
      - ``T``, the first edge that samples ``exchange_time`` in the order's
        release tick
-     - ``R = T + 21 - ((T - S + n) mod 2)``, with ``S`` and ``n`` as below
+     - ``R = T + 23 - ((T - S + n) mod 2)`` for banks 0 to 3, five edges
+       later for banks 4 to 7, with ``S`` and ``n`` as below
      - ``C <= R - 10``
      - ``C <= R - 9``
 
@@ -655,17 +656,34 @@ set at the pins by two figures:
    :header-rows: 1
 
    * - ``T - S + n``
+     - banks
      - ``R``
      - last cancel accepted, base revision
      - last cancel accepted, cancel-wins revision
    * - odd
-     - ``T + 20``
-     - ``C = T + 10``
-     - ``C = T + 11``
-   * - even
-     - ``T + 21``
-     - ``C = T + 11``
+     - 0 to 3
+     - ``T + 22``
      - ``C = T + 12``
+     - ``C = T + 13``
+   * - even
+     - 0 to 3
+     - ``T + 23``
+     - ``C = T + 13``
+     - ``C = T + 14``
+   * - odd
+     - 4 to 7
+     - ``T + 27``
+     - ``C = T + 17``
+     - ``C = T + 18``
+   * - even
+     - 4 to 7
+     - ``T + 28``
+     - ``C = T + 18``
+     - ``C = T + 19``
+
+The level-0 engine stands in the south half of the spine, so the time
+release of an order of the north row crosses the band to its bank, through
+a flop on each side.
 
 A cancel one edge after the last accepted one gets ``NOT_LIVE``, and the
 order is released at ``R``.

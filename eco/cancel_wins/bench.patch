@@ -9,7 +9,7 @@ index a351dfa..07e4847 100644
 +  // Cancel against release, for one order alone in the block with every ready high. In
 +  // the base revision the last cancel that wins is one edge earlier (1 and 10).
 +  localparam int PRICE_RELEASE_EDGES = 9;   // trade to release
-+  localparam int TIME_RELEASE_EDGES = 20;   // first edge in the tick to release, one more in the other phase
++  localparam int TIME_RELEASE_EDGES = 22, TIME_RELEASE_NORTH = 5;   // tick to release, south row; north row later
 +  localparam int TIME_BASE_LEAD = 302;      // time base takes its first tick, edges before req_ready
 +  localparam int PRICE_CANCEL_LAST = 2;     // last winning cancel after the trade
 +  localparam int TIME_CANCEL_LEAD = 9;      // last winning cancel before the release
@@ -176,16 +176,16 @@ index 2210b96..b947b78 100644
 +        price_race(instrument, offset);
 +      end
 +    end
-+    // The last winning cancel is 11 edges after the tick when the release leaves at 20,
-+    // and 12 when it leaves at 21. Each phase is swept over both.
++    // The last winning cancel is 13 edges after the tick when the release leaves at 22,
++    // 14 at 23, and five more in the north row. Each phase is swept over both.
 +    foreach (banks[i]) begin
 +      for (int late = 0; late < 2; late++) begin
-+        for (int offset = 9; offset <= 14; offset++) begin
++        for (int offset = 11; offset <= 21; offset++) begin
 +          time_race(banks[i] * 32 + 18, offset, late);
 +        end
 +      end
 +    end
-+    $display("cancel races: %0d cancels accepted, %0d price and %0d time releases (%0d of them at 21 edges)",
++    $display("cancel races: %0d cancels accepted, %0d price and %0d time releases (%0d of them at 23 edges)",
 +             race_cancels, race_price_releases, race_time_releases, race_late);
 +    if (model.cancels - cancels_before != race_cancels || model.price_releases - price_before != race_price_releases ||
 +        model.time_releases - time_before != race_time_releases) begin
@@ -263,7 +263,7 @@ index 2210b96..b947b78 100644
 +
 +  // A timed order whose release tick comes after at least 300 cycles in the tick before,
 +  // and a cancel offset edges after the first edge in that tick. That edge is chosen so
-+  // that the release leaves 20 edges after it, or 21 with late set, by the rule of the
++  // that the release leaves 22 edges after it, or 23 with late set, by the rule of the
 +  // time base's phase.
 +  task automatic time_race(int instrument, int offset, bit late);
 +    bit [31:0] tag;
@@ -289,7 +289,7 @@ index 2210b96..b947b78 100644
 +    end
 +    // the first edge in the release tick is two edges on, and so is the cancel's
 +    while (cycle < entered + 300 ||
-+           model.time_release_edge(cycle + 2, release_tick, run_cycle, first_tick) != cycle + 22 + late) begin
++           model.time_release_edge(cycle + 2, release_tick, run_cycle, first_tick) != cycle + 24 + late) begin
 +      cycles(1);
 +    end
 +    planned = cycle + 2;
@@ -301,7 +301,7 @@ index 2210b96..b947b78 100644
 +    cycles(40);
 +    wait_quiet(60);
 +    race_tag = 0;
-+    release_edge = model.time_release_edge(tick_edge, release_tick, run_cycle, first_tick);
++    release_edge = model.time_release_edge(tick_edge, release_tick, run_cycle, first_tick) + (instrument >= 128 ? TIME_RELEASE_NORTH : 0);
 +    what = $sformatf("time race in bank %0d, cancel at edge %0d, first edge in the tick %0d, release due at %0d",
 +                     instrument / 32, race_cancel_edge, tick_edge, release_edge);
 +    if (tick_edge != planned) begin
@@ -317,7 +317,7 @@ index 2210b96..b947b78 100644
 +      race_cancels++;
 +    end else begin
 +      race_time_releases++;
-+      race_late += release_edge - tick_edge - TIME_RELEASE_EDGES;
++      race_late += release_edge - tick_edge - TIME_RELEASE_EDGES - (instrument >= 128 ? TIME_RELEASE_NORTH : 0);
 +    end
 +    $display("time race in bank %0d: release due at %0d, cancel %0d edges after the tick, %s", instrument / 32,
 +             release_edge - tick_edge, offset,
