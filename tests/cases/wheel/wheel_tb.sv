@@ -103,6 +103,8 @@ module wheel_tb #(
   bit          pop_enable [MAX_BANKS];
   int          pop_pause [MAX_BANKS];
   bit          reinsert_when_due;
+  bit          eager;                        // pop every completion at once
+  bit          strict_answers;               // every completion must be an unlinked answer
 
   longint cycle = 0;
   longint tick_start [logic [31:0]];
@@ -130,10 +132,100 @@ module wheel_tb #(
     return (d == 32'd0) || d[31];
   endfunction
 
+  // LINK PORT MONITORS
+  // Two read returns for one engine on a row's return bus in one cycle would
+  // merge, and one would be lost.
+  localparam int SOUTH = (BANKS + 1) / 2;
+
+  logic [43:0] far_pending [4][$];
+  longint      held_far_reads = 0;
+  longint      overtaking_writes = 0;
+  longint      stale_rereads = 0;
+  longint      watched_overtakes = 0;
+  int          watch_bank = -1;              // the element of a directed case
+  int          watch_local = -1;
+  bit          front_copy [MAX_BANKS][256];
+  bit          overtaken [MAX_BANKS][256];
+
+  always @(posedge clk) begin
+    int    returns;
+    int    far_row;
+    bit    other_read;
+    link_t word;
+    if (!rst_n) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        far_pending[engine].delete();
+      end
+    end else begin
+      for (int row = 0; row < 2; row++) begin
+        for (int engine = 0; engine < 4; engine++) begin
+          returns = 0;
+          for (int bank = row * SOUTH; bank < ((row == 0) ? SOUTH : BANKS); bank++) begin
+            if (dut.port_data_valid[bank][engine]) begin
+              returns++;
+            end
+          end
+          if (returns > 1) begin
+            fail($sformatf("%0d link returns for engine %0d on row %0d in one cycle", returns, engine, row));
+          end
+        end
+      end
+
+      // a far read held at its port while a later read of the same engine waits for another bank
+      for (int engine = 0; engine < 4; engine++) begin
+        far_row = (engine >= 2) ? 0 : 1;
+        if (dut.far_valid[engine]) begin
+          far_pending[engine].push_back(dut.far_request[engine]);
+        end
+        if (dut.row_valid[far_row][engine] && !dut.row_we[far_row][engine] && !dut.row_grant[far_row][engine]) begin
+          other_read = 1'b0;
+          for (int index = 1; index < far_pending[engine].size(); index++) begin
+            if (!far_pending[engine][index][43]
+                && far_pending[engine][index][42:40] != dut.row_handle[far_row][engine][10:8]) begin
+              other_read = 1'b1;
+            end
+          end
+          if (other_read) begin
+            held_far_reads++;
+          end
+        end
+        if (dut.row_valid[far_row][engine] && dut.row_grant[far_row][engine] && far_pending[engine].size() != 0) begin
+          void'(far_pending[engine].pop_front());
+        end
+      end
+
+      // writes that reach an element's port after its front read the element's word
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (dut.front_read_grant[bank]) begin
+          front_copy[bank][dut.front_read_addr[bank]] = 1'b1;
+          overtaken[bank][dut.front_read_addr[bank]] = 1'b0;
+        end else if (link_ce[bank] && link_we[bank]) begin
+          word = link_t'(link_wdata[bank]);
+          if (front_copy[bank][link_addr[bank]] && word.next != 11'(bank * 256 + int'(link_addr[bank]))) begin
+            overtaking_writes++;
+            overtaken[bank][link_addr[bank]] = 1'b1;
+            if (bank == watch_bank && int'(link_addr[bank]) == watch_local) begin
+              watched_overtakes++;
+            end
+          end
+        end else if (link_ce[bank] && overtaken[bank][link_addr[bank]]) begin
+          stale_rereads++;
+          overtaken[bank][link_addr[bank]] = 1'b0;
+        end
+      end
+    end
+  end
+
   // COMPLETION CHECKS
   task automatic take_completion(input int bank, input wheel_cpl_t cpl);
     int local_handle;
     local_handle = int'(cpl.local_handle);
+    front_copy[bank][local_handle] = 1'b0;
+    overtaken[bank][local_handle] = 1'b0;
+    if (strict_answers && cpl.kind != WHEEL_UNLINKED) begin
+      fail($sformatf("completion kind %0d for %0d.%0d where only an unlinked answer is right",
+                     cpl.kind, bank, local_handle));
+    end
     case (cpl.kind)
       WHEEL_TIME_RELEASE: begin
         if (state[bank][local_handle] == LIVE) begin
@@ -233,7 +325,7 @@ module wheel_tb #(
       end
       if (reinsert_queue[bank].size() == 0 && completion_fifo[bank].size() != 0 && pop_enable[bank]
           && pop_pause[bank] == 0
-          && ($urandom % 4 != 0)) begin
+          && (eager || ($urandom % 4 != 0))) begin
         take_completion(bank, completion_fifo[bank].pop_front());
         wheel_cpl_pop[bank] <= 1'b1;
         if (reinsert_queue[bank].size() != 0) begin
@@ -385,8 +477,12 @@ module wheel_tb #(
       credit[bank] = 1'b1;
       for (int local_handle = 0; local_handle < 256; local_handle++) begin
         state[bank][local_handle] = FREE;
+        front_copy[bank][local_handle] = 1'b0;
+        overtaken[bank][local_handle] = 1'b0;
       end
     end
+    eager = 1'b0;
+    strict_answers = 1'b0;
     tick_start.delete();
     releases = 0;
     cascades = 0;
@@ -733,6 +829,247 @@ module wheel_tb #(
     check_structure();
   endtask
 
+  // HAZARD CASES
+  // The time stands still well before every release tick, so each cancel must
+  // be answered unlinked, once, and the lists must end empty.
+  localparam logic [31:0] HAZARD_TICK = 32'h0100_0010;
+
+  function automatic logic [31:0] tick_for(input int level, input int slot);
+    case (level)
+      0: return {24'h01_0000, 8'(slot)};
+      1: return {16'h0100, 8'(slot), 8'h05};
+      2: return {8'h01, 8'(slot), 16'h0005};
+      default: return {8'(slot), 24'h00_0005};
+    endcase
+  endfunction
+
+  task automatic hazard_start();
+    restart(HAZARD_TICK);
+    eager = 1'b1;
+    strict_answers = 1'b1;
+  endtask
+
+  // One at a time, so that a slot list takes the order given.
+  task automatic insert_settled(input int bank, input int local_handle, input logic [31:0] tick);
+    insert(bank, local_handle, tick);
+    settle(20);
+  endtask
+
+  task automatic hazard_finish();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int local_handle = 0; local_handle < HANDLES; local_handle++) begin
+        cancel(bank, local_handle);
+      end
+    end
+    settle(60);
+    if (count_state(LIVE) + count_state(RETIRING) != 0) begin
+      fail($sformatf("%0d orders left after cancelling all", count_state(LIVE) + count_state(RETIRING)));
+    end
+    check_structure();
+    strict_answers = 1'b0;
+    eager = 1'b0;
+  endtask
+
+  // PORT TRAFFIC
+  // Two lists on the levels of the bank's own half, every second element in
+  // the bank and the others in the row's banks around it. Unlinking the others
+  // then reads and writes two neighbours in the bank each time.
+  function automatic int presser_bank(input int bank, input int index);
+    int first;
+    first = (bank / SOUTH) * SOUTH;
+    return first + ((bank - first + 1 + 2 * (index % 2)) % SOUTH);
+  endfunction
+
+  task automatic load_port(input int bank);
+    int half_level;
+    half_level = 2 * (bank / SOUTH);
+    for (int index = 0; index < 6; index++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        insert_settled(bank, 20 + index + 10 * offset, tick_for(half_level + offset, 50));
+        insert_settled(presser_bank(bank, index), 20 + index + 10 * offset, tick_for(half_level + offset, 50));
+      end
+    end
+  endtask
+
+  task automatic press_port(input int bank);
+    for (int index = 0; index < 6; index++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        cancel(presser_bank(bank, index), 20 + index + 10 * offset);
+      end
+    end
+  endtask
+
+  // TWO READS OF ONE ENGINE TO TWO BANKS OF THE OTHER ROW
+  // P A N in one slot of an engine, with P and N in two banks of the other row.
+  // The engines of that row keep P's port busy, so P's read waits there in
+  // some of the delays while N's read is already on its way.
+  task automatic test_far_returns();
+    int  level;
+    int  first;
+    int  home;
+    longint held_before;
+    longint held;
+    for (int far_row = 0; far_row < 2; far_row++) begin
+      held = 0;
+      level = (far_row == 1) ? 0 : 2;
+      first = far_row * SOUTH;
+      home = (1 - far_row) * SOUTH;
+      for (int delay = 0; delay < 16; delay++) begin
+        hazard_start();
+        insert_settled(first + 1, 10, tick_for(level, 40));
+        insert_settled(home + 1, 10, tick_for(level, 40));
+        insert_settled(first + 2, 10, tick_for(level, 40));
+        load_port(first + 1);
+        held_before = held_far_reads;
+        unlinked = 0;
+        press_port(first + 1);
+        wait_cycles(delay);
+        cancel(home + 1, 10);
+        settle(60);
+        held += held_far_reads - held_before;
+        if (unlinked != 13) begin
+          fail($sformatf("far row %0d delay %0d: %0d unlinked answers, expected 13", far_row, delay, unlinked));
+        end
+        hazard_finish();
+      end
+      $display("far reads to row %0d: %0d cycles held at a port with a second read behind", far_row, held);
+      if (held == 0) begin
+        fail($sformatf("no far read to row %0d was held at its port", far_row));
+      end
+    end
+  endtask
+
+  // A LINK WRITE OVERTAKES AN OFFERED WORD
+  // E's front reads E's word for a cancel while E's level engine writes E as
+  // the neighbour of an unlink (X E Z, X cancelled) or of an insert behind it
+  // (E, then Y). The engine stands in the other half, or in E's own. Three
+  // more unlinks of E's row can fill the engine's queue for that row, so E's
+  // word waits at its front or in a queue.
+  task automatic test_stale_word();
+    int level;
+    int first;
+    int home;
+    int element_bank;
+    longint overtaking_before;
+    for (int pass = 0; pass < 4; pass++) begin
+      automatic int far_row = pass % 2;
+      automatic bit same_half = (pass >= 2);
+      level = ((far_row == 1) != same_half) ? 0 : 2;
+      first = far_row * SOUTH;
+      home = (1 - far_row) * SOUTH;
+      element_bank = first + 1;
+      watch_bank = element_bank;
+      watch_local = 30;
+      overtaking_before = watched_overtakes;
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int fill = 0; fill < 2; fill++) begin
+          for (int delay = 0; delay < 10; delay++) begin
+            hazard_start();
+            if (variant == 0) begin
+              insert_settled(home + 2, 30, tick_for(level, 60));
+            end
+            insert_settled(element_bank, 30, tick_for(level, 60));
+            if (variant == 0) begin
+              insert_settled(first + 2, 30, tick_for(level, 60));
+            end
+            if (fill == 1) begin
+              insert_settled(first + 0, 40, tick_for(level, 61));
+              insert_settled(first + 2, 40, tick_for(level, 61));
+              insert_settled(first + 3, 40, tick_for(level, 61));
+              cancel(first + 0, 40);
+              cancel(first + 2, 40);
+              cancel(first + 3, 40);
+            end
+            if (variant == 0) begin
+              cancel(home + 2, 30);
+            end else begin
+              insert(home + 2, 31, tick_for(level, 60));
+            end
+            wait_cycles(delay);
+            cancel(element_bank, 30);
+            settle(60);
+            hazard_finish();
+          end
+        end
+      end
+      $display("element of row %0d overtaken by a write of level %0d after its front read: %0d of %0d cases",
+               far_row, level, watched_overtakes - overtaking_before, 40);
+      if (watched_overtakes == overtaking_before) begin
+        fail($sformatf("no write of level %0d overtook a front's copy in row %0d", level, far_row));
+      end
+    end
+    watch_bank = -1;
+    $display("overtaken words read again: %0d", stale_rereads);
+  endtask
+
+  // INSERT AND UNLINK OF ONE HANDLE, THE UNLINK ON THE INSERT'S CREDIT
+  // H's bank in either row and H's level engine in the same half or the
+  // other. H goes into an empty slot, behind a tail in the other row, or
+  // behind a tail in its own row whose port the other engines keep busy, so
+  // that the tail's read and H's write can wait on their way. Two more inserts
+  // of H's row may wait in the engine's queue ahead of H's. H's insert
+  // follows the start of the port traffic by 0 to 12 cycles.
+  task automatic test_insert_unlink();
+    int bank;
+    int row_first;
+    int level;
+    int tail_bank;
+    int delay;
+    int lead;
+    int cases;
+    cases = 0;
+    for (int bank_row = 0; bank_row < 2; bank_row++) begin
+      for (int far = 0; far < 2; far++) begin
+        bank = bank_row * SOUTH + 1;
+        row_first = bank_row * SOUTH;
+        level = (far == bank_row) ? 0 : 2;
+        for (int shape = 0; shape < 3; shape++) begin
+          tail_bank = (shape == 1) ? (1 - bank_row) * SOUTH + 3 : row_first + 3;
+          for (int fill = 0; fill < 2; fill++) begin
+            for (int step = 0; step < ((shape == 2) ? 24 : 6); step++) begin
+              delay = step % 6;
+              lead = 4 * (step / 6);
+              hazard_start();
+              if (shape == 2) begin
+                load_port(tail_bank);
+              end
+              if (shape != 0) begin
+                insert_settled(tail_bank, 50, tick_for(level, 70));
+              end
+              if (fill == 1) begin
+                insert(row_first + 0, 51, tick_for(level, 71));
+                insert(row_first + 2, 51, tick_for(level, 72));
+              end
+              if (shape == 2) begin
+                press_port(tail_bank);
+                wait_cycles(lead);
+              end
+              unlinked = 0;
+              insert(bank, 60, tick_for(level, 70));
+              if (delay == 0) begin
+                cancel(bank, 60);
+              end else begin
+                while (request_queue[bank].size() != 0) begin
+                  @(posedge clk);
+                end
+                wait_cycles(delay - 1);
+                cancel(bank, 60);
+              end
+              settle(60);
+              if (state[bank][60] != FREE) begin
+                fail($sformatf("bank %0d level %0d shape %0d fill %0d lead %0d delay %0d: handle 60 not unlinked",
+                               bank, level, shape, fill, lead, delay));
+              end
+              hazard_finish();
+              cases++;
+            end
+          end
+        end
+      end
+    end
+    $display("insert and unlink of one handle: %0d cases", cases);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "directed": begin
@@ -746,6 +1083,9 @@ module wheel_tb #(
       "wrap_cancel": test_full_slot(1'b1);
       "random": test_random(20000);
       "throughput": test_throughput(20000);
+      "far_returns": test_far_returns();
+      "stale_word": test_stale_word();
+      "insert_unlink": test_insert_unlink();
       default: fail({"unknown test ", name});
     endcase
   endtask
