@@ -22,7 +22,7 @@ compile "$build.8" 8
 
 status=0
 run() {
-  result=$("$1/wheel_tb" +test=$2 2>&1 | grep -E "BENCH|FIGURE|ERROR|%Error|held|overtaken|cases" || true)
+  result=$("$1/wheel_tb" +test=$2 2>&1 | grep -E "BENCH|FIGURE|ERROR|%Error|held|overtaken|of one handle" || true)
   echo "$2: $result" | tr '\n' ' '
   echo
   echo "$result" | grep -q "BENCH PASS" || status=1
