@@ -51,12 +51,12 @@ two-level layout reaches all 49,695 core registers of both levels 435.6 to
 one, by the flat timing of record 021.
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
-each scan chain stays in one clock domain. The block has 29 chains: chains 0
+each scan chain stays in one clock domain. The block has 31 chains: chains 0
 to 23 are the banks' own, three a bank (chain ``3b + i`` is chain ``i`` of
-bank ``b``), chains 24 to 27 are the top's on ``clk``, and chain 28 is the
+bank ``b``), chains 24 to 29 are the top's on ``clk``, and chain 30 is the
 register front end's on ``reg_clk``. ``scan_en`` and ``test_mode`` are 0
-in functional use. In the ECO revision chain 27 holds one flop more (1,728),
-the ``CONTROL`` flop of the close cutoff.
+in functional use. In the ECO revision one of the top's chains on ``clk``
+holds one flop more, the ``CONTROL`` flop of the close cutoff.
 
 Resets
 ------

@@ -944,6 +944,14 @@ and levels 2 and 3 in the north half.
   whose engine holds a credit, so a transfer for a busy engine does not hold
   the others.
 
+As built, each engine reaches the other row through a launch register and
+a two-entry landing on credits, and each row registers one return bus for
+each engine. There is no return buffer: an engine's requests to one row
+pass one request bus and are granted in order, and every read returns a
+fixed three edges after its grant, so two returns never meet on a bus in
+one cycle. A read waits behind the engine's earlier one in that row even
+when its own port is free.
+
 The snoop that marks an offered link word stale, and each front's check for
 a pending insert of the same handle, still see every write and insert that
 can overtake them. Where a crossing register delays a write or an insert,
@@ -953,6 +961,16 @@ and a bank input flop, so the snoop's window there is two cycles, and the
 snoop also covers the words waiting in the engines' input queues. The
 forwarding of a neighbour pointer written in the previous cycle stays one
 cycle.
+
+As built, each front copies an unlink's handle into a register for the
+other half (8 bits), whose engines compare it with their queued inserts for
+that row and their current insert, and one result bit a front comes back.
+The engines of the front's own half are compared directly. An engine marks
+a queued word stale on its own writes of the last three cycles and on its
+writes still on their way to the other row. The tick is copied where band
+and spine meet, once for the banks and once for the dispatcher, each copy
+loaded with the same next value in the same cycle as the tick tracker's own
+register, so only the next value crosses the north half.
 
 Wheel cycle counts
 ~~~~~~~~~~~~~~~~~~
@@ -970,27 +988,47 @@ the bench's unit runs measure the built ones.
 
    * - operation
      - accesses
-     - cycles
+     - cycles, planned
+     - cycles as built, in row and across (record 033)
+   * - link read, issue to data
+     - grant at the port, bank input register, RAM, return register
+     - 3 in the row, 5 across
+     - 3 and 5; measured means 3.05 and 5.11, at most 8 under contention
    * - insert into an empty slot
      - slot word read, element write, slot word write
      - 3
+     - 3 and 5
    * - insert at a slot's tail
      - slot word read, the old tail's read with the element's write beside
        it, the old tail's write and the slot word's write
      - 3 + r (6 or 8)
+     - 7 and 9; measured means of all inserts 4.22 and 6.87
    * - unlink
      - both neighbour reads in flight at once, the element's own write
        beside them, both neighbour writes, and the slot word at an end
        beside the reads
      - 3 + the later neighbour read (6 or 8)
+     - 8 with everything in the row; measured means 4.26 and 7.05, 10.0
+       and 14.3 when the offered word must be read again
    * - time release of a slot's head
      - the next element's read ahead, its write, the element's own write,
        the slot word's write
      - about 4 in the row, 6 across
+     - 3.5 to 4.9 an order in a level-0 sweep
    * - cascade of one order
      - a time release on the upper level, then an insert on the lower level
        from the bank's re-insert
      - as those two
+     - 5.1 to 6.0 an order in the sweep, then the insert
+
+The built engine finishes an operation, and sends its completion, only
+once its writes to the other row have reached their ports. An unlink from
+a front of the other half waits two cycles more before its first
+pending-insert check, for the handle to cross and the result to come
+back. Empty ticks start three cycles apart when the wheel catches up, and
+each tick start holds the row stages for two cycles. The unit bench's
+throughput run (four banks) gives 0.516 operations a cycle, as before the
+change.
 
 Over the workload mix an insert averages 5.0 cycles and an unlink 7.5, so
 an operation averages 6.25 cycles and four engines can carry about 0.64
@@ -1496,17 +1534,17 @@ location after global placement.
      - top
    * - chains
      - 3, ``scan_in[2:0]`` to ``scan_out[2:0]`` of the bank
-     - 24 bank chains wired straight through, and 5 of its own (4 on
-       ``clk``, the last on ``reg_clk``), 29 scan ports each way
+     - 24 bank chains wired straight through, and 7 of its own (6 on
+       ``clk``, the last on ``reg_clk``), 31 scan ports each way
    * - top scan port
      - chain ``i`` of bank ``b`` is top chain ``3b + i``
-     - chains 24 to 28
+     - chains 24 to 30
    * - length
      - at most 1,800 flops
      - at most 1,800 flops
    * - flops (estimate)
      - about 5,450
-     - about 7,000
+     - 9,473 on ``clk`` with the interconnect by row (about 7,000 before)
    * - order
      - by location after global placement
      - by location after global placement
