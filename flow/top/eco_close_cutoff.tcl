@@ -358,41 +358,26 @@ set code0 [pin_net $code_register(0) D]
 set code1 [pin_net $code_register(1) D]
 set tied [pin_net $code_register(3) D]
 
-# Dispatch and the reject flag read the code through one gate that ORs its
-# two bits (any code but 0). That gate, late on the path from the request
-# register, becomes a three-input OR with the cutoff, so the cutoff rejects
-# and dispatches nothing while code bit 0 keeps its one gate.
-set any_gates {}
-foreach iterm [$code0 getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [$inst getMaster] ne [$code_register(0) getMaster]} {
-    foreach other [$inst getITerms] {
-      if {[$other getNet] eq $code1 && [$other isInputSignal]} {
-        lappend any_gates $inst
-      }
-    }
-  }
-}
-if {[llength $any_gates] != 1 || ![string match OR2* [[[lindex $any_gates 0] getMaster] getName]]} {
-  error "expected one OR2 of the two code bits, found [lmap inst $any_gates {$inst getName}]"
-}
-set any_gate [lindex $any_gates 0]
-set any_net [pin_net $any_gate Y]
-lassign [$any_gate getLocation] any_x any_y
-set removed_cells [list [$any_gate getName]]
-touch $code0
-touch $code1
-odb::dbInst_destroy $any_gate
-set any_new [odb::dbInst_create $block [$db findMaster OR3x2_ASAP7_75t_R] eco_reject_any]
-connect_inputs $any_new [list A $code1 B $code0 C $cutoff]
-attach $any_new Y $any_net
-$any_new setLocation $any_x $any_y
-lappend new_cells $any_new
-puts "Any code: [$any_net getName] from [$any_new getName], in place of [lindex $removed_cells 0]"
-
+set removed_cells {}
 set code0_n [spare INVx1_ASAP7_75t_R eco_code_0_n [list A $code0] code_0_n]
 set code1_new [spare AO21x1_ASAP7_75t_R eco_code_1 [list A1 $cutoff A2 $code0_n B $code1] code_1]
-attach $code_register(1) D $code1_new
+set code1_gate [[$code1_new getFirstOutput] getInst]
+
+# Dispatch and the reject flag read the code's two bits through gates that
+# synthesis shares with other terms. Every reader of bit 1 but the new gate
+# takes the new bit, so that the cutoff's code counts as any other code.
+set readers {}
+foreach iterm [$code1 getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $code1_gate} {
+    lappend readers [list $inst [[$iterm getMTerm] getName]]
+  }
+}
+foreach reader $readers {
+  lassign $reader inst pin
+  attach $inst $pin $code1_new
+}
+puts "Code bit 1: [llength $readers] readers moved to [$code1_new getName]"
 set code3 [gate NOR3x1_ASAP7_75t_R eco_code_3 [list A $cutoff_n B $code1 C $code0] code_3]
 attach $code_register(3) D $code3
 
@@ -414,7 +399,7 @@ if {[llength [$tied getITerms]] == 1} {
 # held where it is, and only the new cells are legalized.
 set far_buffer [$block findInst eco_cutoff_buffer]
 foreach inst $new_cells {
-  if {$inst eq $control || $inst eq $any_new} {
+  if {$inst eq $control} {
     continue
   }
   if {$inst eq $far_buffer} {
