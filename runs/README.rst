@@ -325,3 +325,32 @@ floorplan's cuts from a netlist, with no layout.
      - not routed
      - not routed
      - none
+   * - `033 <033_interconnect_by_row.rst>`_
+     - 36,685 cells, 9,560 flops in the top: the interconnect by row
+     - bench, directed cases and mutants of the new RTL; no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+   * - `034 <034_cut_count_by_row.rst>`_
+     - as 033
+     - cut count at the plan's tiling: band cuts 76 to 85%, crossings 81%
+       and 88% of their usable tracks; no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+   * - `035 <035_bank_locked_die.rst>`_
+     - the bank of record 028, 22,831 cells
+     - bank 90.72 x 112.32 um routed, cancel-wins ECO, whole runs of both
+       revisions
+     - +46.3 (sign-off)
+     - 0.0
+     - +13.1 FF (sign-off)
+     - 0
+     - 0 by the router; sign-off DRC passes on 36 of 120 windows
+     - 10,190 (die)
