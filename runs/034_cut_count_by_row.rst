@@ -91,7 +91,7 @@ Result
 
 Every band cut and both crossings are at most 100% of their usable tracks,
 so the gate holds. The final RTL of record 033, which adds the completion
-channel's answer room, was counted again before its layouts: 36,925 cells,
+channel's answer room, was counted again on the netlist of its layouts: 36,925 cells,
 band cuts 551, 583, 530, 581 and 584 wires (76% to 84%), crossings 727 and
 794 (85% and 92%). Record 027's crossings were counted at a 26.83 um spine
 (861 usable); this count uses 26.784 um (860).
