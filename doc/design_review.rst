@@ -390,9 +390,13 @@ record in runs/.
        registered a cycle ahead for an ack already waiting.
      - The latency run (``+test=latency``) at 9 cycles. Bench cases with
        releases from all four positions of a row in one cycle with the lane
-       busy, and bank 0 releasing to an idle lane at 9 cycles. The placed
-       and global-routed timing of bank 0's release register to the lane
-       output register at the locked die.
+       busy (``tests/cases/top/tb_egress_row.sv``), and banks 0 and 4
+       releasing to an idle lane at edge 8 through the ports
+       (``tb_top_latency.sv``), each seen to fail on broken copies (record
+       033). Bank 0's release register to the lane output register: +64.6
+       ps at the global route of the second locked-die attempt (record
+       036), +61.9 ps routed in release 1.2's layout (bank 4 to lane 1:
+       +88.6 ps).
    * - R23
      - Engine 0 (south) unlinks A with neighbours P in bank 5 and N in bank
        6 (north). Read P crosses at c0 and read N at c1. Bank 5's port
@@ -404,10 +408,12 @@ record in runs/.
      - Each engine has in each row either one read in flight or a return
        buffer with an entry for every read in flight, so a row's return bus
        for an engine never carries two returns in one cycle.
-     - A bench case with two reads of one engine to two banks of the other
-       row, the first held a cycle at its port. An assertion that no return
-       bus carries two returns in a cycle, seen to fail once on a broken
-       RTL.
+     - The wheel case ``far_returns`` with two reads of one engine to two
+       banks of the other row, the first held at its port, and the RTL's
+       assertion and a bench monitor that no return bus carries two returns
+       in a cycle, both seen to fail on a broken copy (record 033). As
+       built there is no return buffer: an engine's requests to a row are
+       granted in order and return a fixed three edges after the grant.
    * - R24
      - With registered crossings a link access takes about 3 cycles in a row
        and 5 across, and a wheel operation about 6.25 cycles, so four free
@@ -426,8 +432,9 @@ record in runs/.
        level-0 wrap ends in 14,495 cycles against a bound of 49,024. It
        also shows that the credits do not give the other levels their rate
        during a wrap, because each bank's wheel operations leave in order.
-       The workload run at ``requests_per_cycle`` 1.000 and the stress run
-       with a full slot at a wrap within the lateness bound.
+       The workload run at ``requests_per_cycle`` 1.000, and the stress and
+       wrap runs within the lateness bound, the wrap's last release 10,702
+       cycles after its tick against 49,024 (record 033).
    * - R25
      - The band items come to about 780 wires with trees and grants, 113% of
        the 693 usable tracks of a 21.6 um band. A 25.92 um band needs banks
@@ -442,8 +449,9 @@ record in runs/.
        repeaters in the channels and the spine. The band then needs about
        613 wires (88%).
      - The cut count of the new netlist against the track model written in
-       the plan (section Top interconnect), every cut at most 100%, before
-       the first layout.
+       the plan (section Top interconnect), before the first layout (record
+       034): band cuts 76% to 85%, crossings 81% and 88% (85% and 92% for
+       the final RTL).
    * - R26
      - With 3 um channels and a 26.83 um spine, bank 1 starts at 93.72 um
        (216.94 steps of 0.432 um) and bank 2 at 211.27 um, off the step
@@ -451,4 +459,10 @@ record in runs/.
      - moderate
      - Channels of 3.024 um (7 steps) and a spine of 26.784 um (62 steps),
        as record 028 used.
-     - The floorplan check in CI at the new tiling.
+     - The second locked-die attempt's channels of 1.296 um (3 steps) and
+       spine of 30.24 um (70 steps) put every bank origin on the 0.432 um
+       step from the core origin, by the floorplan's log (record 036). The
+       floorplan check itself did not pass there: its settings are still
+       release 1.0's and it stops on the bank's utilization setting and a
+       missing aspect ratio setting. In CI it runs on the released layout,
+       which keeps release 1.0's outline.
