@@ -10,7 +10,7 @@ module xprop_tb;
   localparam int TRAFFIC_CYCLES = 1200;        // 300 of initialization, then traffic
   localparam int HANDSHAKE_LIMIT = 200;        // reg_clk cycles
   localparam int BANKS = 8;
-  localparam int SCAN_CHAINS = 29;             // three a bank, then the top's five
+  localparam int SCAN_CHAINS = 31;             // three a bank, then the top's seven
 
   // PORTS
   logic         clk = 1'b0;
