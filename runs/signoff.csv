@@ -16,7 +16,7 @@ crs,setup_slack_ns,0.034119
 crs,synth_cells,25655
 crs,timed_endpoints,34508
 crs,wire_length_um,1.05055e+06
-crs_bank,bench_drain_cycles_per_order,5.297
+crs_bank,bench_drain_cycles_per_order,6.242
 crs_bank,bench_requests_per_cycle,1
 crs_bank,bench_tick_to_release_cycles,9
 crs_bank,cell_area_um2,4283.69
@@ -31,7 +31,7 @@ crs_bank,setup_slack_ns,0.063759
 crs_bank,synth_cells,22831
 crs_bank,timed_endpoints,28721
 crs_bank,wire_length_um,231933
-crs_bank_eco,bench_drain_cycles_per_order,5.297
+crs_bank_eco,bench_drain_cycles_per_order,6.242
 crs_bank_eco,bench_requests_per_cycle,1
 crs_bank_eco,bench_tick_to_release_cycles,9
 crs_bank_eco,cell_area_um2,4300.49
