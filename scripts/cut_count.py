@@ -2,7 +2,7 @@
 """Count the top's wires across each cut of the floorplan against the usable tracks there.
 
 usage: cut_count.py TOP_NETLIST TECH_LEF SLOT_RAM_LEF [--band UM] [--spine UM] [--channel UM]
-    [--bank-width UM] [--bank-height UM] [--usable SHARE] [--merge-at-egress]
+    [--bank-width UM] [--bank-height UM] [--usable SHARE] [--merge-at-egress] [--m6-south REGEX ...]
 """
 import argparse
 import re
@@ -83,18 +83,26 @@ def macro_width(lef):
     return float(found.group(1))
 
 
-def read_netlist(path):
-    """Ports with widths, and every instance with its type and pin nets."""
+def read_netlist(path, top):
+    """Ports with widths, every instance of the top with its type and pin nets,
+    and the port directions of each module kept below it."""
     with open(path) as handle:
         text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
-    body = text[text.index("module"):]
+    modules = dict(re.findall(r"\bmodule\s+(\S+?)\s*\((.*?)\bendmodule\b", text, flags=re.S))
+    if top not in modules:
+        sys.exit(f"cut_count: no module {top} in {path}")
+    kept = {}
+    for module, body in modules.items():
+        if module != top:
+            kept[module] = dict((name, direction) for direction, name in
+                                re.findall(r"(input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", body))
     ports = {}
     directions = {}
     instances = []
-    for statement in body.split(";"):
+    for statement in modules[top].split(";")[1:]:
         statement = statement.strip()
-        if not statement or statement.startswith(("module", "wire", "endmodule")):
+        if not statement or statement.startswith("wire"):
             continue
         declared = re.match(r"(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
         if declared:
@@ -126,17 +134,26 @@ def read_netlist(path):
                 bit_pin = f"{pin}[{width - 1 - index}]" if width > 1 or nets.startswith("{") else pin
                 connections.append((bit_pin, net.lstrip("\\").strip()))
         instances.append((cell, name, connections))
-    return ports, directions, instances
+    return ports, directions, instances, kept
+
+
+def stage_tile(name, merge_at_egress):
+    """Region of a kept instance: a merge stage beside its bank, a wheel or
+    crossbar part in the spine half of its row or engine, else None."""
+    found = re.match(r"u_(egress\.u_lane\d|ack_merge)\.g_stage\[(\d)\]\.u_stage$", name)
+    if found:
+        return "B3" if merge_at_egress else BAND_TILES[int(found.group(2)) % 4]
+    found = re.match(r"u_xbar\.(u_wheel\.)?g_row\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(2)) == 0 else "NM"
+    found = re.match(r"u_xbar\.g_engine\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(1)) < 2 else "NM"
+    return None
 
 
 def fixed_tile(name, merge_at_egress):
     """Region of a sequential cell or macro by the plan's placement, else None."""
-    found = re.match(r"u_egress\.u_lane(\d)\.(entry_data|entry_valid|bank_credit)\[(\d)\]", name)
-    if found and not merge_at_egress:
-        return BAND_TILES[int(found.group(3))]
-    found = re.match(r"u_ack_merge\.(g_source\[(\d)\]|bank_ack_credit\[(\d)\])", name)
-    if found and not merge_at_egress:
-        return BAND_TILES[int(found.group(2) or found.group(3)) % 4]
     found = re.match(r"u_xbar\.(g_bank\[(\d)\]|wheel_req_credit\[(\d)\]|u_wheel\.g_front\[(\d)\])", name)
     if found:
         bank = int(next(group for group in found.groups()[1:] if group is not None))
@@ -147,6 +164,18 @@ def fixed_tile(name, merge_at_egress):
         if found.group(2):
             return "SE" if south else "NE"
         return "SM" if south else "NM"
+    # Engine links stand in their engine's half, and the capture registers
+    # of the other half's pending inserts in the row that they serve.
+    found = re.match(r"u_xbar\.g_engine\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(1)) < 2 else "NM"
+    found = re.match(r"u_xbar\.(u_wheel\.)?g_row\[(\d)\]\.", name)
+    if found:
+        return "SM" if int(found.group(2)) == 0 else "NM"
+    found = re.match(r"u_xbar\.u_wheel\.row_insert(_handle)?\[(\d+)\]", name)
+    if found:
+        row = int(found.group(2)) // (132 if found.group(1) else 12)
+        return "SM" if row == 0 else "NM"
     if name.startswith(("u_xbar.u_wheel.u_tick", "u_xbar.time_q")):
         return "NE"
     if name.startswith("u_xbar."):
@@ -166,14 +195,19 @@ def unit_of(name):
     """The top unit that a cell belongs to, for the table of bank pins."""
     rules = [
         (r"u_xbar\.g_bank\[\d\]|u_xbar\.wheel_req_credit", "crossbar (per bank)"),
+        (r"u_xbar\.g_engine\[\d\]\.(u_cpl_launch|u_link\.u_launch)", "crossing launch (per engine)"),
+        (r"u_xbar\.g_engine\[\d\]", "engine link (per engine)"),
+        (r"u_xbar\.g_row\[\d\]\.g_far\[\d\]\.g_landing", "crossing landing (per row)"),
+        (r"u_xbar\.g_row\[\d\]\.u_return_select", "return select (per row)"),
+        (r"u_xbar\.u_wheel\.g_row\[\d\]", "row stage"),
         (r"u_xbar\.u_wheel\.g_front", "wheel front (per bank)"),
         (r"u_xbar\.u_wheel\.g_level", "wheel engine"),
         (r"u_xbar\.u_wheel\.u_dispatch", "wheel dispatch"),
         (r"u_xbar\.u_wheel\.u_tick|u_xbar\.time_q", "tick tracker"),
         (r"u_xbar\.", "crossbar (shared)"),
-        (r"u_egress\.u_lane\d\.(entry_data|entry_valid|bank_credit)", "lane entry (per bank)"),
+        (r"u_egress\.u_lane\d\.g_stage", "release stage (per bank)"),
         (r"u_egress\.", "egress lane"),
-        (r"u_ack_merge\.(g_source|bank_ack_credit)", "ack entry (per bank)"),
+        (r"u_ack_merge\.g_stage", "ack stage (per bank)"),
         (r"u_ack_merge\.", "ack merge"),
         (r"u_ingress\.", "ingress"),
         (r"u_regfile\.", "register file"),
@@ -244,19 +278,21 @@ def main():
     parser.add_argument("tech_lef")
     parser.add_argument("slot_ram_lef")
     parser.add_argument("--band", type=float, default=21.6)
-    parser.add_argument("--spine", type=float, default=26.83)
-    parser.add_argument("--channel", type=float, default=3.0)
+    parser.add_argument("--spine", type=float, default=26.784)
+    parser.add_argument("--channel", type=float, default=3.024)
     parser.add_argument("--bank-width", type=float, default=90.72)
     parser.add_argument("--bank-height", type=float, default=112.32)
     parser.add_argument("--usable", type=float, default=0.5)
     parser.add_argument("--detail", type=int, default=0, help="largest source and sink groups per cut")
     parser.add_argument("--merge-at-egress", action="store_true",
-                        help="per-bank lane and ack entries at the east end, not beside their bank")
+                        help="per-bank release and ack stages at the east end, not beside their bank")
+    parser.add_argument("--m6-south", action="append", default=[],
+                        help="driver instances of a named flop-to-flop bus that runs on M6 over the south row")
     options = parser.parse_args()
 
     tracks = layer_tracks(options.tech_lef)
     ram_width = macro_width(options.slot_ram_lef)
-    ports, port_direction, instances = read_netlist(options.netlist)
+    ports, port_direction, instances, kept = read_netlist(options.netlist, "crs")
     banks = {}
     for cell, name, connections in instances:
         found = re.match(r"g_bank\[(\d)\]\.u_bank$", name)
@@ -281,9 +317,14 @@ def main():
             for pin, net in connections:
                 net_pins[net].append(("bank", name, pin))
             continue
-        if SEQUENTIAL.search(cell):
+        # A kept merge stage stands beside its bank and counts as an endpoint,
+        # as a register does.
+        if SEQUENTIAL.search(cell) or cell in kept:
             cell_kind[index] = "sequential"
-            tile = fixed_tile(name, options.merge_at_egress)
+            if cell in kept:
+                tile = stage_tile(name, options.merge_at_egress)
+            else:
+                tile = fixed_tile(name, options.merge_at_egress)
             if tile is None:
                 sys.exit(f"cut_count: no region for {cell} {name}")
             cell_tile[index] = tile
@@ -293,7 +334,8 @@ def main():
             cell_kind[index] = "clock gate" if cell.startswith("ICG") else "logic"
         for pin, net in connections:
             net_pins[net].append(("cell", index, pin))
-            if OUTPUT_PINS.match(pin):
+            if (kept[cell].get(re.sub(r"\[\d+\]$", "", pin)) == "output" if cell in kept
+                    else OUTPUT_PINS.match(pin)):
                 net_driver[net] = ("cell", index, pin)
                 cell_outputs[index].append(net)
             else:
@@ -481,6 +523,21 @@ def main():
 
     # WIRES ACROSS EACH CUT
     net_class = {}
+    # A named bus's net is driven by one of its registers, or by an inverter
+    # or buffer on that register's output, since a scan flop has only QN.
+    def named_bus(net):
+        for _ in range(4):
+            driver = net_driver.get(net)
+            if driver is None or driver[0] != "cell":
+                return False
+            cell, name, _ = instances[driver[1]]
+            if any(re.match(pattern, name) for pattern in options.m6_south):
+                return True
+            if not re.match(r"(INV|BUF|HB)", cell) or len(cell_inputs[driver[1]]) != 1:
+                return False
+            net = cell_inputs[driver[1]][0]
+        return False
+
     crossing = defaultdict(lambda: defaultdict(int))
     flows = defaultdict(lambda: defaultdict(int))
     for net, pins in net_pins.items():
@@ -499,7 +556,11 @@ def main():
         else:
             kind = "top"
         net_class[net] = kind
+        # A named bus leaves the band for M6 over the south row
+        on_m6 = kind != "trees" and named_bus(net)
         for cut in tree.cuts(mask):
+            if on_m6 and cut.startswith("band_"):
+                cut = "m6_south_" + cut
             crossing[cut][kind] += 1
             if options.detail:
                 flow = ", ".join(sorted(sources(net))) + " > " + ", ".join(sorted(sinks(net)))
@@ -523,6 +584,16 @@ def main():
         ("spine_south", "spine south, at level RAMs", options.spine, vertical),
         ("spine_north", "spine north, at level RAMs", options.spine, vertical),
     ]
+    # M6 over the south row carries the named buses and, over the inner
+    # banks, the outer banks' spine wires
+    if options.m6_south:
+        for cut, over in [("band_channel_01", "over_bank_1"), ("band_spine_west", "over_bank_1"),
+                          ("band_in_spine", None), ("band_spine_east", "over_bank_2"),
+                          ("band_channel_23", "over_bank_2")]:
+            if over:
+                crossing["m6_south_" + cut]["spine"] += sum(crossing[over].values())
+            cuts.append(("m6_south_" + cut, "M6 south row at " + cut[5:].replace("_", " "),
+                         options.bank_height, ["M6"]))
     for side, inner in [("01", "1"), ("23", "2"), ("01", "5"), ("23", "6")]:
         row = "south" if inner in "12" else "north"
         cuts.append((f"channel_{side}_{row}", f"channel {side[0]}|{side[1]} {row}", options.bank_height, horizontal))
@@ -535,7 +606,7 @@ def main():
           f"channel {options.channel} um, bank {options.bank_width} x {options.bank_height} um; "
           f"M3 beside the level RAMs {free_m3:.2f} um")
     if options.merge_at_egress:
-        print("per-bank lane and ack entries at the east end of the band")
+        print("per-bank release and ack stages at the east end of the band")
     print(f"  {'cut':<30} {'band':>5} {'spine':>5} {'top':>5} {'trees':>5} {'wires':>6}  "
           f"{'tracks per layer':<36} {'usable':>6} {'share':>6}  size that holds")
     for key, label, length, layers in cuts:
