@@ -41,7 +41,8 @@ def widest_gap(landings, height):
 
 
 def bank_straps(path):
-    """Centres of the bank's M5 straps per supply net, from its DEF."""
+    """The bank's M5 straps per supply net, from its DEF: centre x and the
+    y extent of each piece, since a strap can stop short at a RAM."""
     straps = {"VDD": [], "VSS": []}
     units = None
     net = None
@@ -60,10 +61,11 @@ def bank_straps(path):
                     net = start.group(1)
                 shape = re.search(r"M5 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
                 if shape and net in straps and shape.group(2) == shape.group(4):
-                    straps[net].append(int(shape.group(2)) / units)
+                    low, high = sorted((int(shape.group(3)), int(shape.group(5))))
+                    straps[net].append((int(shape.group(2)) / units, low / units, high / units))
     if units is None or not straps["VDD"] or not straps["VSS"]:
         sys.exit(f"bank_feeds: no M5 supply straps in {path}")
-    return {net: sorted(set(xs)) for net, xs in straps.items()}
+    return {net: sorted(set(pieces)) for net, pieces in straps.items()}
 
 
 def bank_height(path):
@@ -96,12 +98,13 @@ def main():
         handle.write(f"# {len(copies)} copies, the one whose straps run furthest between feeds ({gaps[instance]:.3f} um).\n")
         handle.write("[power]\n")
         for net in ("VDD", "VSS"):
-            points = [f'["M5", {x:.3f}, {y:.3f}]' for y in landings[net] for x in straps[net]]
+            points = [f'["M5", {x:.3f}, {y:.3f}]' for y in landings[net]
+                      for x, low, high in straps[net] if low <= y <= high]
             handle.write(f"sources.{net} = [\n  " + ",\n  ".join(points) + ",\n]\n")
     for name in sorted(gaps):
         print(f"bank_feeds: {name.replace(chr(92), '')} {copies[name][0]}: widest stretch {gaps[name]:.3f} um")
     print(f"bank_feeds: {instance.replace(chr(92), '')}, {len(landings['VDD'])} VDD and {len(landings['VSS'])} VSS landings, "
-          f"{len(straps['VDD'])} and {len(straps['VSS'])} straps")
+          f"{len(straps['VDD'])} and {len(straps['VSS'])} strap pieces")
 
 
 if __name__ == "__main__":
