@@ -8,42 +8,42 @@
 # the database, so the floorplan sets it once for every later stage.
 set_signoff_parts -noise_cures 0
 
-# BAND WIRES ON M6 AND M7
-# Every net at a bank's band edge runs along the band, most of them across
-# it from the ingress or to the egress. At the first global route in the
-# locked die, such nets that the router pushed onto M2 to M4 in the crowded
-# band lost up to 440 ps to detours and resistance, while M6 and M7 over
-# the banks stood three quarters free. These nets, and the buffers that
-# repair puts on them, keep to M6 and M7 but for the ways into pins.
-proc band_edge_nets {} {
-  global bank_master spine_pin_patterns
+# NAMED BUSES ON M6 AND M7
+# Two flop-to-flop buses leave the band for M6 over the bank rows, with
+# their repeaters in the channels and the spine: the request broadcast from
+# the ingress to every bank's request pins, and the ingress's rejects and
+# order record to the ack merge. The cut count of the band holds only
+# without them, so they and the buffers that repair puts on them keep to
+# M6 and M7 but for the ways into pins.
+proc named_bus_nets {} {
+  global bank_master
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $bank_master} {
-      continue
-    }
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      set pin [[$iterm getMTerm] getName]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin eq "clk"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      set spine 0
-      foreach pattern $spine_pin_patterns {
-        if {[string match $pattern $pin]} {
-          set spine 1
-        }
-      }
-      if {!$spine} {
+      set pin [[$iterm getMTerm] getName]
+      if {$master eq $bank_master && [string match req_* $pin] && $pin ne "req_ready"} {
         dict set nets [$net getName] 1
+      }
+      if {[string match u_ack_merge.* $name]} {
+        foreach other [$net getITerms] {
+          if {[string match u_ingress.* [string map {\\ {}} [[$other getInst] getName]]]} {
+            dict set nets [$net getName] 1
+          }
+        }
       }
     }
   }
   return [dict keys $nets]
 }
-set band_nets [band_edge_nets]
-set_net_routing -layers M6-M7 [get_nets $band_nets]
-puts "Band wires: [llength $band_nets] nets kept to M6 and M7"
+set bus_nets [named_bus_nets]
+set_net_routing -layers M6-M7 [get_nets $bus_nets]
+puts "Named buses: [llength $bus_nets] nets kept to M6 and M7"
 
 # LONG LATE NETS
 # Setup repair on global routes gives long nets that miss setup a rule that
