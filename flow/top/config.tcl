@@ -54,7 +54,11 @@ set tap_distance 25.0                ;# keeps every cell within 30 um of a tap
 # carries the broadcasts and the two row merges, and the spine the eight
 # spine channels, the crossbar and the wheel engines.
 set spine_pin_patterns {link_* wheel_req* wheel_cpl*}
-set repeater_channel 3.0
+# The channels carry the outer banks' spine wires up to M6 and little
+# else (4% of their tracks by the cut count), while the first global route
+# at 3.024 um crowded the spine where the banks' spine pins meet it, so
+# they give the spine 3.456 um (30.24 um).
+set repeater_channel 1.296
 set band_least 21.6
 set spine_least 26.5
 
