@@ -987,8 +987,9 @@ module wheel_tb #(
   // the neighbour of an unlink (X E Z, X cancelled) or of an insert behind it
   // (E, then Y). The engine stands in the other half, or in E's own. Three
   // more unlinks of E's row can fill the engine's queue for that row, so E's
-  // word waits at its front or in a queue.
-  task automatic test_stale_word();
+  // word waits at its front or in a queue. With upper set, levels 1 and 3
+  // take the places of levels 0 and 2, so every engine's writes are covered.
+  task automatic test_stale_word(input int upper);
     int level;
     int first;
     int home;
@@ -997,7 +998,7 @@ module wheel_tb #(
     for (int pass = 0; pass < 4; pass++) begin
       automatic int far_row = pass % 2;
       automatic bit same_half = (pass >= 2);
-      level = ((far_row == 1) != same_half) ? 0 : 2;
+      level = (((far_row == 1) != same_half) ? 0 : 2) + upper;
       first = far_row * SOUTH;
       home = (1 - far_row) * SOUTH;
       element_bank = first + 1;
@@ -1128,7 +1129,8 @@ module wheel_tb #(
       "random": test_random(20000);
       "throughput": test_throughput(20000);
       "far_returns": test_far_returns();
-      "stale_word": test_stale_word();
+      "stale_word": test_stale_word(0);
+      "stale_word_upper": test_stale_word(1);
       "insert_unlink": test_insert_unlink();
       default: fail({"unknown test ", name});
     endcase
