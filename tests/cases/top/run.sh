@@ -31,4 +31,5 @@ run tb_egress_row rtl/crs_skid_buffer.sv rtl/crs_egress_stage.sv rtl/crs_egress_
 run tb_register rtl/crs_sync.sv rtl/crs_reset_sync.sv rtl/crs_reg_front.sv rtl/crs_regfile.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 run tb_top_smoke $(ls rtl/*.sv | grep -v crs_pkg.sv) tb/models/*.sv
 run tb_top_latency $(ls rtl/*.sv | grep -v crs_pkg.sv) tb/models/*.sv
+run tb_top_due $(ls rtl/*.sv | grep -v crs_pkg.sv) tb/models/*.sv
 exit $status
