@@ -46,6 +46,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# BENCHES
+# Due adds in every bank of both rows, against the tick as it moves, and a
+# lane 0 held low behind releases from all four south banks.
+[[extra_bench]]
+top = "tb_top_due"
+files = ["tests/cases/top/tb_top_due.sv"]
+plusargs = ["+case=north", "+case=south"]
+
 # SCAN
 # Ports 0 to 23 pass the banks' chains, three a bank, and ports 24 to 30
 # the top's own, the register port's last.
