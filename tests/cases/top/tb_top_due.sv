@@ -3,8 +3,6 @@
 module tb_top_due;
   import crs_pkg::*;
 
-  localparam int NUM_BANKS = 8;
-
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   always #0.476 clk = !clk;
@@ -35,7 +33,7 @@ module tb_top_due;
   logic [31:0]  reg_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  crs #(.NUM_BANKS(NUM_BANKS)) dut (
+  crs dut (
     .clk(clk), .rst_n(rst_n), .req_valid(req_valid), .req_ready(req_ready), .req_data(req_data),
     .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_data(ack_data),
     .rel0_valid(rel_valid[0]), .rel0_ready(rel_ready[0]), .rel0_data(rel_data[0]),
