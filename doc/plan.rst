@@ -1241,6 +1241,17 @@ in a larger die, and it is release 1.0.
        after repair with the plan's tiling, and missed setup by 98.6 ps
        with banks 110.16 um tall (band 25.92 um), whose bank missed by
        37.4 ps
+   * - 036, first
+     - record 028's floorplan with the netlist of the interconnect by row
+       (section Top interconnect), the two named buses on M6 and M7
+     - global route stopped with one gcell edge short of tracks, the
+       crowding along the spine's edges where the banks' spine pins meet
+       it
+   * - 036, second
+     - the same with channels of 1.296 um and a spine of 30.24 um
+     - no overflow at global route (-8.7 ps); routed with setup +10.6 ps
+       and hold +9.5 ps, but 37 router violations in one patch of the
+       spine's south half; not signed off
 
 The best figure at the locked die with the plan's tiling is run 2 of
 record 028, with no overflow and setup at -164.1 ps at the slow corner at
@@ -1263,11 +1274,16 @@ cancel-wins ECO moved clock sinks in record 024. The goals
 ``crs:goals:die_area_um2`` and ``crs_eco:goals:die_area_um2`` therefore
 stay listed in ``signoff/pending`` with release 1.0's 115,129 um2.
 
-All five attempts carried the same top netlist. The next attempt keeps the
-floorplan of record 028 (bank 90.72 x 112.32 um, band 21.6 um, channels of
-3.024 um and a spine of 26.784 um, so that every bank origin stays on the
-grid) and takes the netlist of section Top interconnect, once its cut count
-holds.
+All five attempts carried the same top netlist. The next two kept the
+floorplan of record 028 (bank 90.72 x 112.32 um, band 21.6 um) and took
+the netlist of section Top interconnect once its cut count held (record
+034). With the plan's channels of 3.024 um the spine crowded where the
+banks' spine pins meet it; with channels of 1.296 um and a 30.24 um spine
+(every bank origin still on the grid) the top routes with timing met and
+37 router violations in one patch (record 036). That layout has not been
+through sign-off, so release 1.2 keeps release 1.0's outline. At the
+locked die the new netlist puts the whole block at 60.81%, since the
+interconnect by row added about 11,000 cells to the top.
 
 The fourth attempt placed its banks in all four orientations, so it held
 every bank pin on a top track by three rules:
