@@ -354,3 +354,22 @@ floorplan's cuts from a netlist, with no layout.
      - 0
      - 0 by the router; sign-off DRC passes on 36 of 120 windows
      - 10,190 (die)
+   * - `036 <036_top_locked_die.rst>`_
+     - as 033, the final RTL
+     - the top at the locked die: first floorplan stopped at global route;
+       second (spine 30.24 um) routed; not adopted
+     - first -402.7 before repair; second +10.6 (flow)
+     - 0.0 (second)
+     - +9.5 FF (second, flow)
+     - first 1 gcell edge short after repair; second none
+     - second: 37 router violations in one patch
+     - 98,831 (die)
+   * - `037 <037_release_1_2.rst>`_
+     - as 033, in release 1.0's outline
+     - release 1.2: build from a fresh clone, release runs, own checks, CI
+     - crs +9.0, crs_eco +8.5 (sign-off); banks +63.8, +55.6
+     - 0.0
+     - +11.6 FF (tops), +15.0 (banks)
+     - 0
+     - 0 by the router
+     - 115,245 (die)
