@@ -110,11 +110,11 @@ low (asynchronously).
      - scan shift enable, test mode (0 in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 29, 29
+     - 31, 31
      - clk or reg_clk
      - scan chains (``scan_out`` is 0 until scan insertion). Index ``3b+i``
-       is chain ``i`` of bank ``b`` (0 to 23), 24 to 27 are the top's core
-       chains and 28 is the register port's chain on ``reg_clk``
+       is chain ``i`` of bank ``b`` (0 to 23), 24 to 29 are the top's core
+       chains and 30 is the register port's chain on ``reg_clk``
 
 A transfer on a valid/ready port happens on a rising ``clk`` edge at which both
 valid and ready are high. Once raised, ``ack_valid`` and ``relN_valid`` stay
