@@ -99,10 +99,9 @@ reason = "held stable while the acknowledge level is up; the front end takes it 
 # FROZEN
 # The close cutoff is an ECO on the base top's routed database. Only the new
 # cells are placed, and the CONTROL flop joins an existing clock leaf. The
-# gate that ORed the two reject code bits gave way to a three-input OR, and
-# the tie cell that held code bit 3 low went with its last load.
+# tie cell that held code bit 3 low went with its last load.
 [frozen]
 start = "build/crs/final/crs.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_regfile.close_cutoff$_SDFFE_PP0P_", "_34742_", "u_ingress.decode_code[3]$_DFFE_PP__9269"]
-reason = "the CONTROL flop is a new sink on an existing clock leaf; the OR of the reject code bits and the tie cell of code bit 3 were replaced by the ECO's gates"
+except = ["u_regfile.close_cutoff$_SDFFE_PP0P_", "u_ingress.decode_code[3]$_DFFE_PP__9151"]
+reason = "the CONTROL flop is a new sink on an existing clock leaf; the tie cell of code bit 3 was replaced by the ECO's gate"
