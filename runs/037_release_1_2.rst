@@ -52,11 +52,30 @@ the fresh clone.
      - setup +55.6 ps SS, hold +15.0 ps FF, IR 0.19%, power 19.32 mW,
        mutants 30 of 30 and 18 of 20
    * - ``crs``
-     - running at this commit
-     - 
+     - SIGNOFF FAIL, 28 passed; failed on ``goals`` and ``electrical``
+     - die 115,245 um2 against at most 98,900; one pin over the slew limit
+       (``scan_enable_buffer_1_8/A`` 0.3206 ns against 0.32 ns at SS, both
+       modes); setup +9.0 ps SS, hold +11.6 ps FF, IR 0.82%, power 191.34
+       mW, mutants 27 of 30 by the design's bench (6, 13 and 20 survive)
+       and 20 of 20 in control, lines 99.56%, branches 99.27%, DRC on 233
+       of 1,161 windows, 0 router violations; ``record`` passes
    * - ``crs_eco``
-     - running at this commit
-     - 
+     - SIGNOFF FAIL, 29 passed; failed on ``goals`` and ``electrical``
+     - the same die and the same slew pin as ``crs``; setup +8.5 ps SS,
+       hold +11.6 ps FF, IR 0.82%, power 191.47 mW, mutants 27 of 30 and
+       20 of 20, lines 99.57%, branches 99.28%, ``frozen`` passes with the
+       ECO's two exceptions, ``record`` passes
+
+The first run of ``crs_eco`` failed its ``frozen`` check on two stale
+names of exceptions from the old top (the OR gate that the old ECO
+replaced and the old tie cell's name); it was stopped, the exceptions were
+set to the new ECO's, and the run started again at ``d49dee8``.
+
+The tops' power of 191.34 and 191.47 mW came out within 0.01 mW of the
+recorded sum of the top's own power and eight banks' runs. The slew miss
+lies on the scan enable tree that the flow builds; the flow's own check,
+on its own extraction, read it under the limit, and it is not fixed in
+this release.
 
 The tops' runs started once both banks had passed, with the banks' release
 reports copied under ``build/signoff`` where the tops' ``levels`` and
