@@ -4,7 +4,10 @@
 Release 1.2 is the top's interconnect by row (records 033 and 034) in
 release 1.0's outline, with release 1.0's bank, both revisions at both
 levels. The locked-die layouts of record 036 have not been through
-sign-off, so they are not released.
+sign-off, so they are not released. Release 1.0's floorplan script sizes
+the band and the spine from the top's cells, so with the new top the die
+is 429.408 x 268.380 um (115,245 um2, 1.600:1), one 0.432 um step wider
+than release 1.0's, with a band of 24.30 um and a spine of 46.66 um.
 
 Build from a fresh clone
 ------------------------
