@@ -140,8 +140,11 @@ CI
 link to an empty folder and an empty HOME passed its 20 steps (``ci: 20
 passed, 0 failed``) in 28.9 minutes, while both banks' release runs ran
 beside it. The longest chain was the top's function checks with their
-mutants (1,730 s). Later commits add the extra bench of ``crs`` and a
-wheel case, which lengthen the function and unit steps.
+mutants (1,730 s). Once the release runs were done, ``.ci/run`` from a fresh
+clone of ``59e5985`` (with the extra bench of ``crs`` and the wheel's
+``stale_word_upper`` case) passed again, 20 of 20 in 22.2 minutes, the
+top's function checks taking 1,330 s. The commits after it change only the
+README, this record and the text of pending rows.
 
 Mutants
 -------
