@@ -100,7 +100,7 @@ stage_script = $(if $(filter $(2),$($(1)_OWN_STAGES)),flow/$(1)/$(2).tcl,$(or $(
 level_sdc = constraints/$($(1)_DESIGN)_$(2).sdc
 
 # $(call level_settings,LEVEL): the settings that every stage of the level reads
-level_settings = flow/config.tcl flow/$(1)/config.tcl
+level_settings = flow/config.tcl flow/$(1)/config.tcl flow/tracks.tcl
 
 # $(call flow_env,LEVEL)
 flow_env = FLOW_LEVEL=$(1) BUILD_DIR=$($(1)_BUILD) NETLIST=$($(1)_BUILD)/synth/$($(1)_DESIGN).v \

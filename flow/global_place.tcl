@@ -13,6 +13,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# PLACEMENT REGIONS
+# A level's regions steer global placement only. The legalizer would keep
+# every other cell out of them, so they go here, and legalizing and repair
+# keep the cells near their places.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # OUTPUT
 file mkdir $build_dir/global_place
 write_db $build_dir/global_place/$design.odb

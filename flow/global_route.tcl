@@ -48,6 +48,27 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt
 check_placement
 
+# SECOND REPAIR
+# Rerouting the repaired nets round the crowded band lengthens some of the
+# long ones again: at the top's first global route in the locked die the
+# worst slack went from -29 ps after the repair to -164 ps after the
+# reroute. A second round repairs setup on the new routes, and the
+# electrical limits and hold behind it.
+estimate_parasitics -global_routing
+if {[sta::worst_slack -max] < 0} {
+  global_route -start_incremental
+  reserve_find_first
+  repair_timing -setup -setup_margin $setup_margin
+  release_find_first
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set before [instance_names]
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  incr hold_cells [write_hold_cell_report $before $reports/hold_cells_second.rpt $hold_margin]
+  detailed_placement
+  global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt
+  check_placement
+}
+
 # REPORTS
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 # Every port that meets logic gets a buffer of its own beside its pin, so
 # that the block's edge is the same cell whatever synthesis put behind it.
-# Ports that reach only registers, or a buffer already, are left, and such a
+# A RAM counts as logic: the bank's link RAM drives its read data ports
+# straight. Ports that reach only registers, or a buffer already, are left, and such a
 # buffer is kept. The buffers are dont_touch, since setup repair otherwise
 # takes some out again (md_valid then met clock gate enables directly).
 set port_buffer_cell BUFx2_ASAP7_75t_R
@@ -31,7 +32,7 @@ foreach bterm [$block getBTerms] {
     set master [$inst getMaster]
     if {[regexp {^BUF} [$master getName]]} {
       lappend buffers [$inst getName]
-    } elseif {!([$master isSequential] && ![string match ICG* [$master getName]])} {
+    } elseif {[$master isBlock] || !([$master isSequential] && ![string match ICG* [$master getName]])} {
       set logic 1
     }
   }

@@ -58,12 +58,16 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set slacks_before [slack_metrics]
 
 # EDIT HELPERS
-# A spare of the master is taken first where one is left. The cells on the
-# walker's path to the record read are SLVT, since the compare follows the
-# selection of the handle late in the cycle.
+# Every gate starts as a new cell. Once the new cells have a place, each
+# takes the nearest unused spare of its master instead, if one stands
+# within spare_reach; the cells on the walker's path to the record read
+# are SLVT, since the compare follows the selection of the handle late in
+# the cycle, and the bank's spares are of those masters.
+set spare_reach 12.0
+set spare_slack 80.0
 set spare_pool {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [$inst getName] ne "spare_tie"} {
+  if {[string match spare_* [$inst getName]] && ![string match spare_tie* [$inst getName]]} {
     dict lappend spare_pool [[$inst getMaster] getName] $inst
   }
 }
@@ -82,38 +86,89 @@ proc net_of {name} {
 
 # gate MASTER VT {PIN NET ...} OUTPUT_PIN: the output net is new
 proc gate {master vt inputs output_pin} {
-  global block db spare_pool new_cells spares_used touched_nets eco_index
+  global block db new_cells touched_nets eco_index
   set cell ${master}_ASAP7_75t_$vt
   set output [odb::dbNet_create $block cancel_wins_net_$eco_index]
-  if {[dict exists $spare_pool $cell] && [llength [dict get $spare_pool $cell]] > 0} {
-    set inst [lindex [dict get $spare_pool $cell] 0]
-    dict set spare_pool $cell [lrange [dict get $spare_pool $cell] 1 end]
-    # The spare's inputs leave the tie net, which is dont_touch outside the edit.
-    $inst setDoNotTouch 0
+  set inst [odb::dbInst_create $block [$db findMaster $cell] cancel_wins_$eco_index]
+  lappend new_cells $inst
+  incr eco_index
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+    dict set touched_nets [$net getName] $net
+  }
+  [$inst findITerm $output_pin] connect $output
+  dict set touched_nets [$output getName] $output
+  return $output
+}
+
+# A placed new cell hands its pins to the nearest spare of its master,
+# unless its output has less than spare_slack ps of setup slack with wires
+# estimated from the places: a spare keeps its size and place, and only a
+# new cell can be sized by the repair that follows. The spare's inputs
+# leave the tie net, whose wire is routed again.
+proc use_spares {} {
+  global block new_cells spare_pool spares_used touched_nets spare_reach spare_slack spares_declined
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$spare_reach * $dbu}]
+  estimate_parasitics -placement
+  set kept {}
+  set spares_declined 0
+  foreach inst $new_cells {
+    set cell [[$inst getMaster] getName]
+    set slack ""
     foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      }
+    }
+    if {$slack eq "" || $slack < $spare_slack} {
+      lappend kept $inst
+      incr spares_declined
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance $reach
+    if {[dict exists $spare_pool $cell]} {
+      foreach spare [dict get $spare_pool $cell] {
+        lassign [$spare getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance <= $best_distance} {
+          set best $spare
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend kept $inst
+      continue
+    }
+    set pool [dict get $spare_pool $cell]
+    dict set spare_pool $cell [lsearch -all -inline -not -exact $pool $best]
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
         $iterm disconnect
         $net setDoNotTouch $held
+        dict set touched_nets [$net getName] $net
       }
     }
-    lappend spares_used $inst
-  } else {
-    set inst [odb::dbInst_create $block [$db findMaster $cell] cancel_wins_$eco_index]
-    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$best findITerm $pin] connect $net
+    }
+    odb::dbInst_destroy $inst
+    lappend spares_used $best
   }
-  incr eco_index
-  set nets {}
-  foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
-    lappend nets $net
-    dict set touched_nets [$net getName] $net
-  }
-  [$inst findITerm $output_pin] connect $output
-  dict set touched_nets [$output getName] $output
-  return $output
+  set new_cells $kept
 }
 
 # A new cell starts at the centre of the cells that drive its inputs and
@@ -278,8 +333,7 @@ for {set i 0} {$i < 8} {incr i} {
 }
 
 # A cancel waits at the head: the queue holds a request whose opcode is not
-# the add's 01. The spares stand by the head RAM's readers, too far from the
-# queue for these paths, so every gate here is new.
+# the add's 01.
 set opcode_0 [head_bit 126]
 set opcode_1 [head_bit 127]
 lassign [anchor request_valid 1] request_valid true_valid
@@ -364,13 +418,22 @@ foreach entry [dict get $eco_anchors completion_idle] {
   move_loads $idle $idle_new
 }
 place_new_cells
-puts "Cancel wins: [llength $new_cells] new cells, [llength $spares_used] spares used"
+use_spares
+puts "Cancel wins: [llength $new_cells] new cells ($spares_declined under $spare_slack ps), [llength $spares_used] spares used"
 
 # REPAIR
 # The compare follows the handle's selection, and its new loads slow the
 # gates that select it. Setup repair may resize the new cells and add
 # buffers, but every cell of the start is dont_touch for it, so that none
-# changes or moves.
+# changes, and locked, so that the legalizing inside repair moves none of
+# them either. They are placed again after the new cells are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 set fenced {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -398,15 +461,7 @@ foreach inst [$block getInsts] {
 puts "Cancel wins after repair: [llength $new_cells] new cells"
 
 # PLACEMENT OF THE NEW CELLS
-# Every cell that was there before is locked while the new ones are
-# legalized, and placed again afterwards.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+# The new ones are legalized with every cell of the start still locked.
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -414,7 +469,12 @@ foreach inst $held {
 check_placement
 
 # ROUTING OF THE TOUCHED NETS
+# By name, since repair may have removed a net that the edit touched.
 dict for {name net} $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -463,13 +523,37 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 -sce
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 set changed_paths {}
-foreach net [dict values $touched_nets] {
-  if {[$net getName] ne "" && [$block findNet [$net getName]] ne "NULL"} {
-    lappend changed_paths [$net getName]
+foreach name [dict keys $touched_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend changed_paths $name
   }
 }
 report_checks -through [get_nets [lsort -unique $changed_paths]] -path_delay max -digits 1 \
   -scenes func_slow -group_path_count 5 > $reports/changed_paths.rpt
+
+# FIND-FIRST PATH
+# Each step of the level's find-first path, as the base's last stage
+# reports it, and the worst path through the change. The plan keeps 60 ps
+# on each step after the change.
+set find_first [open $reports/find_first.rpt w]
+set find_first_worst ""
+dict for {step patterns} $find_first_steps {
+  set paths [find_timing_paths {*}[path_cells $patterns] -path_delay max -scenes func_slow -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "find-first path: no path for the step $step"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts $find_first [format "%-13s worst setup slack %7.1f ps" $step $slack]
+  puts [format "Find-first path after the change, %s: %.1f ps" $step $slack]
+  if {$find_first_worst eq "" || $slack < $find_first_worst} {
+    set find_first_worst $slack
+  }
+}
+set paths [find_timing_paths -through [get_nets [lsort -unique $changed_paths]] -path_delay max -scenes func_slow -sort_by_slack]
+set changed_worst [get_property [lindex $paths 0] slack]
+puts $find_first [format "%-13s worst setup slack %7.1f ps" through_change $changed_worst]
+puts [format "Worst path through the change: %.1f ps" $changed_worst]
+close $find_first
 
 # RECORD
 # Cells added, removed, resized and moved against 1% of the instances, and
@@ -477,6 +561,7 @@ report_checks -through [get_nets [lsort -unique $changed_paths]] -path_delay max
 set added 0
 set resized 0
 set moved 0
+set moved_names {}
 set end_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -494,6 +579,7 @@ foreach inst [$block getInsts] {
   }
   if {$location ne [$inst getLocation]} {
     incr moved
+    lappend moved_names "$name [[$inst getMaster] getName] from $location to [$inst getLocation]"
   }
 }
 set removed 0
@@ -527,13 +613,18 @@ foreach inst $new_cells {
 }
 set record [open $reports/record.txt w]
 puts $record "instances at the start (fill aside): $instances, 1% is $limit"
-puts $record "cells added: $added ([llength $new_cells] new, [llength $spares_used] spares rewired)"
+puts $record "cells added: $added new, and [llength $spares_used] spares rewired"
 puts $record "cells removed: $removed"
 puts $record "cells resized: $resized"
 puts $record "cells moved: $moved (limit $limit)"
+foreach line $moved_names {
+  puts $record "  moved $line"
+}
 puts $record "clock nets changed (cells, places or pins): $clock_changes of [dict size $start_clocks]"
 puts $record "RAMs moved: $ram_changes of [dict size $start_rams]"
 puts $record "new flops: $new_flops (none joins a clock leaf or a scan chain)"
+puts $record [format "find-first path, worst step: %.1f ps of setup slack (at least 60); worst path through the change: %.1f ps" \
+  $find_first_worst $changed_worst]
 puts $record "router violations: $violations, antenna violations: $antennas"
 foreach inst [concat $new_cells $spares_used] {
   puts $record "  [$inst getName] [[$inst getMaster] getName]"
@@ -543,7 +634,7 @@ puts "ECO record: $added added, $removed removed, $resized resized, $moved moved
   $clock_changes clock nets changed, $ram_changes RAMs moved"
 write_metrics $build_dir/eco/metrics.txt [dict merge $slacks [layout_metrics] [dict create \
   router_drc $violations antenna_violations $antennas unrouted_nets [unrouted_nets] \
-  eco_cells_added $added eco_cells_removed $removed eco_cells_resized $resized eco_cells_moved $moved \
+  eco_cells_added $added eco_spares_rewired [llength $spares_used] eco_find_first_slack_ps $find_first_worst eco_changed_slack_ps $changed_worst eco_cells_removed $removed eco_cells_resized $resized eco_cells_moved $moved \
   eco_clock_nets_changed $clock_changes eco_rams_moved $ram_changes]]
 if {$moved > $limit || $clock_changes > 0 || $ram_changes > 0 || $removed > 0} {
   error "the ECO moved more than 1% of the cells, changed the clock tree or moved a RAM"

@@ -75,19 +75,21 @@ lassign [macro_size $link] link_width link_height
 # RAM PLACES
 # The record RAM stands in the south-west corner with its pins east (MY),
 # and faces the head RAM in the south-east corner, pins west (R0), across
-# the logic. The link RAM stands on the head RAM, on the side toward the
-# north edge and the centre band, its pins west as well. The north strip
-# above the RAMs holds the port registers next to the pins.
+# the logic. The link RAM stands on the head RAM against the east edge,
+# which faces the spine, with its pins east (MY): the top alone uses it,
+# and its unregistered read data leaves the bank over link_gap. The north
+# strip above the RAMs holds the port registers next to the band pins.
 proc ram_places {x0 y0 x1 y1} {
   upvar head head record record link link head_width head_width head_height head_height \
-    record_width record_width link_width link_width back_gap back_gap edge_clearance clearance
+    record_width record_width link_width link_width back_gap back_gap edge_clearance clearance \
+    link_gap link_gap
   set x0 [expr {$x0 + $clearance}]
   set y0 [expr {$y0 + $clearance}]
   set x1 [expr {$x1 - $clearance}]
   return [list \
     [list $record $x0 $y0 MY] \
     [list $head [expr {$x1 - $head_width}] $y0 R0] \
-    [list $link [expr {$x1 - $link_width}] [expr {$y0 + $head_height + $back_gap}] R0]]
+    [list $link [expr {$x1 - $link_gap - $link_width}] [expr {$y0 + $head_height + $back_gap}] MY]]
 }
 
 # HALO AREA
@@ -166,7 +168,8 @@ set core_height [expr {$die_height - 2 * $m}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] \
   -site $site_name
-source $tracks_script
+source flow/tracks.tcl
+mirror_tracks 0.0 0.0
 
 # RAM PLACEMENT
 set core [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]

@@ -73,7 +73,23 @@ foreach bterm [$block getBTerms] {
 if {[llength $crowded] > 0} {
   error "signal pins too close to a supply strap: [lrange $crowded 0 9]"
 }
-puts "Supply straps: [llength $straps] on $strap_layer, [format %.1f $strap_pitch] um apart in each net"
+puts "Supply straps: [llength $straps] on $strap_layer, [format %.3f $strap_pitch] um apart in each net"
+
+# STRAPS ON TRACKS
+# Each strap's centre stands on a track of its layer, which mirrors onto a
+# track of the top in every orientation of the bank.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $strap_layer]]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+set off_track {}
+foreach strap $straps {
+  lassign $strap x0 x1
+  if {($x0 + $x1) % 2 != 0 || (($x0 + $x1) / 2 - $track_origin) % $track_step != 0} {
+    lappend off_track [format %.3f [expr {($x0 + $x1) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  }
+}
+if {[llength $off_track] > 0} {
+  error "[llength $off_track] supply straps off the $strap_layer tracks, at x = [lrange $off_track 0 5] um"
+}
 
 # OUTPUT
 file mkdir $build_dir/pdn

@@ -28,11 +28,12 @@ set macro_lefs [list $platform_dir/lef/fakeram7_256x32.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram7_256x32.lib]
 
 # FLOORPLAN
-# The outline is set from every level's scan-inserted cell area: the top's
-# own netlist and eight banks of the bank's synthesized netlist, over the
-# area that the 28 RAMs and their halos leave free. The bank's RAM halos
-# are the plan's estimate from the four-bank floorplan; the top's are
-# measured.
+# The outline is the specification's, fixed at RTL freeze: every level's
+# scan-inserted cell area over 58%, with the 28 RAMs and their halos, at
+# 1.6:1. The floorplan prints the utilization by the same definition: the
+# top's own netlist and eight banks of the bank's synthesized netlist over
+# the area that the RAMs and halos leave free. The bank's RAM halos are the
+# plan's estimate; the top's are measured.
 set bank_netlist build/crs_bank/synth/crs_bank.v
 if {[info exists ::env(BANK_NETLIST)]} {
   set bank_netlist $::env(BANK_NETLIST)
@@ -40,23 +41,26 @@ if {[info exists ::env(BANK_NETLIST)]} {
 set bank_count 8
 set bank_ram_halo 390.0              ;# um2 a RAM, each edge once
 set target_utilization 0.58
-set aspect_ratio 1.6                 ;# width over height
+set die_width 397.872
+set die_height 248.4
 set core_margin 1.08                 ;# four rows between die and core
 set macro_halo 4.0                   ;# around the wheel level RAMs
-set bank_halo 1.0                    ;# rows stop this short of a bank
+set bank_halo 0.5                    ;# rows stop this short of a bank
 set tap_distance 25.0                ;# keeps every cell within 30 um of a tap
 
 # CROSS
-# The channels between the bank pairs are set first, from the repeater
-# count; band and spine take what the banks leave, and must keep these.
-# All 4,584 bank signal pins open onto the band, and at 12 um its M2 to M5
-# took up to 2.7 times their tracks at the first global route (23% of the
-# die over capacity), with M6 and M7 over the banks a third used. The band
-# is widened for that traffic, as the plan allows.
-set repeater_channel 6.0
-set band_least 24.0
-set spine_least 26.0
-set slot_ram_gap 1.0                 ;# between the stacked wheel level RAMs
+# The banks take what the cut count leaves: band, spine and channels are
+# set first. With the spine channel on the banks' side edges, the band
+# carries the broadcasts and the two row merges, and the spine the eight
+# spine channels, the crossbar and the wheel engines.
+set spine_pin_patterns {link_* wheel_req* wheel_cpl*}
+# The channels carry the outer banks' spine wires up to M6 and little
+# else (4% of their tracks by the cut count), while the first global route
+# at 3.024 um crowded the spine where the banks' spine pins meet it, so
+# they give the spine 3.456 um (30.24 um).
+set repeater_channel 1.296
+set band_least 21.6
+set spine_least 26.5
 
 # PINS
 set horizontal_pin_layers {M4 M6}

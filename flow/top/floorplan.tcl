@@ -133,52 +133,53 @@ proc snap {value step} {
 
 # CROSS
 # Banks 0 to 3 stand along the south edge and 4 to 7 along the north edge,
-# west to east, the north row mirrored about the x axis so that every bank
-# faces the band with its pins. A repeater channel parts banks 0 and 1, 2
-# and 3, 4 and 5, 6 and 7; the spine parts 1 and 2, 5 and 6. Each bank's
-# x is a multiple of this step, which holds its M3 and M5 pins on the
-# top's tracks and the cut rows on sites.
+# west to east. Each bank's spine channel leaves by its east edge and its
+# other pins by its north edge, so banks 0 and 1 stand R0, 2 and 3 MY, 4
+# and 5 MX and 6 and 7 R180: every band edge faces the band and every
+# spine edge the spine. A repeater channel parts banks 0 and 1, 2 and 3,
+# 4 and 5, 6 and 7; the spine parts 1 and 2, 5 and 6. The rows are flush
+# with the core's south and north edges, and each bank's origin lies on
+# bank_step x bank_row_step from the core origin, as do the mirrored M4
+# and M5 tracks, so that every pin of every copy lands on a track.
 set bank_step 0.432
+set bank_row_step 2.16
 proc cross {x0 y0 width height} {
-  upvar bank_width bw bank_height bh repeater_channel channel bank_step step
-  set spine [expr {$width - 4 * $bw - 2 * $channel}]
-  set band [expr {$height - 2 * $bh}]
-  set xs [list 0.0 [expr {$bw + $channel}] [expr {2 * $bw + $channel + $spine}] \
-    [expr {3 * $bw + 2 * $channel + $spine}]]
+  upvar bank_width bw bank_height bh repeater_channel channel bank_step step bank_row_step row_step
+  set snap_up {{value step} {expr {ceil($value / $step - 1e-9) * $step}}}
+  set snap_down {{value step} {expr {floor($value / $step + 1e-9) * $step}}}
+  set west [list 0.0 [apply $snap_up [expr {$bw + $channel}] $step]]
+  set east_edge [apply $snap_down [expr {$width - $bw}] $step]
+  set east [list [apply $snap_down [expr {$east_edge - $channel - $bw}] $step] $east_edge]
+  set xs [concat $west $east]
+  set north [apply $snap_down [expr {$height - $bh}] $row_step]
+  set orients {R0 R0 MY MY MX MX R180 R180}
   set places {}
   for {set bank 0} {$bank < 8} {incr bank} {
     set x [expr {$x0 + [lindex $xs [expr {$bank % 4}]]}]
-    set x [expr {$bank % 4 < 2 ? ceil($x / $step - 1e-9) * $step : floor($x / $step + 1e-9) * $step}]
-    if {$bank < 4} {
-      lappend places [list $bank $x $y0 R0]
-    } else {
-      lappend places [list $bank $x [expr {$y0 + $height - $bh}] MX]
-    }
+    set y [expr {$bank < 4 ? $y0 : $y0 + $north}]
+    lappend places [list $bank $x $y [lindex $orients $bank]]
   }
   set spine_x0 [expr {[lindex $places 1 1] + $bw}]
   set spine_x1 [lindex $places 2 1]
   set band_y0 [expr {$y0 + $bh}]
-  set band_y1 [expr {$y0 + $height - $bh}]
+  set band_y1 [expr {$y0 + $north}]
   return [list $places $spine_x0 $spine_x1 $band_y0 $band_y1]
 }
 
 # WHEEL LEVEL RAMS
-# Levels 0 and 1 stand in the spine below the band against its west side,
-# pins east (MY); levels 2 and 3 above the band against its east side, pins
-# west (R0), the turn of the first pair about the die centre. The RAM next
-# to the band keeps a halo's distance from it.
+# Two at each end of the spine, away from the band, so that the corners
+# where the band meets the spine keep every layer: levels 0 and 1 at the
+# south end, 2 and 3 at the north end, each pair with its pins facing the
+# gap between them (the west RAM MY, the east one R0), where their port
+# logic stands. Each keeps bank_halo from the banks and the core edge.
 proc slot_places {spine_x0 spine_x1 band_y0 band_y1} {
-  upvar slot_width sw slot_height sh slot_ram_gap gap macro_halo halo bank_halo edge
-  set places {}
-  set x [expr {$spine_x0 + $edge}]
-  set y [expr {$band_y0 - $halo - $sh}]
-  lappend places [list 0 $x $y MY]
-  lappend places [list 1 $x [expr {$y - $gap - $sh}] MY]
-  set x [expr {$spine_x1 - $edge - $sw}]
-  set y [expr {$band_y1 + $halo}]
-  lappend places [list 2 $x $y R0]
-  lappend places [list 3 $x [expr {$y + $sh + $gap}] R0]
-  return $places
+  upvar slot_width sw slot_height sh bank_halo edge core_y0 y0 core_y1 y1
+  set west [expr {$spine_x0 + $edge}]
+  set east [expr {$spine_x1 - $edge - $sw}]
+  set south [expr {$y0 + $edge}]
+  set north [expr {$y1 - $edge - $sh}]
+  return [list [list 0 $west $south MY] [list 1 $east $south R0] \
+    [list 2 $west $north MY] [list 3 $east $north R0]]
 }
 
 # HALO AREA
@@ -224,70 +225,37 @@ proc halo_area {places clip halo} {
 }
 
 # OUTLINE
-# Core = every level's scan-inserted cell area / target utilization + the
-# 28 RAMs + their halos; die 1.6:1 with core_margin on every side. The top
-# RAMs' halos are measured on the layout of each outline until it settles.
-# Where the bank abstract leaves less than the least spine or band, the
-# outline grows at 1.6:1 until it fits, and says so.
+# The outline is fixed: the specification's 58% at 1.6:1, derived at RTL
+# freeze from every level's scan-inserted cell area over the area that
+# the 28 RAMs and their halos leave free. The floorplan prints the
+# utilization that the layout gives, by the same definition.
 set all_scan_area [expr {$top_scan_area + $bank_count * $bank_scan_area}]
 set ram_area [expr {$bank_count * $bank_ram_area + $slot_area}]
 set bank_halo_total [expr {$bank_count * $bank_ram_count * $bank_ram_halo}]
-set free_target [expr {$all_scan_area / $target_utilization}]
 set m $core_margin
-
-proc outline {core_target} {
-  upvar aspect_ratio a core_margin m row_height row bank_step step
-  set b [expr {-2.0 * $m * ($a + 1.0)}]
-  set c [expr {4.0 * $m * $m - $core_target}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-  return [list [snap [expr {$a * $die_height - 2 * $m}] $step] [snap [expr {$die_height - 2 * $m}] [expr {2 * $row}]]]
-}
-
-set slot_halo 0.0
-set grown 0.0
-for {set round 0} {$round < 200} {incr round} {
-  set core_target [expr {$free_target + $ram_area + $bank_halo_total + $slot_halo + $grown}]
-  lassign [outline $core_target] core_width core_height
-  lassign [cross $m $m $core_width $core_height] places spine_x0 spine_x1 band_y0 band_y1
-  set measured [halo_area [slot_places $spine_x0 $spine_x1 $band_y0 $band_y1] \
-    [list $spine_x0 $m $spine_x1 [expr {$m + $core_height}]] $macro_halo]
-  if {abs($measured - $slot_halo) >= 1.0} {
-    set slot_halo $measured
-    continue
-  }
-  if {$spine_x1 - $spine_x0 < $spine_least || $band_y1 - $band_y0 < $band_least} {
-    set grown [expr {$grown + 0.002 * $core_target}]
-    continue
-  }
-  break
-}
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
+set core_y0 $m
+set core_y1 [expr {$m + $core_height}]
+lassign [cross $m $m $core_width $core_height] places spine_x0 spine_x1 band_y0 band_y1
+set slot_halo [halo_area [slot_places $spine_x0 $spine_x1 $band_y0 $band_y1] \
+  [list $spine_x0 $m $spine_x1 [expr {$m + $core_height}]] $macro_halo]
 set spine [expr {$spine_x1 - $spine_x0}]
 set band [expr {$band_y1 - $band_y0}]
 if {$spine < $spine_least || $band < $band_least} {
-  error [format "the bank abstract (%.3f x %.3f um) leaves a spine of %.2f um and a band of %.2f um" \
-    $bank_width $bank_height $spine $band]
+  error [format "the bank abstract (%.3f x %.3f um) leaves a spine of %.2f um and a band of %.2f um, under %.2f and %.2f" \
+    $bank_width $bank_height $spine $band $spine_least $band_least]
 }
-
-# The plan's bank is what the area outline leaves after the channels, the
-# least spine and band, and the snapping of the banks onto bank_step.
-lassign [outline [expr {$free_target + $ram_area + $bank_halo_total + $slot_halo}]] area_width area_height
-set plan_bank_width [expr {floor(($area_width - $spine_least - 2 * $repeater_channel - 2 * $bank_step) / 4 / $bank_step) * $bank_step}]
-set plan_bank_height [expr {floor(($area_height - $band_least) / 2 / (2 * $row_height)) * 2 * $row_height}]
-puts [format "Plan: the area outline's core is %.3f x %.3f um and takes a bank of %.3f x %.3f um; the abstract is %.3f x %.3f um" \
-  $area_width $area_height $plan_bank_width $plan_bank_height $bank_width $bank_height]
-if {$grown > 0} {
-  puts [format "Outline grown for the banks, the least band and spine by %.0f um2 to a core of %.3f x %.3f um" $grown $core_width $core_height]
-}
-if {abs($bank_height / (2 * $row_height) - round($bank_height / (2 * $row_height))) > 1e-6} {
-  error "the bank height $bank_height um is no whole number of row pairs"
+if {abs($bank_height / $bank_row_step - round($bank_height / $bank_row_step)) > 1e-6
+    || abs($bank_width / $bank_step - round($bank_width / $bank_step)) > 1e-6} {
+  error "the bank abstract $bank_width x $bank_height um is off the $bank_step x $bank_row_step um grid"
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] \
   -site $site_name
-source $tracks_script
+source flow/tracks.tcl
+mirror_tracks $m $m
 
 # MACRO PLACEMENT
 # The wheel level RAMs go first, and the rows are cut a full halo around
@@ -317,6 +285,43 @@ foreach inst [concat [dict values $banks] [dict values $slot]] {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
+# REPEATER CHANNELS
+# The outer banks' spine channels face the repeater channels, and global
+# placement drew the crossbar's and the wheel's logic for those banks into
+# them, up to 100 um from the spine. Soft blockages keep global placement
+# out of the channels; legalizing and repair may still put repeaters there.
+set core_x0 $m
+set core_x1 [expr {$m + $core_width}]
+foreach {west east} {0 1 2 3 4 5 6 7} {
+  set x0 [expr {[lindex $places $west 1] + $bank_width}]
+  set x1 [lindex $places $east 1]
+  set y0 [lindex $places $west 2]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($y0 + $bank_height) * $dbu)}]]
+  $blockage setSoft
+}
+
+# PLACEMENT REGIONS
+# The ack merge's output registers stand at the band's east end, by the
+# ack pins; they took the ingress's side when left free. A region steers
+# global placement only and goes after it.
+set ack_region [odb::dbRegion_create $block ack_output]
+$ack_region setRegionType INCLUSIVE
+odb::dbBox_create $ack_region [expr {round([lindex $places 3 1] * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
+set ack_group [odb::dbGroup_create $ack_region ack_output]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_ack_merge.u_output.*} [string map {\\ {}} [$inst getName]]]} {
+    $ack_group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no register of the ack merge's output"
+}
+puts "Region ack_output: $count cells"
+
 # UTILIZATION
 set core_area [expr {$core_width * $core_height}]
 set bank_area [expr {$bank_width * $bank_height}]
@@ -333,8 +338,9 @@ puts [format "  all levels: %.1f + %d x %.1f = %.1f um2 of scan-inserted cells" 
   $top_scan_area $bank_count $bank_scan_area $all_scan_area]
 puts [format "  RAMs: %.1f um2; halos: bank %d x %d x %.0f = %.1f um2, top measured %.1f um2" \
   $ram_area $bank_count $bank_ram_count $bank_ram_halo $bank_halo_total $slot_halo]
-puts [format "  core target: %.1f / %.2f + %.1f + %.1f + %.1f = %.1f um2, grown by %.1f um2 for the banks, band and spine" \
-  $all_scan_area $target_utilization $ram_area $bank_halo_total $slot_halo [expr {$core_target - $grown}] $grown]
+puts [format "  outline for %.0f%%: %.1f / %.2f + %.1f + %.1f + %.1f = %.1f um2 of core" [expr {100 * $target_utilization}] \
+  $all_scan_area $target_utilization $ram_area $bank_halo_total $slot_halo \
+  [expr {$all_scan_area / $target_utilization + $ram_area + $bank_halo_total + $slot_halo}]]
 puts [format "  die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um = %.1f um2" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_area]
 puts [format "  all levels: free %.1f um2, utilization %.2f%%" $all_free [expr {100.0 * $all_scan_area / $all_free}]]

@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set mirrored [expr {[$inst getOrient] eq "MX"}]
+  set mirrored [expr {[$inst getOrient] in {MX R180}}]
   set feeds {}
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
