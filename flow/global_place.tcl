@@ -11,7 +11,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# A level may cap the density up to which routability-driven placement
+# lets cells crowd (place_max_density).
+set density_options [list -density $place_density]
+if {[info exists place_max_density]} {
+  lappend density_options -routability_max_density $place_max_density
+}
+global_placement -timing_driven -routability_driven {*}$density_options
 
 # PLACEMENT REGIONS
 # A level's regions steer global placement only. The legalizer would keep

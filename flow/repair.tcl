@@ -10,6 +10,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
+# SCAN ENABLE TREE
+# The stitch builds the tree by location and keeps it out of placement's
+# hands. A level that sets repair_scan_enable hands its nets to repair from
+# here on, so that each keeps the slew margin as the loads move: at release
+# 1.2's top, sign-off read 0.3206 ns at a second-level buffer's input
+# against the 0.32 ns limit, where the tree had been left alone.
+if {[info exists repair_scan_enable] && $repair_scan_enable} {
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_enable_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  if {$freed == 0} {
+    error "repair_scan_enable is set, but the level has no scan enable buffer"
+  }
+  puts "Scan enable tree handed to repair: $freed buffers"
+}
+
 # PORT BUFFERS
 # Every port that meets logic gets a buffer of its own beside its pin, so
 # that the block's edge is the same cell whatever synthesis put behind it.

@@ -90,17 +90,42 @@ proc find_first_clock_pins {} {
     -filter "is_clock == 1"]
 }
 
+# A level that holds hardened blocks may also name their instances
+# (block_capture_cells) and a setup uncertainty for their clock pins
+# (block_capture_uncertainty, in place of the clock's own). A block's timing
+# view carries each input's path inside the block as one setup arc, which
+# the level's cell derates do not reach, while flat timing derates the
+# block's cells and its clock tree as well.
+proc block_capture_clock_pins {} {
+  if {![info exists ::block_capture_cells] || [llength $::block_capture_cells] == 0} {
+    return {}
+  }
+  set pins [get_pins -of_objects [get_cells $::block_capture_cells] -filter "is_clock == 1"]
+  if {[llength $pins] == 0} {
+    error "no clock pin on the cells $::block_capture_cells"
+  }
+  return $pins
+}
+
 proc reserve_find_first {} {
   set ::find_first_pins [find_first_clock_pins]
   if {[llength $::find_first_pins] > 0} {
     set_clock_uncertainty -setup $::find_first_uncertainty $::find_first_pins
     puts "Find-first reserve: [llength $::find_first_pins] capture clock pins at $::find_first_uncertainty ps"
   }
+  set ::block_capture_pins [block_capture_clock_pins]
+  if {[llength $::block_capture_pins] > 0} {
+    set_clock_uncertainty -setup $::block_capture_uncertainty $::block_capture_pins
+    puts "Block capture reserve: [llength $::block_capture_pins] block clock pins at $::block_capture_uncertainty ps"
+  }
 }
 
 proc release_find_first {} {
   if {[llength $::find_first_pins] > 0} {
     unset_clock_uncertainty -setup $::find_first_pins
+  }
+  if {[llength $::block_capture_pins] > 0} {
+    unset_clock_uncertainty -setup $::block_capture_pins
   }
 }
 

@@ -108,7 +108,13 @@ set scan_max_length 1800
 set register_domain_pattern {^(u_reg_front|u_reg_reset)[./]}
 
 # PLACEMENT
+# At the locked die attempt 2 let routability-driven placement raise its
+# target to 0.91: the spine's two halves reached 90 to 100% of their area
+# after repair, and the 37 router violations left stood in one 8 um patch of
+# the south half, while the band east of x = 306 um held no cell. The cap
+# spreads the spine's logic into the band.
 set place_density 0.66
+set place_max_density 0.74
 
 # SCAN ENABLE TREE
 # Loads a buffer at the top, where groups spread further than in the bank.
@@ -118,6 +124,18 @@ set scan_enable_fanout 12
 # Sign-off read one release path from a bank 1.4 ps short where the flow
 # read 1.5 ps to spare (run 017), so setup repair keeps 10 ps in hand.
 set setup_margin 10
+
+# Paths into a bank are captured inside it behind up to six hold buffers and
+# the bank's clock tree, none of which the bank's timing view derates: flat
+# timing of release 1.2 missed by 9.7 ps on such paths (engine 0 to bank
+# 0's link write data), which the top on the views passed. Setup repair
+# gives the banks' clock pins 50 ps of uncertainty in place of the clock's
+# 30 ps.
+set block_capture_cells {g_bank*.u_bank}
+set block_capture_uncertainty 50
+
+# The scan enable tree is repaired with the other nets after the tree.
+set repair_scan_enable 1
 
 # LAYOUT TOOL
 # Settings that only the layout tool knows, read once by the floorplan.
