@@ -92,23 +92,29 @@ if {[llength $rows] == 0} {
 } else {
   set row_pair [expr {2 * [microns [[[lindex $rows 0] getSite] getHeight]]}]
 }
+# The bank's spine channel stands on its east edge, every other signal pin
+# on its north edge, which faces the band.
+set spine_pin_target {link_* wheel_req* wheel_cpl*}
+set band_layer_target M5
+set spine_layer_target M4
 if {$level eq "bank"} {
-  set utilization_target 60.0
+  set utilization_target 65.0
   set utilization_tolerance 3.0
   set halo_target {4.0 2.0}
   set orientations {R0 MY}
   set block_orientations {}
   set chain_length 1800
   set signal_layer_range {M1 M5}
-  set pin_sides {top *}
-  set side_layers {top {M3 M5}}
+  set pin_sides [list right $spine_pin_target top *]
+  set side_layers [list top $band_layer_target right $spine_layer_target]
 } else {
   set outline_ratio 1.6
+  set die_area_limit 98900.0
   set utilization_target 58.0
   set utilization_tolerance 0.5
   set halo_target {4.0 4.0}
   set orientations {R0 MY}
-  set block_orientations {R0 MX}
+  set block_orientations {R0 MY MX R180}
   set chain_length 1800
   set signal_layer_range {M1 M7}
   set pin_sides {
@@ -132,6 +138,9 @@ if {$level eq "bank"} {
   if {abs(100.0 * $target_utilization - $utilization_target) > 1e-6} {
     fail "setting: utilization [expr {100.0 * $target_utilization}]%, target $utilization_target%"
   }
+  if {abs($width_step - $bank_width_step) > 1e-6 || abs($height_step - $bank_height_step) > 1e-6} {
+    fail "setting: outline steps $width_step x $height_step um, not $bank_width_step x $bank_height_step um"
+  }
   if {$macro_halo < [lindex $halo_target 0] || $macro_halo_y < [lindex $halo_target 1]} {
     fail "setting: macro halo $macro_halo x $macro_halo_y um, target [join $halo_target { x }] um"
   }
@@ -142,12 +151,20 @@ if {$level eq "bank"} {
   if {$top_level > [[$tech findLayer [lindex $signal_layer_range 1]] getRoutingLevel]} {
     fail "setting: routing up to $top_routing_layer, above [lindex $signal_layer_range 1]"
   }
-  if {[lsort $pin_layers] ne [dict get $side_layers top]} {
-    fail "setting: pin layers $pin_layers"
+  if {$band_pin_layer ne [dict get $side_layers top] || $spine_pin_layer ne [dict get $side_layers right]} {
+    fail "setting: band pins on $band_pin_layer and spine pins on $spine_pin_layer, not [dict get $side_layers top] and [dict get $side_layers right]"
+  }
+  if {[lsort $spine_pins] ne [lsort $spine_pin_target]} {
+    fail "setting: spine pins $spine_pins, not $spine_pin_target"
   }
 } else {
-  if {abs($aspect_ratio - $outline_ratio) > 1e-6} {
-    fail "setting: aspect ratio $aspect_ratio, target $outline_ratio"
+  set ratio [expr {$die_width / $die_height}]
+  if {abs($ratio - $outline_ratio) > 0.005 * $outline_ratio} {
+    fail [format "setting: die %.3f x %.3f um, %.4f:1, target %.1f:1" $die_width $die_height $ratio $outline_ratio]
+  }
+  if {$die_width * $die_height > $die_area_limit} {
+    fail [format "setting: die %.3f x %.3f um, %.1f um2, over %.0f um2" $die_width $die_height \
+      [expr {$die_width * $die_height}] $die_area_limit]
   }
   if {abs(100.0 * $target_utilization - $utilization_target) > 1e-6} {
     fail "setting: utilization [expr {100.0 * $target_utilization}]%, target $utilization_target%"
@@ -161,6 +178,9 @@ if {$level eq "bank"} {
   if {[lsort $horizontal_pin_layers] ne [dict get $side_layers left]
       || [lsort $vertical_pin_layers] ne [dict get $side_layers top]} {
     fail "setting: pin layers $horizontal_pin_layers and $vertical_pin_layers"
+  }
+  if {[lsort $spine_pin_patterns] ne [lsort $spine_pin_target]} {
+    fail "setting: bank spine pins $spine_pin_patterns, not $spine_pin_target"
   }
 }
 if {$scan_max_length > $chain_length} {
@@ -178,23 +198,31 @@ foreach range [list $signal_layers $clock_layers] {
 }
 
 # OUTLINE
-# The top's is 1.6:1. The bank's comes from the top, and its height is a
-# whole number of row pairs, so that a copy mirrored about the x axis keeps
-# the rows' supply order.
+# Both levels' outlines are the flow's die settings. The top's is held to
+# 1.6:1 and the die area limit. The bank's comes from the top's tiling, and
+# its height is a whole number of row pairs, so that a copy mirrored about
+# the x axis keeps the rows' supply order.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [microns [$die dx]]
-set die_height [microns [$die dy]]
-set ratio [expr {$die_width / $die_height}]
-puts [format "outline: %.3f x %.3f um, %.4f:1" $die_width $die_height $ratio]
+set outline_width [microns [$die dx]]
+set outline_height [microns [$die dy]]
+set outline_area [expr {$outline_width * $outline_height}]
+set ratio [expr {$outline_width / $outline_height}]
+puts [format "outline: %.3f x %.3f um, %.1f um2, %.4f:1" $outline_width $outline_height $outline_area $ratio]
+if {abs($outline_width - $die_width) > 1e-6 || abs($outline_height - $die_height) > 1e-6} {
+  fail [format "outline %.3f x %.3f um, where the flow sets %.3f x %.3f um" $outline_width $outline_height $die_width $die_height]
+}
 if {$level eq "top"} {
   if {abs($ratio - $outline_ratio) > 0.005 * $outline_ratio} {
     fail [format "outline ratio %.4f, target %.1f" $ratio $outline_ratio]
   }
+  if {$outline_area > $die_area_limit} {
+    fail [format "outline area %.1f um2, over %.0f um2" $outline_area $die_area_limit]
+  }
 } else {
-  set pairs [expr {$die_height / $row_pair}]
+  set pairs [expr {$outline_height / $row_pair}]
   if {abs($pairs - round($pairs)) > 1e-6} {
-    fail [format "outline height %.3f um is not a whole number of %.3f um row pairs" $die_height $row_pair]
+    fail [format "outline height %.3f um is not a whole number of %.3f um row pairs" $outline_height $row_pair]
   }
   foreach {axis size step} [list width [$die dx] $bank_width_step height [$die dy] $bank_height_step] {
     set excess [expr {$size % [dbu_of $step]}]
@@ -247,6 +275,92 @@ if {$level eq "top"} {
     fail "the top places [llength $banks] banks ([join $names {, }]), not [join $expected {, }]"
   }
   puts "banks: [llength $banks]"
+}
+
+# BANK EDGES
+# Each copy's band edge (the bank's north edge) must face the band between
+# the rows, and its spine edge (east) the spine at the core's centre, as its
+# orientation turns them. Banks 0 to 3 form the south row and 4 to 7 the
+# north row, west to east.
+if {$level eq "top"} {
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  set places {}
+  foreach inst $banks {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp $bank_instance_pattern $name -> index]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set band_edge [expr {$orient in {MX R180} ? "south" : "north"}]
+    set spine_edge [expr {$orient in {MY R180} ? "west" : "east"}]
+    set band_side [expr {[$box yMin] + [$box yMax] < 2 * $centre_y ? "north" : "south"}]
+    set spine_side [expr {[$box xMin] + [$box xMax] < 2 * $centre_x ? "east" : "west"}]
+    if {$band_edge ne $band_side} {
+      fail "$name stands $orient, so its band pins face $band_edge, away from the band to its $band_side"
+    }
+    if {$spine_edge ne $spine_side} {
+      fail "$name stands $orient, so its spine pins face $spine_edge, away from the spine to its $spine_side"
+    }
+    set row [expr {$band_side eq "north" ? "south" : "north"}]
+    if {$row ne [expr {$index < 4 ? "south" : "north"}]} {
+      fail "$name stands in the $row row"
+    }
+    dict set places $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set in_order [expr {[dict size $places] == 8}]
+  foreach bank {0 1 2 4 5 6} {
+    set next [expr {$bank + 1}]
+    if {[dict exists $places $bank] && [dict exists $places $next]
+        && [lindex [dict get $places $bank] 2] > [lindex [dict get $places $next] 0]} {
+      fail "g_bank\[$bank\].u_bank does not stand west of g_bank\[$next\].u_bank"
+      set in_order 0
+    }
+  }
+  if {$in_order} {
+    set band [microns [expr {[lindex [dict get $places 4] 1] - [lindex [dict get $places 0] 3]}]]
+    set spine [microns [expr {[lindex [dict get $places 2] 0] - [lindex [dict get $places 1] 2]}]]
+    set channels {}
+    foreach {west east} {0 1 2 3 4 5 6 7} {
+      lappend channels [format %.3f [microns [expr {[lindex [dict get $places $east] 0] - [lindex [dict get $places $west] 2]}]]]
+    }
+    puts [format "cross: band %.3f um, spine %.3f um, repeater channels %s um" $band $spine [join [lsort -unique $channels] { and }]]
+  }
+}
+
+# The abstract must keep the bank's pin edges that the orientations assume.
+if {$level eq "top" && [llength $banks] > 0} {
+  set master [[lindex $banks 0] getMaster]
+  set off_edge {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set spine_pin 0
+    foreach pattern $spine_pin_target {
+      if {[string match $pattern [$mterm getName]]} {
+        set spine_pin 1
+      }
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        set layer_name [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+        if {$spine_pin} {
+          set ok [expr {[$shape xMax] == [$master getWidth] && $layer_name eq $spine_layer_target}]
+        } else {
+          set ok [expr {[$shape yMax] == [$master getHeight] && $layer_name eq $band_layer_target}]
+        }
+        if {!$ok} {
+          lappend off_edge [$mterm getName]
+        }
+      }
+    }
+  }
+  if {[llength $off_edge] > 0} {
+    fail "[llength [lsort -unique $off_edge]] pins of the bank abstract off their edge (band pins north on $band_layer_target, spine pins east on $spine_layer_target), such as [join [lrange [lsort -unique $off_edge] 0 2] {, }]"
+  }
 }
 
 # The RAM pins lie on M4 along a vertical edge, so each must sit on an M4
@@ -364,8 +478,10 @@ if {$intruders > 10} {
 # The specification's figure: scan-inserted cell area over the core less
 # the RAMs and their halos. At the top it counts every level, the banks'
 # cells, RAMs and halos once a copy, and the bank outlines are not
-# subtracted. Before placement it must be the target; once placed, repair
-# only adds to it.
+# subtracted. The bank's must be its target before placement; once placed,
+# repair only adds to it. The top's outline is fixed at RTL freeze, so cells
+# added after the freeze raise the block's figure, which is held at or
+# above the target at every stage.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set level_free [expr {$core_area - $macro_area - $halo_area}]
 puts [format "utilization of this level: %.1f / (%.1f - %.1f - %.1f) = %.2f%%" \
@@ -406,15 +522,17 @@ if {$level eq "bank"} {
   }
   set label "the block"
 }
-if {$placed == 0} {
+if {$placed == 0 && $level eq "bank"} {
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail_unless_pending floorplan_utilization_$level [format "utilization of %s %.2f%%, target %.1f%% within %.1f" $label $utilization $utilization_target $utilization_tolerance]
   }
 } elseif {$utilization < $utilization_target - $utilization_tolerance} {
-  fail_unless_pending floorplan_utilization_$level [format "utilization of %s %.2f%% under the %.1f%% target" $label $utilization $utilization_target]
+  fail_unless_pending floorplan_utilization_$level [format "utilization of %s %.2f%% under the %.1f%% target less %.1f" \
+    $label $utilization $utilization_target $utilization_tolerance]
 }
 
 # PINS
+# The first edge whose patterns match a port's name is its side.
 set pin_count 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -423,9 +541,15 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   regsub {\[[0-9]+\]$} $name {} base
   set side ""
-  dict for {edge ports} $pin_sides {
-    if {$ports eq "*" || [lsearch -exact $ports $base] >= 0} {
-      set side $edge
+  dict for {edge patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $base]} {
+        set side $edge
+        break
+      }
+    }
+    if {$side ne ""} {
+      break
     }
   }
   if {$side eq ""} {
@@ -468,13 +592,13 @@ puts "pins: $pin_count checked"
 # signal pin and supply strap stands on a track of its layer, where it is
 # and mirrored into the opposite edge: x and width - x on the x tracks of a
 # vertical layer, y and height - y on the y tracks of a horizontal one. At
-# the top every bank origin is a whole number of steps from the die's
-# lower-left corner, where the top's tracks start, and every bank pin,
-# mapped by its copy's orientation, lands on a top track of its layer.
-# The steps keep the sites, the row pairs and the M2 to M5 pitches, not the
-# track offsets, which only the pins show: a track a quarter pitch from the
-# edge mirrors onto a track only where the outline is half a pitch over a
-# whole number of pitches.
+# the top every bank origin is a whole number of steps from the core's
+# lower-left corner, from which the top's M4 and M5 tracks start half a
+# pitch in, and every bank pin, mapped by its copy's orientation (R0, MY,
+# MX or R180), lands on a top track of its layer. The steps keep the sites,
+# the row pairs and the M2 to M5 pitches, not the track offsets, which only
+# the pins show: a track a quarter pitch from the edge mirrors onto a track
+# only where the outline is half a pitch over a whole number of pitches.
 set track_lists [dict create]
 
 proc layer_tracks {layer} {
@@ -591,12 +715,12 @@ if {$level eq "bank"} {
     set name [string map {\\ {}} [$inst getName]]
     set orient [$inst getOrient]
     set box [$inst getBBox]
-    set origin_x [expr {[$box xMin] - [$die xMin]}]
-    set origin_y [expr {[$box yMin] - [$die yMin]}]
+    set origin_x [expr {[$box xMin] - [$core xMin]}]
+    set origin_y [expr {[$box yMin] - [$core yMin]}]
     foreach {axis value step} [list x $origin_x $bank_width_step y $origin_y $bank_height_step] {
       set excess [expr {$value % [dbu_of $step]}]
       if {$excess != 0} {
-        fail_unless_pending floorplan_bank_origin [format "%s origin %s %.3f um is %.3f um over a whole number of %.3f um from the die origin" \
+        fail_unless_pending floorplan_bank_origin [format "%s origin %s %.3f um is %.3f um over a whole number of %.3f um from the core origin" \
           $name $axis [microns $value] [microns $excess] $step]
       }
     }

@@ -67,7 +67,7 @@ FLOORPLAN = $(CHECKS)/floorplan
 floorplan_check = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) LAYOUT_DEF=$(2) $(3) \
 	$(CHECK_TIMEOUT) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|PENDING|outline|utilization|RAMs|banks|mirroring|check_floorplan)' $(FLOORPLAN)/$(1).log \
+	grep -E '^(FAIL|PENDING|outline|utilization|RAMs|banks|cross|mirroring|check_floorplan)' $(FLOORPLAN)/$(1).log \
 	  || tail -3 $(FLOORPLAN)/$(1).log; \
 	[ $$status -eq 0 ] || { echo "check-floorplan ($(1)): FAIL"; exit 1; }
 
