@@ -1137,10 +1137,10 @@ floorplan.
      - 3,620
      - about 33%
 
-The bank is held near 60%, close to the 58% at which the flat block was
-placed and routed (runs/016). The top is sparse by design. Its area is
-set by the band, the spine and the channels that the data flow needs, not by
-its cell count.
+The first floorplan held the bank near 60%, close to the 58% at which the flat
+block was placed and routed (runs/016). The locked die holds it at 65%
+(section Floorplan). The top is sparse by design. Its area is set by the band,
+the spine and the channels that the data flow needs, not by its cell count.
 
 Outline
 ~~~~~~~
@@ -1298,7 +1298,8 @@ every bank pin on a top track by three rules:
 - Every bank's lower-left corner lies a whole number of 0.432 um steps
   across and 2.16 um steps up from the core origin.
 
-The floorplan check keeps this mirroring grid rule. Release 1.0's bank keeps
+The locked-die flow keeps these rules with its banks in all four
+orientations, and the floorplan check holds them. Release 1.0's bank keeps
 the kit's tracks and its copies stand R0 or MX only, which keep each pin's
 x, so every placed bank signal pin lands on a top track. Its pins mirrored
 about the y axis, its M5 straps and its bank origins miss the rule, and the
@@ -1603,14 +1604,17 @@ Floorplan
 ---------
 
 The data flow sets the floorplan of both levels. Requests and prices enter on
-the west edge and are broadcast to the banks, the banks stand in two rows,
-the crossbar and the wheel engines sit in the spine at the die centre, and
-releases and acks leave on the east edge. The figures are the plan's
-estimates. Release 1.0 is built with a bank of 92.016 x 120.960 um, a band
-of 24 um, a spine of 46.22 um and channels of 6 um, in a die of 428.976 x
-268.380 um (records 017 and 028). The floorplan scripts compute every
-position from the outline and find the banks and macros by instance name,
-so they follow the outline when it changes.
+the west edge and are broadcast to the banks, the banks stand in two rows, the
+crossbar and the wheel engines sit in the spine at the die centre, and
+releases and acks leave on the east edge. The tables give the floorplan of the
+locked die. The floorplan check (``make check-floorplan``) holds each level's
+placed layout and the flow's settings to them, and reports the widths of band,
+spine and channels, which the cut count may move. Release 1.0 is built with a
+bank of 92.016 x 120.960 um placed R0 and MX only, a band of 24 um, a spine of
+46.22 um and channels of 6 um, in a die of 428.976 x 268.380 um (records 017
+and 028). The floorplan scripts compute every position from the outline and
+find the banks and macros by instance name, so they follow the outline when it
+changes.
 
 Top
 ~~~
@@ -1620,29 +1624,38 @@ Top
 
    * - item
      - place
-     - size (estimate)
-   * - core
-     - 1.6:1, with four rows (1.08 um) between core and die
-     - about 406 x 254 um
+     - size
+   * - die
+     - 1.6:1 within 0.5%, at most 98,900 um2, with four rows (1.08 um)
+       between core and die
+     - 397.872 x 248.400 um, core 395.712 x 246.240 um
+   * - utilization
+     - the whole block's, as section Outline defines it, at every stage,
+       since cells added after RTL freeze only raise it
+     - at least 57.5%
    * - south row
-     - banks 0 to 3, west to east, placed R0
-     - 121 um high
+     - banks 0 to 3, west to east, placed R0, R0, MY, MY
+     - 112.32 um high
    * - north row
-     - banks 4 to 7, west to east, placed MX
-     - 121 um high
+     - banks 4 to 7, west to east, placed MX, MX, R180, R180
+     - 112.32 um high
+   * - bank origins
+     - a whole number of steps from the core origin
+     - 0.432 um across, 2.16 um up
    * - centre band
      - between the rows, from the west edge to the east edge
-     - about 12 um high
+     - 21.6 um high
    * - spine
-     - at the die centre, between banks 1 and 2 and between banks 5 and 6,
-       from the south edge to the north edge
-     - about 26 um wide
+     - between banks 1 and 2 and between banks 5 and 6, from the south edge
+       to the north edge
+     - 30.24 um wide
    * - repeater channels
      - between banks 0 and 1, 2 and 3, 4 and 5, and 6 and 7
-     - about 6 um wide
+     - 1.296 um wide
    * - wheel level RAMs
-     - in the spine, levels 0 and 1 below the band (MY, pins east), levels 2
-       and 3 above it (R0, pins west)
+     - two at each end of the spine, levels 0 and 1 at the south end and 2
+       and 3 at the north end, the west one of each pair MY and the east one
+       R0, pins facing each other, with a 4 um halo
      - 8.36 x 42.0 um each
 
 The top's own logic forms a cross. The band carries the data flow from the
@@ -1651,13 +1664,16 @@ spine holds the crossbar and the wheel engines beside the four level RAMs.
 The register front end and the tick tracker sit at the north end of the
 spine, below their pins, and the clock enters at its south end.
 
-The north row is mirrored about the x axis, so the bank's signal pins face
-the band in both rows, and the bank's height is a whole number of row pairs
-so that the mirrored bank keeps the rows' supply order. Lane 0 serves the
-south row and lane 1 the north row. Releases and acks merge along each row
-next to the banks, not at the centre, because the lane and the ack merge take
-one bank at a time. The eight link RAM read buses do not merge and run
-separately to the spine (section Bank boundary).
+Every bank's band edge faces the band and its spine edge faces the spine,
+because the north row is mirrored about the x axis and the two east banks of
+each row about the y axis. The bank's height is a whole number of row pairs,
+so that a copy mirrored about the x axis keeps the rows' supply order, and
+every pin of every copy lands on a track of the top (section Attempts at the
+locked outline). Lane 0 serves the south row and lane 1 the north row.
+Releases and acks merge along each row next to the banks, not at the centre,
+because the lane and the ack merge take one bank at a time. The eight link RAM
+read buses do not merge and run separately to the spine (section Bank
+boundary).
 
 The bank routes its signals on M1 to M5, so the top routes over the banks on
 M6 and M7. The band alone cannot carry the traffic between the banks and the
@@ -1711,25 +1727,34 @@ Bank
      - place
      - size
    * - outline
-     - a whole number of 2.16 um high (four row pairs), so that a mirrored
-       copy lands on the top's rows and tracks, set from the top's outline
-       after the channels
-     - about 92 x 121 um (estimate)
+     - 210 x 0.432 um by 52 x 2.16 um (whole row pairs), from the top's
+       tiling
+     - 90.72 x 112.32 um
+   * - utilization
+     - 65% within 3 at the floorplan, at least 62% once placed
+     -
    * - record RAM
      - south-west corner, MY, pins east
      - 16.72 x 84.0 um
    * - head RAM
      - south-east corner, R0, pins west
      - 33.25 x 46.8 um
-   * - wheel-link RAM
-     - on the head RAM, towards the north edge, R0, pins west
+   * - link RAM
+     - on the head RAM against the east edge, MY, pins east
      - 8.36 x 42.0 um
+   * - RAM halos
+     - 4 um on either side, 2 um above and below
+     -
    * - port registers
      - the strip along the north edge, above the RAMs
      -
-   * - signal pins
-     - the north edge, which faces the band in both rows, on M3 and M5,
-       clear of the supply straps
+   * - band pins
+     - the north edge, which faces the band, on M5, clear of the supply
+       straps
+     -
+   * - spine pins (``link_*``, ``wheel_req*``, ``wheel_cpl*``)
+     - the east edge, which faces the spine, on M4, the link port beside the
+       link RAM's pins and the wheel channel north of it
      -
    * - clock pin
      - the middle of the north edge, with the bank's clock gate below it
@@ -1739,13 +1764,13 @@ Bank
      -
 
 The record RAM faces the head RAM across the bank's logic, as in each bank of
-the flat layout. The wheel-link RAM stands between the head RAM and the pin
-edge, so that its ports and its read bus reach the pins over a short way, and
-the input and output registers stand along the pins. The bank's placement is
-held near 60%. The
-macro pins are on M4 along one vertical edge, so the RAMs are placed R0 or MY
-within the bank and the bank itself R0 or MX, and no RAM is rotated. The bank
-keeps its signals on M1 to M5, and the top's M6 and M7 pass over it.
+the flat layout. The link RAM stands against the spine edge, so that its
+unregistered read data leaves the bank over a short way, and the input and
+output registers stand along the pins. The macro pins are on M4 along one
+vertical edge, so the RAMs are placed R0 or MY and none is rotated, and each
+RAM pin stands on an M4 track. Every signal pin and supply strap of the bank
+stands on a track of its layer that mirrors onto a track. The bank keeps its
+signals on M1 to M5, and the top's M6 and M7 pass over it.
 
 Power
 -----
