@@ -20,14 +20,70 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set slacks_before [slack_metrics]
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold_before.rpt
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  return $masters
 }
 
-# REPAIR
-# Setup is repaired first so that a hold cell never lands on a failing
-# setup path; the electrical repair keeps the margins of the earlier stages.
+# Cells that were there before stay where they are; only new and resized
+# cells are legalized. A net whose pins changed keeps its old wire until it
+# is destroyed, and the router would then leave it as it was, so those
+# wires go before the routers run.
+proc place_and_route_changes {masters reports} {
+  set block [ord::get_db_block]
+  set new_cells {}
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend new_cells $inst
+    } elseif {[dict get $masters $name] ne [$inst getMaster]} {
+      lappend changed_cells $inst
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0 \
+          && [lsearch -exact $changed_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set touched {}
+  foreach inst [concat $new_cells $changed_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  return [list [llength $new_cells] [llength $changed_cells] [dict size $touched]]
+}
+
+proc electrical_violations {} {
+  return [regexp -all {VIOLATED} [report_text {report_check_types -max_slew -max_capacitance -violators}]]
+}
+
+# FIRST ROUND
+set masters [cell_masters]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 reserve_find_first
@@ -36,57 +92,35 @@ release_find_first
 set before [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin
 write_hold_cell_report $before $reports/hold_cells.rpt $eco_hold_margin
+lassign [place_and_route_changes $masters $reports] new_count changed_count touched_count
+puts "ECO cells: $new_count new, $changed_count resized, $touched_count nets routed again"
 
-# PLACEMENT OF THE NEW CELLS
-# Cells that were there before stay where they are; only new and resized
-# cells are legalized.
-set new_cells {}
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend new_cells $inst
-  } elseif {[dict get $masters $name] ne [$inst getMaster]} {
-    lappend changed_cells $inst
+# ELECTRICAL ROUNDS
+# Nets routed again can detour round the crowded corners of band and
+# spine: at the locked die one 40 um connection came back 180 um long and
+# 60 ps over the slew limit. Each round repairs the limits on the new
+# wires, and places and routes only its own cells.
+set rounds 0
+while {$rounds < 3} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set over [electrical_violations]
+  puts "Electrical violations after round $rounds: $over"
+  if {$over == 0} {
+    break
   }
+  incr rounds
+  set masters [cell_masters]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  lassign [place_and_route_changes $masters $reports] count resized routed
+  puts "Electrical round $rounds: $count new, $resized resized, $routed nets routed again"
+  incr new_count $count
+  incr changed_count $resized
+  incr touched_count $routed
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0 \
-        && [lsearch -exact $changed_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
-# ROUTING OF THE TOUCHED NETS
-# A net whose pins changed keeps its old wire until it is destroyed, and the
-# router would then leave it as it was.
-set touched {}
-foreach inst [concat $new_cells $changed_cells] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -verbose 1
 set violations [report_entries $reports/drc.rpt]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-puts "ECO cells: [llength $new_cells] new, [llength $changed_cells] resized, [dict size $touched] nets routed again"
 puts "Router violations: $violations"
 puts "Antenna violations: $antennas"
 
@@ -98,7 +132,7 @@ write_def $build_dir/eco/$design.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set slacks [slack_metrics]
 set summary [open $reports/eco.rpt w]
-puts $summary "new cells: [llength $new_cells], resized: [llength $changed_cells], nets routed again: [dict size $touched]"
+puts $summary "new cells: $new_count, resized: $changed_count, nets routed again: $touched_count, electrical rounds: $rounds"
 foreach key {setup_wns_ps_ss setup_wns_ps_ff hold_wns_ps_ss hold_wns_ps_ff hold_wns_ps_shift_ss hold_wns_ps_shift_ff} {
   puts $summary [format "%-22s before %8.1f ps  after %8.1f ps" $key [dict get $slacks_before $key] [dict get $slacks $key]]
 }
@@ -109,4 +143,4 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $r
 write_metrics $build_dir/eco/metrics.txt [dict merge $slacks [layout_metrics] [dict create \
   overflow [stage_metric $build_dir/global_route/metrics.txt overflow] \
   router_drc $violations antenna_violations $antennas unrouted_nets [unrouted_nets] \
-  eco_new_cells [llength $new_cells] eco_resized_cells [llength $changed_cells]]]
+  eco_new_cells $new_count eco_resized_cells $changed_count eco_electrical_rounds $rounds]]

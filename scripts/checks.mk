@@ -205,9 +205,9 @@ check-flat-timing:
 	@echo "check-flat-timing: PASS"
 
 # TOP STATIC IR DROP
-# Stands in for the sign-off command's ir check at the top, which stops on
-# the bank's RAMs (signoff/pending). The top's own analysis feeds the M9
-# pins and counts each bank at the plan's 25 mW, above its measured power.
+# A stricter reading beside the sign-off command's ir check at the top: the
+# top's own analysis feeds points along the M9 pins, not whole pin shapes,
+# and counts each bank at the plan's 25 mW, above its measured power.
 TOP_IR_LIMIT = 1.0
 TOP_IR_REPORT ?= $(BUILD)/final/reports/ir.rpt
 
