@@ -103,5 +103,5 @@ reason = "held stable while the acknowledge level is up; the front end takes it 
 [frozen]
 start = "build/crs/final/crs.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_regfile.close_cutoff$_SDFFE_PP0P_", "u_ingress.decode_code[3]$_DFFE_PP__9151"]
-reason = "the CONTROL flop is a new sink on an existing clock leaf; the tie cell of code bit 3 was replaced by the ECO's gate"
+except = ["u_regfile.close_cutoff$_SDFFE_PP0P_"]
+reason = "the CONTROL flop is a new sink on an existing clock leaf"
