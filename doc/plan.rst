@@ -1190,15 +1190,15 @@ of both levels there, 58% at 1.6:1 gives a core of 395.712 x 246.240 um,
 which is the outline to lock as a goal on ``die_area_um2``. The layout of
 record 017 is larger (428.976 x 268.380 um, 46.6% of the whole block),
 because the hardened bank came out at 92.016 x 120.960 um and the centre
-band needs 24 um. That layout is release 1.0, and it stays the released
-one, because no layout in the locked outline has met timing yet.
+band needs 24 um. That layout is release 1.0. Release 1.3 is the first
+released layout in the locked outline (record 038).
 
 Attempts at the locked outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The locked die is 397.872 x 248.400 um (98,831 um2) with a core of
 395.712 x 246.240 um, under the specification's limit of 98,900 um2. Five
-floorplans have been tried against the 58% figure, the last two the plan's
+floorplans were tried with release 1.1's netlist, the last two the plan's
 two floorplan steps for the locked die. Only the second routed at the top,
 in a larger die, and it is release 1.0.
 
@@ -1270,9 +1270,8 @@ the band's cuts at 179% to 229% of half their tracks and the crossings
 between band and spine at 157% and 168%, and asks for a band of 49.5 um and
 a spine of 45.2 um. Inside the locked core those leave banks of 85.968 x
 97.200 um at about 79% of their free area, above the 70% at which the
-cancel-wins ECO moved clock sinks in record 024. The goals
-``crs:goals:die_area_um2`` and ``crs_eco:goals:die_area_um2`` therefore
-stay listed in ``signoff/pending`` with release 1.0's 115,129 um2.
+cancel-wins ECO moved clock sinks in record 024. Release 1.0 and
+release 1.1 were therefore released in the larger die.
 
 All five attempts carried the same top netlist. The next two kept the
 floorplan of record 028 (bank 90.72 x 112.32 um, band 21.6 um) and took
@@ -1280,10 +1279,14 @@ the netlist of section Top interconnect once its cut count held (record
 034). With the plan's channels of 3.024 um the spine crowded where the
 banks' spine pins meet it; with channels of 1.296 um and a 30.24 um spine
 (every bank origin still on the grid) the top routes with timing met and
-37 router violations in one patch (record 036). That layout has not been
-through sign-off, so release 1.2 keeps release 1.0's outline. At the
-locked die the new netlist puts the whole block at 60.81%, since the
-interconnect by row added about 11,000 cells to the top.
+37 router violations in one patch (record 036), so release 1.2 kept release
+1.0's outline. The patch lay in the spine's south half, which the
+routability-driven placement had packed to over 90% once it raised its
+target density to 0.91. With that density capped at 0.74 the same
+floorplan routes with no violation and timing met, and it is release 1.3
+(record 038). At the locked die the new netlist puts the whole block at
+63.2% placed, since the interconnect by row added about 11,000 cells to
+the top.
 
 The fourth attempt placed its banks in all four orientations, so it held
 every bank pin on a top track by three rules:
@@ -1299,11 +1302,9 @@ every bank pin on a top track by three rules:
   across and 2.16 um steps up from the core origin.
 
 The locked-die flow keeps these rules with its banks in all four
-orientations, and the floorplan check holds them. Release 1.0's bank keeps
-the kit's tracks and its copies stand R0 or MX only, which keep each pin's
-x, so every placed bank signal pin lands on a top track. Its pins mirrored
-about the y axis, its M5 straps and its bank origins miss the rule, and the
-misses are listed in ``signoff/pending``.
+orientations, and the floorplan check holds them. Release 1.0's bank kept
+the kit's tracks and its copies stood R0 or MX only, which keep each pin's
+x. Its M5 straps and its bank origins missed the rule.
 
 Clocks
 ------
