@@ -11,10 +11,13 @@ The block has eight price banks and 28 SRAM macros, and is built in two
 levels. The price bank ``crs_bank`` is hardened once and placed eight times
 in the top ``crs``, which the chip sees. The chip team takes the top's views.
 The bank's views are delivered as well, because the top is built on them and
-the flat timing across both levels reads them. The die is 428.976 um by
-268.380 um (1.6:1). At the specification's 58% utilization the core would
-be 395.712 um by 246.240 um, and the layout misses that figure (46.68%
-placed), as the README states.
+the flat timing across both levels reads them. The die is 397.872 um by
+248.400 um (98,831 um2, 1.6017:1), the outline fixed at RTL freeze, and the
+core is 395.712 um by 246.240 um, four rows (1.08 um) inside the die on
+every side. The outline was sized for the specification's 58% utilization.
+The cells added after the freeze raise the whole block's utilization, as the
+specification defines it, to 63.19% placed and 69.90% routed (``make
+check-floorplan``, ``make check-layout``).
 
 Releases leave on two lanes by rows of banks. ``rel0_*`` carries the releases
 of banks 0 to 3 (instruments 0 to 127), and ``rel1_*`` those of banks 4 to 7
@@ -45,10 +48,44 @@ port handshake inside the block, through two-flop synchronizers. Port budgets
 count from the mean clock arrival at the port registers, which the timing views
 give for each corner, and the chip tree must be balanced to that arrival. The
 top's tree balances the bank clock pins against the bank's own insertion
-delay, so the registers of both levels share that arrival. The arrival of the
-two-level layout reaches all 49,695 core registers of both levels 435.6 to
-478.3 ps after the pin at the slow corner and 253.2 to 293.1 ps at the fast
-one, by the flat timing of record 021.
+delay, so the registers of both levels share that arrival. Flat timing of
+this layout across both levels (record 038) gives the arrivals below, from
+the clock pin in the functional mode. All 751 port registers on ``clk`` and
+all 84 on ``reg_clk`` lie within 30 ps of their clock's mean at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - arrival (ps)
+     - mean (ps)
+     - mean by level (ps)
+   * - ``clk``
+     - SS
+     - 52,253
+     - 427.9 to 461.6
+     - 441.7
+     - banks 436.0 to 444.9, top 447.2
+   * - ``clk``
+     - FF
+     - 52,253
+     - 249.7 to 274.6
+     - 260.5
+     - banks 256.2 to 262.9, top 264.6
+   * - ``reg_clk``
+     - SS
+     - 95
+     - 201.9 to 205.0
+     - 203.3
+     - all in the top
+   * - ``reg_clk``
+     - FF
+     - 95
+     - 110.3 to 116.0
+     - 112.2
+     - all in the top
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
 each scan chain stays in one clock domain. The block has 31 chains: chains 0
@@ -142,7 +179,7 @@ characterized with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
      - 2.0
    * - ``scan_in``, ``scan_out`` (shift mode)
      - in, out
-     - ``clk``, chain 28 on ``reg_clk``
+     - ``clk``, chain 30 on ``reg_clk``
      - 2.0
 
 The path from the ``rst_n`` pin to ``req_ready`` is bounded to one ``clk``
@@ -166,8 +203,9 @@ Pins
    * - east
      - acks, releases
      - M4, M6
-     - the end of the centre band, with the release pins that it cannot
-       hold on M6 beside it, lane 0 to the south and lane 1 to the north
+     - the end of the centre band for the acks, with the release pins on
+       M6 beside it, lane 0 to the south along bank 3 and lane 1 to the
+       north along bank 7
    * - north
      - register port, ``exchange_time``
      - M5, M7
@@ -198,11 +236,9 @@ Inside the block the 2% is shared between the two levels. The top keeps
 each bank keeps 1.0% from its M5 straps, fed where the top's M6 crosses them.
 The chip sees only the top's pins.
 
-A bank draws 19.32 mW at the typical corner on the workload's activity,
-14.39 mW of it in its three SRAMs at the specification's 2.5 mW each (an
-estimate), by the bank's sign-off run (record 018). The top's own power is
-not measured: the sign-off command's power check stops at the top on the
-bank's RAMs (``signoff/pending``).
+The power of a bank and of the whole block at the typical corner, on the
+workload's activity, is as the README's table gives. The SRAMs' share of it
+is an estimate.
 
 Hand-off views
 --------------
@@ -225,9 +261,10 @@ from its own layout.
      - ``crs_bank.gds``, the routed bank, cells merged, SRAMs as empty cells
      - ``final/crs.gds``, the routed top with the eight banks merged
    * - LEF
-     - ``crs_bank.lef``, outline, signal pins on M3 and M5 along the north
-       edge, supply pins on the M5 straps, M1 to M5 blocked over the whole
-       bank and M6 and M7 left to the top
+     - ``crs_bank.lef``, outline, signal pins on M5 along the north edge
+       and the spine channel's on M4 along the east edge, supply pins on
+       the M5 straps, M1 to M5 blocked over the whole bank and M6 and M7
+       left to the top
      - ``crs.lef``, outline, signal pins on M4 to M7, supply pins on the M8
        and M9 straps, M1 to M7 blocked over the whole block
    * - Liberty
@@ -265,30 +302,24 @@ fast corners. A chip team that times the block flat does the same.
 Bank copies
 -----------
 
-The bank's abstract (``crs_bank.lef``) is 92.016 um by 120.960 um, with
-every signal pin on its north edge on M3 and M5. The top places banks 0 to 3
-R0 in the south row and banks 4 to 7 MX in the north row, so the pins of
-every copy face the centre band.
+The bank's abstract (``crs_bank.lef``) is 90.72 um by 112.32 um. The pins of
+its spine channel (``link_*``, ``wheel_req*``, ``wheel_cpl*``) stand on its
+east edge on M4, and every other signal pin on its north edge on M5. The top
+places banks 0 to 3 west to east along the south edge at R0, R0, MY and MY,
+and banks 4 to 7 along the north edge at MX, MX, R180 and R180. Every north
+edge of a bank then faces the centre band and every east edge faces the
+spine. The band is 21.6 um high and the spine 30.24 um wide, and a 1.296 um
+repeater channel parts the two banks on either side of the spine. The four
+wheel level RAMs stand two at each end of the spine.
 
-The floorplan check holds a mirroring grid rule at both levels. A bank's pins
-and straps must stand on tracks that mirror onto tracks, and each copy's
-corner on a grid of 0.432 um across and 2.16 um up. The bank's M3 and M5
-pins stand on the kit's tracks, a quarter pitch in, so its copies may stand
-R0 or MX only, which keep each pin's x. Mirrored about the y axis, its pins
-would fall half a pitch off the top's tracks. All 4,584 bank signal pins of
-the top land on its tracks. The bank's M5 straps stand off the M5 tracks and
-the copies' corners off the 2.16 um step, and these misses are listed in
-``signoff/pending`` as ``floorplan_pin_tracks_bank``,
-``floorplan_pin_tracks_top`` and ``floorplan_bank_origin``.
-
-The abstract that the locked outline would need was built twice and not
-released, since neither top routed in the locked die: a bank of 90.72 x
-112.32 um with its spine channel on the east edge (M4) and every other pin
-on the north edge (M5), placed R0, MY, MX and R180 so that the east edge
-faces the spine (record 028), and the same bank with its pins on M5 in
-strips inside those two edges, which the top reaches from M6 through
-openings in the bank's M5 blockage (record 030). A chip team takes
-release 1.0's abstract above.
+A copy mirrored about either axis must still put its pins and straps on the
+top's tracks. At both levels the M4 and M5 tracks start half a pitch
+(0.024 um) from the mirror origin, which is the bank's origin in the bank and
+the core origin in the top, and every bank origin lies on a grid of 0.432 um
+across and 2.16 um up from the core origin. The floorplan check finds none of
+the bank's 573 signal pins and 68 straps off their tracks or mirrored tracks,
+and none of the 4,584 bank pins and 544 bank straps of the eight copies off
+the top's tracks.
 
 Bank port budgets
 -----------------
@@ -299,8 +330,9 @@ bank clock pin earlier than the top's registers by the bank's insertion delay,
 so the registers of both levels share one mean arrival, which the budgets
 count from. The insertion delay then enters only as the mismatch between the
 two trees. The bank run reports the insertion delay at each corner, and the
-top's clock tree takes it from there. The bank's own run reads 226.3 to
-291.8 ps at SS and 124.6 to 166.8 ps at FF, with the 5% derates.
+top's clock tree takes it from there. The bank's layout reads 272.6 to
+289.4 ps at SS and 148.6 to 162.2 ps at FF, with the 5% derates (``make
+check-layout``).
 
 .. list-table::
    :header-rows: 1
@@ -387,11 +419,11 @@ specification states both revisions (sections Cancel wins and Close cutoff).
 Cancel wins is a change of the bank, signed off as ``crs_bank_eco``. A
 cancel at the head of the bank's request queue holds off the walker's record
 read and the engine's completion of its handle until the engine has taken
-the cancel. The ECO adds 132 cells and moves none (record 019). Close cutoff
-is a change of the top, signed off as ``crs_eco`` with the eight banks on the
-``crs_bank_eco`` views. It adds the ``CONTROL`` flop on an existing clock
-leaf and scan chain, the register decode and the ingress check, 16 cells
-with 7 of the ingress spares and none moved (record 020).
+the cancel. The ECO adds 142 cells, rewires 10 of the bank's spares and
+moves none. Close cutoff is a change of the top, signed off as ``crs_eco``
+with the eight banks on the ``crs_bank_eco`` views. It adds the ``CONTROL``
+flop on an existing clock leaf and scan chain, the register decode and the
+ingress check, 16 cells with 7 of the ingress spares and none moved.
 
 Neither change moves a pin, a supply strap, an SRAM or a bank, or changes a
 clock tree cell, so the LEF of each level is the same in both revisions. The
