@@ -19,33 +19,33 @@ crs,wire_length_um,1.00567e+06
 crs_bank,bench_drain_cycles_per_order,6.242
 crs_bank,bench_requests_per_cycle,1
 crs_bank,bench_tick_to_release_cycles,9
-crs_bank,cell_area_um2,4283.69
-crs_bank,core_area_um2,10901.4
-crs_bank,die_area_um2,11130.3
+crs_bank,cell_area_um2,4286.86
+crs_bank,core_area_um2,9971.55
+crs_bank,die_area_um2,10189.7
 crs_bank,excepted_endpoints,0
 crs_bank,exceptions,2
-crs_bank,hold_slack_ns,0.015026
+crs_bank,hold_slack_ns,0.013096
 crs_bank,period_ns,0.952
-crs_bank,power_mw,19.3208
-crs_bank,setup_slack_ns,0.063759
+crs_bank,power_mw,19.2374
+crs_bank,setup_slack_ns,0.046255
 crs_bank,synth_cells,22831
 crs_bank,timed_endpoints,28721
-crs_bank,wire_length_um,231933
+crs_bank,wire_length_um,230237
 crs_bank_eco,bench_drain_cycles_per_order,6.242
 crs_bank_eco,bench_requests_per_cycle,1
 crs_bank_eco,bench_tick_to_release_cycles,9
-crs_bank_eco,cell_area_um2,4300.49
-crs_bank_eco,core_area_um2,10901.4
-crs_bank_eco,die_area_um2,11130.3
+crs_bank_eco,cell_area_um2,4303.97
+crs_bank_eco,core_area_um2,9971.55
+crs_bank_eco,die_area_um2,10189.7
 crs_bank_eco,excepted_endpoints,0
 crs_bank_eco,exceptions,2
-crs_bank_eco,hold_slack_ns,0.015026
+crs_bank_eco,hold_slack_ns,0.013096
 crs_bank_eco,period_ns,0.952
-crs_bank_eco,power_mw,19.3353
-crs_bank_eco,setup_slack_ns,0.055568
+crs_bank_eco,power_mw,19.2533
+crs_bank_eco,setup_slack_ns,0.046295
 crs_bank_eco,synth_cells,23216
 crs_bank_eco,timed_endpoints,28721
-crs_bank_eco,wire_length_um,234801
+crs_bank_eco,wire_length_um,234210
 crs_eco,bench_drain_cycles_per_order,6.242
 crs_eco,bench_requests_per_cycle,1
 crs_eco,bench_tick_to_release_cycles,9
