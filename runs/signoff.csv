@@ -2,20 +2,20 @@ name,figure,value
 crs,bench_drain_cycles_per_order,6.242
 crs,bench_requests_per_cycle,1
 crs,bench_tick_to_release_cycles,9
-crs,cell_area_um2,7766.36
-crs,core_area_um2,113627
-crs,die_area_um2,115129
-crs,die_aspect_ratio,1.59839
+crs,cell_area_um2,7549.79
+crs,core_area_um2,97440.1
+crs,die_area_um2,98831.4
+crs,die_aspect_ratio,1.60174
 crs,excepted_endpoints,356
 crs,exceptions,10
-crs,hold_slack_ns,0.010589
+crs,hold_slack_ns,0.006796
 crs,max_delays_ns,14.952
 crs,period_ns,0.952
 crs,power_mw,191.347
-crs,setup_slack_ns,0.009035
-crs,synth_cells,36782
+crs,setup_slack_ns,0.022668
+crs,synth_cells,36913
 crs,timed_endpoints,44914
-crs,wire_length_um,1.00567e+06
+crs,wire_length_um,928010
 crs_bank,bench_drain_cycles_per_order,6.242
 crs_bank,bench_requests_per_cycle,1
 crs_bank,bench_tick_to_release_cycles,9
@@ -49,17 +49,17 @@ crs_bank_eco,wire_length_um,234210
 crs_eco,bench_drain_cycles_per_order,6.242
 crs_eco,bench_requests_per_cycle,1
 crs_eco,bench_tick_to_release_cycles,9
-crs_eco,cell_area_um2,7768.41
-crs_eco,core_area_um2,113627
-crs_eco,die_area_um2,115129
-crs_eco,die_aspect_ratio,1.59839
+crs_eco,cell_area_um2,7551.89
+crs_eco,core_area_um2,97440.1
+crs_eco,die_area_um2,98831.4
+crs_eco,die_aspect_ratio,1.60174
 crs_eco,excepted_endpoints,356
 crs_eco,exceptions,10
-crs_eco,hold_slack_ns,0.010586
+crs_eco,hold_slack_ns,0.006479
 crs_eco,max_delays_ns,14.952
 crs_eco,period_ns,0.952
 crs_eco,power_mw,191.466
-crs_eco,setup_slack_ns,0.008541
-crs_eco,synth_cells,36976
+crs_eco,setup_slack_ns,0.02266
+crs_eco,synth_cells,36937
 crs_eco,timed_endpoints,44920
-crs_eco,wire_length_um,1.00639e+06
+crs_eco,wire_length_um,928709
