@@ -355,23 +355,19 @@ record in runs/.
      - The floorplan check holds a mirroring grid rule at both levels. The
        bank is a whole number of 0.432 um across and 2.16 um up, its pins
        and straps stand on tracks that mirror onto tracks, and every bank's
-       corner lies on that grid. The attempt's bank met the rule with M4
-       and M5 tracks that start half a pitch from the mirror origin
-       (record 028). The release 1.0 bank keeps the kit's tracks and stands
-       R0 or MX only, so every placed bank pin lands on a top track. Its
-       pins mirrored about the y axis, its M5 straps and its bank corners
-       miss the rule, and those misses are listed in ``signoff/pending``.
+       corner lies on that grid. The bank meets the rule with M4 and M5
+       tracks that start half a pitch from the mirror origin (record 028),
+       and release 1.3 places it in all four orientations.
      - The floorplan check in CI, seen to fail on the bad inputs
        ``tests/cases/checks/floorplan_grid_bank.def``,
        ``floorplan_grid_bank.lef`` and ``floorplan_grid_top.def`` (a bank
        0.016 um over the width step with a strap 4 nm off its track, placed
        eight times with one copy 0.2 um off the step and copies MY, MX and
        R180), with 14 of 24 bank pins and 13 of 16 straps off the top's
-       tracks. The detailed route of the fourth attempt's best top (record
-       030) did not close anywhere (330,882 violations from crowding at
-       the band edges), so whether the mirrored banks' pins route clean
-       is not shown; a rough count of violations near each bank's pin
-       edges shows no orientation standing out.
+       tracks. On release 1.3's layout the check finds 0 of 4,584 bank
+       pins and 0 of 544 straps off the top's tracks, and the top routes
+       with no router violation, at the pins of every orientation too
+       (record 038).
    * - R22
      - Bank 0's release register loads on edge 7 and the lane output
        register at the east edge must load on edge 8. With the round robin
@@ -396,7 +392,9 @@ record in runs/.
        033). Bank 0's release register to the lane output register: +64.6
        ps at the global route of the second locked-die attempt (record
        036), +61.9 ps routed in release 1.2's layout (bank 4 to lane 1:
-       +88.6 ps).
+       +88.6 ps), and in release 1.3's layout -15.3 ps at global route and
+       +36.7 ps routed in the flow (bank 4 to lane 1: +27.0 ps; record
+       038).
    * - R23
      - Engine 0 (south) unlinks A with neighbours P in bank 5 and N in bank
        6 (north). Read P crosses at c0 and read N at c1. Bank 5's port
@@ -461,8 +459,6 @@ record in runs/.
        as record 028 used.
      - The second locked-die attempt's channels of 1.296 um (3 steps) and
        spine of 30.24 um (70 steps) put every bank origin on the 0.432 um
-       step from the core origin, by the floorplan's log (record 036). The
-       floorplan check itself did not pass there: its settings are still
-       release 1.0's and it stops on the bank's utilization setting and a
-       missing aspect ratio setting. In CI it runs on the released layout,
-       which keeps release 1.0's outline.
+       step from the core origin, by the floorplan's log (record 036),
+       and the floorplan check, which holds every origin to that step,
+       passes on release 1.3's layout in CI and at release (record 038).

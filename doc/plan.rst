@@ -1252,6 +1252,10 @@ in a larger die, and it is release 1.0.
      - no overflow at global route (-8.7 ps); routed with setup +10.6 ps
        and hold +9.5 ps, but 37 router violations in one patch of the
        spine's south half; not signed off
+   * - 038
+     - the same with the placement density capped at 0.74
+     - no overflow at global route (-16.4 ps); routed with no violation,
+       setup +22.7 ps and hold +6.8 ps in sign-off; release 1.3
 
 The best figure at the locked die with the plan's tiling is run 2 of
 record 028, with no overflow and setup at -164.1 ps at the slow corner at

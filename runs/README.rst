@@ -373,3 +373,13 @@ floorplan's cuts from a netlist, with no layout.
      - 0
      - 0 by the router
      - 115,245 (die)
+   * - `038 <038_locked_die_closed.rst>`_
+     - as 033, the final RTL
+     - the top at the locked die with the placement density capped at
+       0.74: routed clean; release 1.3
+     - -16.4 at global route, +14.6 routed (flow)
+     - 0.0 (routed)
+     - +10.3 FF (flow)
+     - none; 19 gcell edges over the adjusted capacity
+     - 0 by the router
+     - 98,831 (die)

@@ -11,7 +11,7 @@ crs,exceptions,10
 crs,hold_slack_ns,0.006796
 crs,max_delays_ns,14.952
 crs,period_ns,0.952
-crs,power_mw,191.347
+crs,power_mw,190.569
 crs,setup_slack_ns,0.022668
 crs,synth_cells,36913
 crs,timed_endpoints,44914
@@ -58,7 +58,7 @@ crs_eco,exceptions,10
 crs_eco,hold_slack_ns,0.006479
 crs_eco,max_delays_ns,14.952
 crs_eco,period_ns,0.952
-crs_eco,power_mw,191.466
+crs_eco,power_mw,190.7
 crs_eco,setup_slack_ns,0.02266
 crs_eco,synth_cells,36937
 crs_eco,timed_endpoints,44920
