@@ -222,4 +222,7 @@ in the ECO revision) against the 0.32 ns slew limit
 (``u_xbar.time_q[63]/SE``).
 
 CI, ``.ci/run`` from a fresh clone of ``107cd7d`` with an empty HOME, passed
-20 of 20 steps in 61 minutes, beside the release runs of both tops.
+20 of 20 steps in 61 minutes, beside the release runs of both tops, and
+from a fresh clone of ``cb66644`` (documents and recorded power only
+changed) 20 of 20 in 2,470 s on an otherwise idle machine. The top's
+detailed route took 517 s there.
