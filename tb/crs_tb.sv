@@ -1031,13 +1031,13 @@ module crs_tb;
     longint distance;
     instrument = bank * 32 + $urandom_range(0, 1);
     workload_adds++;
+    side = 1'($urandom);
+    level = side ? $urandom_range(0, 11) : $urandom_range(20, 31);
     if (workload_adds % 2 == 0) begin
-      side = 1'($urandom);
-      level = side ? $urandom_range(0, 11) : $urandom_range(20, 31);
       return send_stop(instrument, side, level);
     end
     distance = timed_distance(workload_adds / 2);
-    return send_gat(instrument, current_tick() + distance);
+    return send_timed_stop(instrument, side, level, current_tick() + distance);
   endfunction
 
   // Release distances spread evenly over the four wheel levels, none due within a run.
@@ -1071,10 +1071,11 @@ module crs_tb;
     longint start_offered;
     longint end_offered;
     real rate;
-    start_core(5 * TICK_NS);
+    // Trading hours, 09:30:00, so that the release distances do not fall one range to a wheel level.
+    start_core(64'd34200 * 64'd1000000000);
     standard_bands(2);
     time_step = 39;
-    for (int i = 0; i < num_banks * 24; i++) begin
+    for (int i = 0; i < num_banks * 127; i++) begin
       pool[i % num_banks].push_back(workload_add(i % num_banks));
     end
     wait_acks();
@@ -1150,8 +1151,9 @@ module crs_tb;
     end
     for (int i = 0; i < per_bank; i++) begin
       for (int b = 0; b < num_banks; b++) begin
+        // one release tick for every timed order, as market-on-close orders have
         if (i % 2 == 1) begin
-          void'(send_timed_stop(b * 32, 0, i / 16, current_tick() + timed_distance(i / 2)));
+          void'(send_timed_stop(b * 32, 0, i / 16, current_tick() + 100000));
         end else begin
           void'(send_stop(b * 32, 0, i / 16));
         end
