@@ -26,7 +26,8 @@ module crs_xbar
 );
 
   localparam int ENGINES = 4;
-  localparam int SOURCES = ENGINES + 2;
+  localparam int ANSWERS = ENGINES + 2;       // first source of the far engines' answers
+  localparam int SOURCES = ANSWERS + ENGINES;
 
   // Banks below SOUTH_BANKS form the south row. Engines 0 and 1 stand in the
   // south half of the spine and 2 and 3 in the north half.
@@ -104,12 +105,20 @@ module crs_xbar
   logic [ENGINES-1:0]          cpl_ready;
   logic [ENGINES-1:0]          cpl_far;
   logic [ENGINES-1:0]          cpl_far_ready;
+  logic [ENGINES-1:0]          cpl_answer;
   logic [ENGINES-1:0]          cpl_launch_valid;
   logic [ENGINES-1:0][12:0]    cpl_launch;
   logic [1:0][ENGINES-1:0]     cpl_landing_valid;
   logic [1:0][ENGINES-1:0][12:0] cpl_landing;
   logic [1:0][ENGINES-1:0]     cpl_landing_taken;
   logic [1:0][ENGINES-1:0]     cpl_credit;
+  logic [ENGINES-1:0]          answer_far_ready;
+  logic [ENGINES-1:0]          answer_launch_valid;
+  logic [ENGINES-1:0][12:0]    answer_launch;
+  logic [1:0][ENGINES-1:0]     answer_landing_valid;
+  logic [1:0][ENGINES-1:0][12:0] answer_landing;
+  logic [1:0][ENGINES-1:0]     answer_landing_taken;
+  logic [1:0][ENGINES-1:0]     answer_credit;
   logic [NUM_BANKS-1:0][SOURCES-1:0] source_ready;
 
   // TIME BASE REGISTER
@@ -223,7 +232,14 @@ module crs_xbar
     assign row_credit[HOME][engine] = 1'b0;
 
     // completions to the other row
+    // Unlink answers cross on a launch and landing of their own, so that none waits
+    // behind a cascade that the bank's channel holds back for re-insert room.
+    logic far_ready;
+
     assign cpl_far[engine] = (bank_row(int'(cpl_bank[engine])) != HOME);
+
+    assign cpl_answer[engine] = (cpl_kind[engine] == WHEEL_UNLINKED)
+                                || (cpl_kind[engine] == WHEEL_NOT_LINKED);
 
     crs_xbar_launch #(
       .WIDTH   (13),
@@ -231,17 +247,36 @@ module crs_xbar
     ) u_cpl_launch (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (cpl_valid[engine] && cpl_far[engine]),
-      .in_ready  (cpl_far_ready[engine]),
+      .in_valid  (cpl_valid[engine] && cpl_far[engine] && !cpl_answer[engine]),
+      .in_ready  (far_ready),
       .in_data   ({cpl_bank[engine], cpl_kind[engine], cpl_local[engine]}),
       .out_valid (cpl_launch_valid[engine]),
       .out_data  (cpl_launch[engine]),
       .credit    (cpl_credit[!HOME][engine])
     );
 
+    crs_xbar_launch #(
+      .WIDTH   (13),
+      .CREDITS (2)
+    ) u_answer_launch (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (cpl_valid[engine] && cpl_far[engine] && cpl_answer[engine]),
+      .in_ready  (answer_far_ready[engine]),
+      .in_data   ({cpl_bank[engine], cpl_kind[engine], cpl_local[engine]}),
+      .out_valid (answer_launch_valid[engine]),
+      .out_data  (answer_launch[engine]),
+      .credit    (answer_credit[!HOME][engine])
+    );
+
+    assign cpl_far_ready[engine] = cpl_answer[engine] ? answer_far_ready[engine] : far_ready;
+
     assign cpl_landing_valid[HOME][engine] = 1'b0;
     assign cpl_landing[HOME][engine] = '0;
     assign cpl_credit[HOME][engine] = 1'b0;
+    assign answer_landing_valid[HOME][engine] = 1'b0;
+    assign answer_landing[HOME][engine] = '0;
+    assign answer_credit[HOME][engine] = 1'b0;
   end
 
   // ROWS
@@ -286,26 +321,43 @@ module crs_xbar
           .out_taken (cpl_landing_taken[row][engine]),
           .credit    (cpl_credit[row][engine])
         );
+
+        crs_xbar_landing #(
+          .WIDTH (13)
+        ) u_answer_landing (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .in_valid  (answer_launch_valid[engine]),
+          .in_data   (answer_launch[engine]),
+          .out_valid (answer_landing_valid[row][engine]),
+          .out_data  (answer_landing[row][engine]),
+          .out_taken (answer_landing_taken[row][engine]),
+          .credit    (answer_credit[row][engine])
+        );
       end
     end
 
     // grants and returns of the row
     logic [ENGINES-1:0] grant;
     logic [ENGINES-1:0] cpl_taken;
+    logic [ENGINES-1:0] answer_taken;
 
     always_comb begin
       grant = '0;
       cpl_taken = '0;
+      answer_taken = '0;
       for (int bank = FIRST; bank < FIRST + COUNT; bank++) begin
         grant = grant | port_engine_grant[bank];
         for (int engine = 0; engine < ENGINES; engine++) begin
           cpl_taken[engine] = cpl_taken[engine] || source_ready[bank][engine];
+          answer_taken[engine] = answer_taken[engine] || source_ready[bank][ANSWERS + engine];
         end
       end
     end
 
     assign row_grant[row] = grant;
     assign cpl_landing_taken[row] = cpl_taken;
+    assign answer_landing_taken[row] = answer_taken;
 
     always_comb begin
       data_valid = '0;
@@ -446,17 +498,25 @@ module crs_xbar
     );
 
 
-    // completion channel: engines, then due inserts, then the front
+    // completion channel: engines, then due inserts, then the front, then the far
+    // engines' answers
     always_comb begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (engine_row(engine) == ROW) begin
           source_valid[engine] = cpl_valid[engine] && !cpl_far[engine] && (cpl_bank[engine] == 3'(bank));
           source_kind[engine] = cpl_kind[engine];
           source_local[engine] = cpl_local[engine];
+          source_valid[ANSWERS + engine] = 1'b0;
+          source_kind[ANSWERS + engine] = WHEEL_UNLINKED;
+          source_local[ANSWERS + engine] = 8'd0;
         end else begin
           source_valid[engine] = cpl_landing_valid[ROW][engine] && (cpl_landing[ROW][engine][12:10] == 3'(bank));
           source_kind[engine] = cpl_landing[ROW][engine][9:8];
           source_local[engine] = cpl_landing[ROW][engine][7:0];
+          source_valid[ANSWERS + engine] = answer_landing_valid[ROW][engine]
+                                           && (answer_landing[ROW][engine][12:10] == 3'(bank));
+          source_kind[ANSWERS + engine] = answer_landing[ROW][engine][9:8];
+          source_local[ANSWERS + engine] = answer_landing[ROW][engine][7:0];
         end
       end
       source_valid[ENGINES] = due_valid[ROW] && (due_bank[ROW] == 3'(bank));

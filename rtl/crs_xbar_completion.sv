@@ -30,14 +30,13 @@ module crs_xbar_completion
   wheel_cpl_t         selected;
 
   // CASCADES THAT MAY STILL BE ANSWERED BY A RE-INSERT
-  // The bank answers a cascade before it pops its next completion, so the
-  // cascades not yet popped, the last one popped and the re-inserts held
-  // here bound the re-inserts that can still arrive.
+  // The bank pops a cascade in the cycle in which it answers it, and a
+  // re-insert arrives with that pop, so the cascades not yet popped and the
+  // re-inserts held here bound the re-inserts that can still arrive.
   logic [7:0] cascade_flag;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] cascades_held;
-  logic       answering;
   logic [1:0] reinserts_held;
   logic [4:0] reserved;
   logic       cascade_allowed;
@@ -45,7 +44,7 @@ module crs_xbar_completion
   logic       pop_cascade;
   logic [SOURCES-1:0] answer;
 
-  assign reserved = {1'b0, cascades_held} + {4'd0, answering} + {3'd0, reinserts_held};
+  assign reserved = {1'b0, cascades_held} + {3'd0, reinserts_held};
   assign cascade_allowed = (reserved < {2'd0, REINSERT_ROOM});
   assign send_cascade = send && (selected.kind == WHEEL_CASCADE);
   assign pop_cascade = cpl_pop && cascade_flag[read_pointer];
@@ -55,7 +54,6 @@ module crs_xbar_completion
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       cascades_held <= 4'd0;
-      answering <= 1'b0;
       reinserts_held <= 2'd0;
     end else begin
       if (send) begin
@@ -63,9 +61,6 @@ module crs_xbar_completion
       end
       if (cpl_pop) begin
         read_pointer <= read_pointer + 3'd1;
-        answering <= pop_cascade;
-      end else if (reinsert_arrival) begin
-        answering <= 1'b0;
       end
       cascades_held <= cascades_held + {3'd0, send_cascade} - {3'd0, pop_cascade};
       reinserts_held <= reinserts_held + {1'b0, reinsert_arrival} - {1'b0, reinsert_taken};
@@ -79,10 +74,9 @@ module crs_xbar_completion
   end
 
   // FIXED PRIORITY, SOURCE 0 FIRST
-  // Time releases and cascades leave the last credits to unlink answers. A
-  // bank that holds a completion until it takes a cancel of the same handle
-  // pops nothing until its wheel requests drain, and those drain only as
-  // their answers arrive, so a queue filled by a sweep would never empty.
+  // Time releases and cascades leave the last credits to unlink answers, so
+  // that a sweep that fills the bank's queue never holds up an answer, and
+  // the engine that gives it.
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
       answer[source] = (source_kind[source] == WHEEL_UNLINKED) || (source_kind[source] == WHEEL_NOT_LINKED);
@@ -134,5 +128,34 @@ module crs_xbar_completion
       cpl <= selected;
     end
   end
+
+  // CHECKS
+  // A re-insert comes only with the pop of the cascade that it answers. The banks
+  // leave reset an edge after this channel, so the check starts a few edges later.
+`ifndef SYNTHESIS
+  logic       reset_seen;
+  logic [2:0] settled;
+
+  initial begin
+    reset_seen = 1'b0;
+    settled = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      settled <= 3'd0;
+    end else if (reset_seen && settled != 3'd7) begin
+      settled <= settled + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settled == 3'd7 && rst_n && reinsert_arrival) begin
+      assert (pop_cascade)
+        else $error("re-insert without the pop of its cascade");
+    end
+  end
+`endif
 
 endmodule

@@ -72,7 +72,8 @@ function_chain() {
 }
 
 # The bank's function, then each ECO revision's bench on its patched
-# copies, at the bank and at the top, then the unit benches.
+# copies, at the bank and at the top, then the unit benches, and the cancel
+# cascade bench on the ECO revision's RTL.
 bank_chain() {
   run function-bank signoff run signoff/crs_bank.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci-function-bank
@@ -82,6 +83,8 @@ bank_chain() {
     --out build/signoff/ci-function-eco
   run bank-unit env BANK_TEST_DIR=build/unit/bank sh tests/cases/bank/run.sh
   run top-unit sh tests/cases/top/run.sh build/unit/top
+  run_after top-unit-eco eco-copies env TESTS=tb_cancel_cascade \
+    sh tests/cases/top/run.sh build/unit/top-eco build/eco/crs_eco/rtl
   run wheel-unit sh tests/cases/wheel/run.sh build/unit/wheel
 }
 
@@ -93,7 +96,7 @@ wait
 passed=0
 failed=0
 for name in eco-copies function function-bank function-bank-eco function-eco \
-    bank-unit top-unit wheel-unit flow bank-flow-gate flow-gate \
+    bank-unit top-unit top-unit-eco wheel-unit flow bank-flow-gate flow-gate \
     bank-equivalence equivalence bank-eco eco bank-eco-equivalence eco-equivalence \
     bank-early early floorplan; do
   echo "=== $name"

@@ -99,6 +99,7 @@ module wheel_tb #(
   wheel_req_t  reinsert_queue [MAX_BANKS][$];
   wheel_cpl_t  completion_fifo [MAX_BANKS][$];
   int          reinsert_wait [MAX_BANKS];
+  bit          cascade_open [MAX_BANKS];     // a cascade taken but not yet popped
   bit          credit [MAX_BANKS];
   bit          pop_enable [MAX_BANKS];
   int          pop_pause [MAX_BANKS];
@@ -294,10 +295,11 @@ module wheel_tb #(
   endtask
 
   // BANK MODELS
-  // A bank pops one completion per cycle, and after a cascade of a live order
-  // it sends the re-insert before it pops the next completion. Requests leave
-  // as one-cycle pulses: an insert or unlink spends the bank's one credit,
-  // which the crossbar returns as a pulse, and a re-insert needs none.
+  // A bank pops one completion per cycle. It pops a cascade two to five cycles
+  // after it takes it, when it answers it, and sends the re-insert, if any, in
+  // that cycle. Requests leave as one-cycle pulses: an insert or unlink spends
+  // the bank's one credit, which the crossbar returns as a pulse, and a
+  // re-insert needs none.
   always @(posedge clk) begin
     cycle++;
     if (!tick_start.exists(current_tick)) begin
@@ -306,7 +308,7 @@ module wheel_tb #(
     for (int bank = 0; bank < BANKS; bank++) begin
       if (wheel_cpl_valid[bank]) begin
         completion_fifo[bank].push_back(wheel_cpl[bank]);
-        if (completion_fifo[bank].size() > 8) begin
+        if (completion_fifo[bank].size() + int'(cascade_open[bank]) > 8) begin
           fail($sformatf("completion credits exceeded on bank %0d", bank));
         end
       end
@@ -323,16 +325,25 @@ module wheel_tb #(
       if (reinsert_wait[bank] > 0) begin
         reinsert_wait[bank]--;
       end
-      if (reinsert_queue[bank].size() == 0 && completion_fifo[bank].size() != 0 && pop_enable[bank]
-          && pop_pause[bank] == 0
-          && (eager || ($urandom % 4 != 0))) begin
-        take_completion(bank, completion_fifo[bank].pop_front());
-        wheel_cpl_pop[bank] <= 1'b1;
-        if (reinsert_queue[bank].size() != 0) begin
+      if (cascade_open[bank]) begin
+        if (reinsert_wait[bank] == 0) begin
+          wheel_cpl_pop[bank] <= 1'b1;
+          cascade_open[bank] = 1'b0;
+        end
+      end else if (completion_fifo[bank].size() != 0 && pop_enable[bank]
+                   && pop_pause[bank] == 0
+                   && (eager || ($urandom % 4 != 0))) begin
+        wheel_cpl_t taken;
+        taken = completion_fifo[bank].pop_front();
+        take_completion(bank, taken);
+        if (taken.kind == WHEEL_CASCADE) begin
+          cascade_open[bank] = 1'b1;
           reinsert_wait[bank] = 2 + int'($urandom % 4);
+        end else begin
+          wheel_cpl_pop[bank] <= 1'b1;
         end
       end
-      if (reinsert_queue[bank].size() != 0 && reinsert_wait[bank] == 0) begin
+      if (reinsert_queue[bank].size() != 0 && !cascade_open[bank]) begin
         wheel_req_valid[bank] <= 1'b1;
         wheel_req[bank] <= reinsert_queue[bank].pop_front();
       end else if (request_queue[bank].size() != 0 && credit[bank]) begin
@@ -407,7 +418,7 @@ module wheel_tb #(
       @(posedge clk);
       quiet++;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (request_queue[bank].size() != 0 || reinsert_queue[bank].size() != 0
+        if (request_queue[bank].size() != 0 || reinsert_queue[bank].size() != 0 || cascade_open[bank]
             || completion_fifo[bank].size() != 0 || wheel_cpl_valid[bank] || !credit[bank]) begin
           quiet = 0;
         end
@@ -474,6 +485,7 @@ module wheel_tb #(
       reinsert_queue[bank].delete();
       completion_fifo[bank].delete();
       reinsert_wait[bank] = 0;
+      cascade_open[bank] = 1'b0;
       credit[bank] = 1'b1;
       for (int local_handle = 0; local_handle < 256; local_handle++) begin
         state[bank][local_handle] = FREE;
@@ -1146,6 +1158,7 @@ module wheel_tb #(
       pop_enable[bank] = 1'b1;
       pop_pause[bank] = 0;
       reinsert_wait[bank] = 0;
+      cascade_open[bank] = 1'b0;
       credit[bank] = 1'b1;
       for (int local_handle = 0; local_handle < 256; local_handle++) begin
         state[bank][local_handle] = FREE;
