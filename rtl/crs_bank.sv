@@ -149,7 +149,6 @@ module crs_bank
   end
 
   // REQUEST QUEUE
-  logic         owed_waiting;
   logic         request_valid;
   logic [127:0] request_data;
   logic         request_next_valid;
@@ -159,9 +158,6 @@ module crs_bank
 
   // A request offered while req_ready is high lands in the input register and is
   // pushed an edge later, so the room counts one more entry while req_ready is up.
-  // The queue takes no request while a cancel owes an unlink and the wheel request
-  // FIFO is not empty, so that the wheel sets the pace of cancels without a request
-  // waiting at the head for it.
   crs_bank_fifo #(
     .WIDTH      (128),
     .DEPTH      (4),
@@ -171,7 +167,6 @@ module crs_bank
     .read_clk         (gated_clk),
     .rst_n            (bank_rst_n),
     .in_flight        (req_ready),
-    .hold             (owed_waiting),
     .push_first       (request_in_valid && request_in_ready),
     .push_first_data  (request_in_data),
     .push_second      (1'b0),
@@ -209,7 +204,6 @@ module crs_bank
     .read_clk         (gated_clk),
     .rst_n            (bank_rst_n),
     .in_flight        (1'b0),
-    .hold             (1'b0),
     .push_first       (completion_in_valid && !completion_bypass),
     .push_first_data  (completion_in),
     .push_second      (1'b0),
@@ -232,18 +226,11 @@ module crs_bank
   end
 
   // WHEEL REQUEST FIFO
-  // The walker and the engine reserve room before they push, at most two entries in
-  // all. Unlinks of cancelled orders are owed in the handle state and pushed in cycles
-  // that the engine leaves free, while at most one entry waits.
   logic       walker_wheel_push;
   wheel_req_t walker_wheel_data;
-  logic       owed_push;
-  wheel_req_t owed_data;
-  logic       second_push;
-  wheel_req_t second_data;
   logic       engine_wheel_push;
   wheel_req_t engine_wheel_data;
-  logic [3:0] wheel_count;
+  logic [2:0] wheel_count;
   logic       queued_valid;
   wheel_req_t queued_request;
   logic       reinsert_push;
@@ -253,18 +240,17 @@ module crs_bank
 
   crs_bank_fifo #(
     .WIDTH      ($bits(wheel_req_t)),
-    .DEPTH      (8),
-    .COUNT_BITS (4)
+    .DEPTH      (4),
+    .COUNT_BITS (3)
   ) u_wheel_requests (
     .write_clk        (gated_clk),
     .read_clk         (gated_clk),
     .rst_n            (bank_rst_n),
     .in_flight        (1'b0),
-    .hold             (1'b0),
     .push_first       (walker_wheel_push && !wheel_bypass),
     .push_first_data  (walker_wheel_data),
-    .push_second      (second_push && !(wheel_bypass && !walker_wheel_push)),
-    .push_second_data (second_data),
+    .push_second      (engine_wheel_push && !(wheel_bypass && !walker_wheel_push)),
+    .push_second_data (engine_wheel_data),
     .pop              (wheel_send),
     .head_valid       (queued_valid),
     .head_data        (queued_request),
@@ -289,13 +275,9 @@ module crs_bank
   assign wheel_send = queued_valid && wheel_credit_now && !reinsert_push;
 
   assign wheel_bypass = !queued_valid && wheel_credit_now && !reinsert_push
-                        && (walker_wheel_push || second_push);
+                        && (walker_wheel_push || engine_wheel_push);
 
-  assign wheel_bypass_data = walker_wheel_push ? walker_wheel_data : second_data;
-
-  assign second_push = engine_wheel_push || owed_push;
-
-  assign second_data = engine_wheel_push ? engine_wheel_data : owed_data;
+  assign wheel_bypass_data = walker_wheel_push ? walker_wheel_data : engine_wheel_data;
 
   always_ff @(posedge gated_clk) begin
     if (!bank_rst_n) begin
@@ -497,15 +479,9 @@ module crs_bank
   logic       engine_set_live;
   logic       engine_clear_live;
   logic       engine_set_skip;
+  logic       engine_set_unlink;
   logic       engine_clear_unlink;
   logic       engine_toggle_time;
-  logic       engine_set_owed;
-  logic       engine_clear_owed;
-  logic       state_owed;
-  logic       owed_found;
-  logic [7:0] owed_handle;
-  logic       owed_current;
-  logic       engine_idle;
   logic       walker_data;
   logic [7:0] walker_state_handle;
   logic       walker_clear_live;
@@ -537,39 +513,17 @@ module crs_bank
     .clear_live      (walker_data ? walker_clear_live : engine_clear_live),
     .set_skip        (!walker_data && engine_set_skip),
     .clear_skip      (walker_data && walker_clear_skip),
-    .set_unlink      (walker_data && walker_set_unlink),
+    .set_unlink      (walker_data ? walker_set_unlink : engine_set_unlink),
     .clear_unlink    (!walker_data && engine_clear_unlink),
     .toggle_time     (!walker_data && engine_toggle_time),
-    .set_owed        (!walker_data && engine_set_owed),
-    .clear_owed      (!walker_data && engine_clear_owed),
     .live            (state_live),
     .skip            (state_skip),
-    .owed            (state_owed),
-    .owed_found      (owed_found),
-    .owed_handle     (owed_handle),
-    .owed_current    (owed_current),
-    .owed_sent       (owed_push),
     .allocate        (allocate),
     .candidate_ready (candidate_ready),
     .candidate_found (candidate_found),
     .candidate       (candidate),
     .busy            (handles_busy)
   );
-
-  // OWED UNLINK SENDER
-  // An owed unlink is not sent while the engine works on its handle or is about to
-  // take a completion of it, because a time release of that handle clears the owed
-  // bit instead.
-  logic owed_blocked;
-
-  assign owed_blocked = engine_state_handle == owed_handle && (completion_valid || !engine_idle);
-
-  assign owed_push = owed_current && !owed_blocked && !engine_wheel_push && wheel_count <= 4'd1;
-
-  assign owed_waiting = owed_found && wheel_count != 4'd0;
-
-  assign owed_data = '{op: WHEEL_UNLINK, reinsert: 1'b0, local_handle: owed_handle,
-                       release_tick: 32'd0};
 
   // RESTING COUNTS
   logic       engine_count_change;
@@ -626,6 +580,7 @@ module crs_bank
   );
 
   // WALKER
+  logic         engine_idle;
   logic         engine_record_free;
   logic         engine_head_busy;
   logic         walker_head_ce;
@@ -730,14 +685,12 @@ module crs_bank
     .completion_pop     (completion_pop),
     .state_handle       (engine_state_handle),
     .state_live         (state_live),
-    .state_owed         (state_owed),
     .set_live           (engine_set_live),
     .clear_live         (engine_clear_live),
     .set_skip           (engine_set_skip),
-    .set_owed           (engine_set_owed),
+    .set_unlink         (engine_set_unlink),
     .clear_unlink       (engine_clear_unlink),
     .toggle_time        (engine_toggle_time),
-    .clear_owed         (engine_clear_owed),
     .candidate_ready    (candidate_ready),
     .candidate_found    (candidate_found),
     .candidate          (candidate),
@@ -894,7 +847,7 @@ module crs_bank
   // band writes, requests and completions.
   assign gate_enable = !bank_rst_n || wake_held || !init_done || band_pending || request_valid
                        || completion_valid || queued_valid || wheel_req_valid
-                       || wheel_cpl_pop || engine_busy || ack_valid || walker_active || owed_found
+                       || wheel_cpl_pop || engine_busy || ack_valid || walker_active
                        || release_busy || band_busy || trigger_busy || check_busy || handles_busy;
 
 endmodule

@@ -23,14 +23,12 @@ module crs_bank_engine
   // handle state
   output logic [7:0]   state_handle,
   input  logic         state_live,
-  input  logic         state_owed,
   output logic         set_live,
   output logic         clear_live,
   output logic         set_skip,
-  output logic         set_owed,
+  output logic         set_unlink,
   output logic         clear_unlink,
   output logic         toggle_time,
-  output logic         clear_owed,
   input  logic         candidate_ready,
   input  logic         candidate_found,
   input  logic [7:0]   candidate,
@@ -77,7 +75,7 @@ module crs_bank_engine
   input  logic [255:0] head_rdata,
   // wheel requests
   input  logic [31:0]  current_tick,
-  input  logic [3:0]   wheel_count,
+  input  logic [2:0]   wheel_count,
   output logic         wheel_push,
   output wheel_req_t   wheel_push_data,
   output logic         reinsert_push,
@@ -157,7 +155,6 @@ module crs_bank_engine
   logic       add_insert;
   logic       resources;
   logic       take_completion;
-  logic       wheel_room;
   logic       take_request;
   logic       take_add;
   logic       take_reject;
@@ -213,23 +210,19 @@ module crs_bank_engine
   assign take_completion = state == IDLE && init_done && completion_valid && !walker_start
                            && !walker_data && !(completion_needs_record && walker_record_want);
 
-  // Every request reserves the ack register before it starts, and an add a wheel
-  // request slot, so nothing waits on the wheel or the ack merge in the middle of an
-  // operation. A cancel leaves its unlink owed in the handle state and never waits
-  // for the wheel, so that no request waits on completions. Cancels need no checks. The ack register drives the bank's ack data pins, so a
-  // reject, which loads it at once, also waits for the cycle in which the last ack is
-  // sent.
-  assign resources = init_done && (!ack_valid || ack_ready) && !walker_start
+  // Every request reserves a wheel request slot and the ack register before it starts,
+  // so nothing waits on the wheel or the ack merge in the middle of an operation. Cancels
+  // need no checks. The ack register drives the bank's ack data pins, so a reject, which
+  // loads it at once, also waits for the cycle in which the last ack is sent.
+  assign resources = init_done && (!ack_valid || ack_ready) && wheel_count <= 3'd2 && !walker_start
                      && !walker_record_want && !walker_head_write && !completion_valid;
-
-  assign wheel_room = wheel_count <= 4'd2;
 
   always_comb begin
     take_request = 1'b0;
     if (state == IDLE && request_valid && resources) begin
       if (add.opcode != OP_ADD) begin
         take_request = 1'b1;
-      end else if (!check_valid || !wheel_room) begin
+      end else if (!check_valid) begin
         take_request = 1'b0;
       end else if (check_code != REJ_NONE) begin
         take_request = !ack_valid;
@@ -593,10 +586,6 @@ module crs_bank_engine
   assign head_busy = head_ce || state == ADD_FIRST || state == UNLINK_HEAD_WRITE;
 
   // HANDLE STATE
-  // A time release or cascade of a handle that is no longer live is dropped. The
-  // wheel has then taken the order out, so an unlink that is still owed is not sent
-  // and the handle is free at once. One already sent is answered NOT_LINKED, and the
-  // time bit counts the two arrivals.
   assign state_handle = state == IDLE ? completion.local_handle : handle;
 
   assign allocate = state == IDLE && !take_completion && take_add;
@@ -605,10 +594,9 @@ module crs_bank_engine
     set_live = 1'b0;
     clear_live = 1'b0;
     set_skip = 1'b0;
-    set_owed = 1'b0;
+    set_unlink = 1'b0;
     clear_unlink = 1'b0;
     toggle_time = 1'b0;
-    clear_owed = 1'b0;
     case (state)
       IDLE: begin
         if (take_completion) begin
@@ -621,11 +609,7 @@ module crs_bank_engine
               toggle_time = 1'b1;
             end
             default: begin
-              if (!live) begin
-                clear_owed = state_owed;
-                clear_unlink = state_owed;
-                toggle_time = !state_owed;
-              end
+              toggle_time = !live;
             end
           endcase
         end
@@ -636,15 +620,13 @@ module crs_bank_engine
       CANCEL_CHECK: begin
         if (cancel_accept) begin
           clear_live = 1'b1;
-          set_owed = record.has_time;
+          set_unlink = record.has_time;
           set_skip = record.has_price && drained_record;
         end
       end
       TIME_DECIDE: begin
         if (!live) begin
-          clear_owed = state_owed;
-          clear_unlink = state_owed;
-          toggle_time = !state_owed;
+          toggle_time = 1'b1;
         end else if (!cascade || due) begin
           clear_live = 1'b1;
           set_skip = buffer.has_price && drained_buffer;
@@ -686,6 +668,11 @@ module crs_bank_engine
                         release_tick: add.release_tick};
     if ((state == ADD_FIRST && !extend) || state == ADD_RECORD) begin
       wheel_push = insert;
+    end
+    if (state == CANCEL_CHECK) begin
+      wheel_push = cancel_accept && record.has_time;
+      wheel_push_data = '{op: WHEEL_UNLINK, reinsert: 1'b0, local_handle: handle,
+                          release_tick: 32'd0};
     end
   end
 

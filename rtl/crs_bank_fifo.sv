@@ -8,7 +8,6 @@ module crs_bank_fifo #(
   input  logic                  read_clk,
   input  logic                  rst_n,
   input  logic                  in_flight,
-  input  logic                  hold,
   input  logic                  push_first,
   input  logic [WIDTH-1:0]      push_first_data,
   input  logic                  push_second,
@@ -50,7 +49,7 @@ module crs_bank_fifo #(
       room <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
-      room <= count_next + COUNT_BITS'(in_flight) < COUNT_BITS'(DEPTH) && !hold;
+      room <= count_next + COUNT_BITS'(in_flight) < COUNT_BITS'(DEPTH);
     end
   end
 

@@ -13,16 +13,8 @@ module crs_bank_handles (
   input  logic       set_unlink,
   input  logic       clear_unlink,
   input  logic       toggle_time,
-  input  logic       set_owed,
-  input  logic       clear_owed,
   output logic       live,
   output logic       skip,
-  output logic       owed,
-  // unlinks owed to the wheel, sent one at a time
-  output logic       owed_found,
-  output logic [7:0] owed_handle,
-  output logic       owed_current,
-  input  logic       owed_sent,
   // allocation
   input  logic       allocate,
   output logic       candidate_ready,
@@ -38,14 +30,12 @@ module crs_bank_handles (
   // cancelled. Skip marks one in a list that the walker drains and must not release.
   // Unlink marks a wheel unlink that awaits its answer. Time toggles on the not-linked
   // answer and on the time release, which come in either order, so it is clear again
-  // once both have come. Owed marks an unlink that is not yet sent; unlink is set with
-  // it, so an owed handle is never free. The bits have no reset, because the
-  // initialization clears one handle per cycle.
+  // once both have come. The bits have no reset, because the initialization clears one
+  // handle per cycle.
   logic [HANDLES-1:0] live_bits;
   logic [HANDLES-1:0] skip_bits;
   logic [HANDLES-1:0] unlink_bits;
   logic [HANDLES-1:0] time_bits;
-  logic [HANDLES-1:0] owed_bits;
   logic [HANDLES-1:0] free;
 
   // STATE
@@ -58,16 +48,12 @@ module crs_bank_handles (
         if (clear_all || set_skip || clear_skip) begin
           skip_bits[i] <= set_skip;
         end
-        if (clear_all || set_unlink || set_owed || clear_unlink) begin
-          unlink_bits[i] <= set_unlink || set_owed;
+        if (clear_all || set_unlink || clear_unlink) begin
+          unlink_bits[i] <= set_unlink;
         end
         if (clear_all || toggle_time) begin
           time_bits[i] <= !clear_all && !time_bits[i];
         end
-      end
-      if ((handle == 8'(i) && (clear_all || set_owed || clear_owed))
-          || (owed_sent && owed_handle == 8'(i))) begin
-        owed_bits[i] <= handle == 8'(i) && set_owed;
       end
     end
   end
@@ -75,38 +61,6 @@ module crs_bank_handles (
   assign live = live_bits[handle];
 
   assign skip = skip_bits[handle];
-
-  assign owed = owed_bits[handle];
-
-  // OWED UNLINKS
-  // The lowest owed handle is registered, and its bit is read again when it is sent,
-  // since a dropped time release may have cleared it since.
-  logic       owed_any_next;
-  logic [7:0] owed_first_next;
-
-  crs_bank_find_first #(
-    .WIDTH      (HANDLES),
-    .INDEX_BITS (8)
-  ) u_owed_first (
-    .bits   (owed_bits),
-    .found  (owed_any_next),
-    .lowest (),
-    .index  (owed_first_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owed_found <= 1'b0;
-    end else begin
-      owed_found <= owed_any_next && init_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    owed_handle <= owed_first_next;
-  end
-
-  assign owed_current = owed_found && owed_bits[owed_handle];
 
   always_comb begin
     free = ~(live_bits | skip_bits | unlink_bits | time_bits);

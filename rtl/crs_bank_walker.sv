@@ -55,7 +55,7 @@ module crs_bank_walker
   output logic         release_load,
   output logic [127:0] release_data,
   // wheel requests
-  input  logic [3:0]   wheel_count,
+  input  logic [2:0]   wheel_count,
   output logic         wheel_push,
   output wheel_req_t   wheel_push_data,
   // resting priced orders, through the engine's port in the DATA cycle
@@ -254,7 +254,7 @@ module crs_bank_walker
   assign read_level = first ? found_level : level;
 
   assign record_want = state == READ && !(first && !found) && band_valid && release_free
-                       && wheel_count <= 4'd2;
+                       && wheel_count <= 3'd2;
 
   assign record_issue = record_want && record_allowed;
 

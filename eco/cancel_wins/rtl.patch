@@ -1,6 +1,6 @@
 --- a/rtl/crs_bank.sv
 +++ b/rtl/crs_bank.sv
-@@ -621,6 +621,16 @@
+@@ -579,6 +579,16 @@
      .rdata (link_rdata)
    );
  
@@ -15,9 +15,9 @@
 +  assign cancel_handle = request_data[117:110];
 +
    // WALKER
+   logic         engine_idle;
    logic         engine_record_free;
-   logic         engine_head_busy;
-@@ -666,6 +676,8 @@
+@@ -625,6 +635,8 @@
      .level            (walker_level),
      .head_rdata       (head_rdata),
      .head_write       (walker_head_write),
@@ -26,7 +26,7 @@
      .record_allowed   (engine_record_free),
      .record_want      (walker_record_want),
      .record_ce        (walker_record_ce),
-@@ -722,6 +734,8 @@
+@@ -681,6 +693,8 @@
      .request_active     (request_active),
      .request_pop        (request_pop),
      .completion_valid   (completion_valid),
@@ -46,7 +46,7 @@
    output logic         completion_pop,
    // handle state
    output logic [7:0]   state_handle,
-@@ -163,6 +165,7 @@
+@@ -160,6 +162,7 @@
    logic       take_reject;
    logic       take_cancel;
    logic       completion_needs_record;
@@ -54,28 +54,30 @@
    logic [31:0] distance;
    logic       due;
    logic       query_fresh;
-@@ -210,7 +213,11 @@
+@@ -207,7 +210,13 @@
    assign completion_needs_record = (completion.kind == WHEEL_TIME_RELEASE
                                      || completion.kind == WHEEL_CASCADE) && live;
  
 -  assign take_completion = state == IDLE && init_done && completion_valid && !walker_start
-+  // A completion of the handle of a waiting cancel is left until that cancel is taken.
++  // A completion of the handle of a waiting cancel is left until that cancel is taken,
++  // but not while the cancel waits for wheel room, which can take later completions.
 +  assign completion_seen = completion_valid
-+                           && !(cancel_waiting && completion.local_handle == cancel_handle);
++                           && !(cancel_waiting && completion.local_handle == cancel_handle
++                                && wheel_count <= 3'd2);
 +
 +  assign take_completion = state == IDLE && init_done && completion_seen && !walker_start
                             && !walker_data && !(completion_needs_record && walker_record_want);
  
-   // Every request reserves the ack register before it starts, and an add a wheel
-@@ -220,7 +227,7 @@
-   // reject, which loads it at once, also waits for the cycle in which the last ack is
-   // sent.
-   assign resources = init_done && (!ack_valid || ack_ready) && !walker_start
+   // Every request reserves a wheel request slot and the ack register before it starts,
+@@ -215,7 +224,7 @@
+   // need no checks. The ack register drives the bank's ack data pins, so a reject, which
+   // loads it at once, also waits for the cycle in which the last ack is sent.
+   assign resources = init_done && (!ack_valid || ack_ready) && wheel_count <= 3'd2 && !walker_start
 -                     && !walker_record_want && !walker_head_write && !completion_valid;
 +                     && !walker_record_want && !walker_head_write && !completion_seen;
  
-   assign wheel_room = wheel_count <= 4'd2;
- 
+   always_comb begin
+     take_request = 1'b0;
 --- a/rtl/crs_bank_walker.sv
 +++ b/rtl/crs_bank_walker.sv
 @@ -35,7 +35,9 @@
@@ -93,8 +95,8 @@
    assign read_level = first ? found_level : level;
  
    assign record_want = state == READ && !(first && !found) && band_valid && release_free
--                       && wheel_count <= 4'd2;
-+                       && wheel_count <= 4'd2 && !(cancel_waiting && read_handle == cancel_handle);
+-                       && wheel_count <= 3'd2;
++                       && wheel_count <= 3'd2 && !(cancel_waiting && read_handle == cancel_handle);
  
    assign record_issue = record_want && record_allowed;
  

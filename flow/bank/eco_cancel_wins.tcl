@@ -400,14 +400,40 @@ foreach entry [dict get $eco_anchors walker_want] {
   move_loads $want $want_new
 }
 
+# WHEEL ROOM
+# The wheel request FIFO holds at most two requests, the room that a cancel
+# waits for: its pointers differ by less than three. Both pointers are read
+# inverted, so their XOR and XNOR are those of the values.
+set write_pointer {}
+set read_pointer {}
+for {set i 0} {$i < 3} {incr i} {
+  lappend write_pointer [register_net u_wheel_requests.write_pointer\[$i\]]
+  lappend read_pointer [register_net u_wheel_requests.read_pointer\[$i\]]
+}
+lassign $write_pointer write_0 write_1 write_2
+lassign $read_pointer read_0 read_1 read_2
+set count_0 [gate XOR2x2 SL [list A [lindex $write_0 0] B [lindex $read_0 0]] Y]
+set borrow_0 [gate AND2x2 SL [list A [sense $write_0 0] B [sense $read_0 1]] Y]
+set equal_1 [gate XNOR2x2 SL [list A [lindex $write_1 0] B [lindex $read_1 0]] Y]
+set count_1 [gate XNOR2x2 SL [list A $equal_1 B $borrow_0] Y]
+set below_1 [gate AND2x2 SL [list A [sense $write_1 0] B [sense $read_1 1]] Y]
+set borrow_1 [gate AO21x2 SL [list A1 $equal_1 A2 $borrow_0 B $below_1] Y]
+set differ_2 [gate XOR2x2 SL [list A [lindex $write_2 0] B [lindex $read_2 0]] Y]
+set count_2 [gate XOR2x2 SL [list A $differ_2 B $borrow_1] Y]
+set count_3 [gate AND2x2 SL [list A $count_1 B $count_0] Y]
+set wheel_full [gate OR2x2 SL [list A $count_2 B $count_3] Y]
+set wheel_room [list $wheel_full 0]
+
 # THE COMPLETION
-# The engine leaves a completion of that handle until the cancel is taken.
+# The engine leaves a completion of that handle until the cancel is taken,
+# but not while the cancel waits for wheel room.
 set completion_handle {}
 for {set i 0} {$i < 8} {incr i} {
   lappend completion_handle [anchor completion_handle_$i 1]
 }
 set completion_equal [handle_equal $cancel_handle $completion_handle]
-set completion_held [gate AND2x2 SL [list A $cancel_waiting B [sense $completion_equal 1]] Y]
+set completion_held [gate AND3x2 SL [list A $cancel_waiting B [sense $completion_equal 1] \
+  C [sense $wheel_room 1]] Y]
 foreach entry [dict get $eco_anchors completion_idle] {
   lassign $entry name true
   if {!$true} {
