@@ -16,36 +16,36 @@ crs,setup_slack_ns,0.022668
 crs,synth_cells,36913
 crs,timed_endpoints,44914
 crs,wire_length_um,928010
-crs_bank,bench_drain_cycles_per_order,6.242
-crs_bank,bench_requests_per_cycle,1
+crs_bank,bench_drain_cycles_per_order,53.352
+crs_bank,bench_requests_per_cycle,0.647
 crs_bank,bench_tick_to_release_cycles,9
-crs_bank,cell_area_um2,4286.86
+crs_bank,cell_area_um2,4275.98
 crs_bank,core_area_um2,9971.55
 crs_bank,die_area_um2,10189.7
 crs_bank,excepted_endpoints,0
 crs_bank,exceptions,2
-crs_bank,hold_slack_ns,0.013096
+crs_bank,hold_slack_ns,0.014491
 crs_bank,period_ns,0.952
-crs_bank,power_mw,19.2374
-crs_bank,setup_slack_ns,0.046255
-crs_bank,synth_cells,22831
+crs_bank,power_mw,20.5088
+crs_bank,setup_slack_ns,0.003583
+crs_bank,synth_cells,22304
 crs_bank,timed_endpoints,28721
-crs_bank,wire_length_um,230237
-crs_bank_eco,bench_drain_cycles_per_order,6.242
-crs_bank_eco,bench_requests_per_cycle,1
+crs_bank,wire_length_um,230572
+crs_bank_eco,bench_drain_cycles_per_order,53.352
+crs_bank_eco,bench_requests_per_cycle,0.647
 crs_bank_eco,bench_tick_to_release_cycles,9
-crs_bank_eco,cell_area_um2,4303.97
+crs_bank_eco,cell_area_um2,4303.88
 crs_bank_eco,core_area_um2,9971.55
 crs_bank_eco,die_area_um2,10189.7
 crs_bank_eco,excepted_endpoints,0
 crs_bank_eco,exceptions,2
-crs_bank_eco,hold_slack_ns,0.013096
+crs_bank_eco,hold_slack_ns,0.014528
 crs_bank_eco,period_ns,0.952
-crs_bank_eco,power_mw,19.2533
-crs_bank_eco,setup_slack_ns,0.046295
-crs_bank_eco,synth_cells,23216
+crs_bank_eco,power_mw,20.528
+crs_bank_eco,setup_slack_ns,0.013334
+crs_bank_eco,synth_cells,23374
 crs_bank_eco,timed_endpoints,28721
-crs_bank_eco,wire_length_um,234210
+crs_bank_eco,wire_length_um,234549
 crs_eco,bench_drain_cycles_per_order,6.242
 crs_eco,bench_requests_per_cycle,1
 crs_eco,bench_tick_to_release_cycles,9
