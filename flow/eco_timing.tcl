@@ -95,6 +95,36 @@ write_hold_cell_report $before $reports/hold_cells.rpt $eco_hold_margin
 lassign [place_and_route_changes $masters $reports] new_count changed_count touched_count
 puts "ECO cells: $new_count new, $changed_count resized, $touched_count nets routed again"
 
+# SETUP ROUNDS
+# The first round repairs setup on the wires of the detailed route, and its
+# own cells are routed after it. Where the new wires leave setup short, a
+# level may allow more rounds (eco_setup_rounds), which repair it on them,
+# with hold after each, and place and route only their own cells.
+if {![info exists eco_setup_rounds]} {
+  set eco_setup_rounds 0
+}
+set setup_rounds 0
+while {$setup_rounds < $eco_setup_rounds} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set worst [dict get [slack_metrics] setup_wns_ps_ss]
+  puts "Setup WNS at SS after setup round $setup_rounds: $worst ps"
+  if {$worst >= 0} {
+    break
+  }
+  incr setup_rounds
+  set masters [cell_masters]
+  global_route -start_incremental
+  reserve_find_first
+  repair_timing -setup -setup_margin $setup_margin
+  release_find_first
+  repair_timing -hold -hold_margin $eco_hold_margin
+  lassign [place_and_route_changes $masters $reports] count resized routed
+  puts "Setup round $setup_rounds: $count new, $resized resized, $routed nets routed again"
+  incr new_count $count
+  incr changed_count $resized
+  incr touched_count $routed
+}
+
 # ELECTRICAL ROUNDS
 # Nets routed again can detour round the crowded corners of band and
 # spine: at the locked die one 40 um connection came back 180 um long and
@@ -132,7 +162,7 @@ write_def $build_dir/eco/$design.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set slacks [slack_metrics]
 set summary [open $reports/eco.rpt w]
-puts $summary "new cells: $new_count, resized: $changed_count, nets routed again: $touched_count, electrical rounds: $rounds"
+puts $summary "new cells: $new_count, resized: $changed_count, nets routed again: $touched_count, setup rounds: $setup_rounds, electrical rounds: $rounds"
 foreach key {setup_wns_ps_ss setup_wns_ps_ff hold_wns_ps_ss hold_wns_ps_ff hold_wns_ps_shift_ss hold_wns_ps_shift_ff} {
   puts $summary [format "%-22s before %8.1f ps  after %8.1f ps" $key [dict get $slacks_before $key] [dict get $slacks $key]]
 }

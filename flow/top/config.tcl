@@ -121,9 +121,16 @@ set place_max_density 0.74
 set scan_enable_fanout 12
 
 # REPAIR MARGINS
-# Sign-off read one release path from a bank 1.4 ps short where the flow
-# read 1.5 ps to spare (run 017), so setup repair keeps 10 ps in hand.
-set setup_margin 10
+# Setup repair keeps 30 ps in hand. With 10 ps, the wheel's north row stage
+# (a re-insert queue's read pointer to the stage's credits) came out of the
+# eco stage 15.9 ps short, 39 ps worse than after the repair at placement,
+# and sign-off reads a release path from a bank a little shorter than the
+# flow (run 017).
+set setup_margin 30
+
+# The eco stage may repair setup twice more on its own routed wires: after
+# one round the wheel's row stage 0 stood 0.4 ps short in sign-off.
+set eco_setup_rounds 2
 
 # Paths into a bank are captured inside it behind up to six hold buffers and
 # the bank's clock tree, none of which the bank's timing view derates: flat
