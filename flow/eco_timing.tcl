@@ -82,10 +82,36 @@ proc electrical_violations {} {
   return [regexp -all {VIOLATED} [report_text {report_check_types -max_slew -max_capacitance -violators}]]
 }
 
+# TEST CONTROLS
+# Scan enable and test mode are constants in both modes, and the timer gives
+# a constant net no slew, while sign-off reads the slew of their trees: at
+# the top it read 34 scan enable pins over the limit where the flow read
+# none. A level that sets eco_free_test_controls checks and repairs the
+# electrical limits with their case analysis lifted.
+proc free_test_controls {} {
+  if {[info exists ::eco_free_test_controls] && $::eco_free_test_controls} {
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+  }
+}
+
+proc hold_test_controls {} {
+  if {[info exists ::eco_free_test_controls] && $::eco_free_test_controls} {
+    foreach {mode value} {func 0 shift 1} {
+      set_mode $mode
+      set_case_analysis $value [get_ports {scan_en test_mode}]
+    }
+  }
+}
+
 # FIRST ROUND
 set masters [cell_masters]
 global_route -start_incremental
+free_test_controls
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_test_controls
 reserve_find_first
 repair_timing -setup -setup_margin $setup_margin
 release_find_first
@@ -133,15 +159,18 @@ while {$setup_rounds < $eco_setup_rounds} {
 set rounds 0
 while {$rounds < 3} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  free_test_controls
   set over [electrical_violations]
   puts "Electrical violations after round $rounds: $over"
   if {$over == 0} {
+    hold_test_controls
     break
   }
   incr rounds
   set masters [cell_masters]
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  hold_test_controls
   lassign [place_and_route_changes $masters $reports] count resized routed
   puts "Electrical round $rounds: $count new, $resized resized, $routed nets routed again"
   incr new_count $count
@@ -167,7 +196,9 @@ foreach key {setup_wns_ps_ss setup_wns_ps_ff hold_wns_ps_ss hold_wns_ps_ff hold_
   puts $summary [format "%-22s before %8.1f ps  after %8.1f ps" $key [dict get $slacks_before $key] [dict get $slacks $key]]
 }
 close $summary
+free_test_controls
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+hold_test_controls
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 -scenes func_slow > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt
 write_metrics $build_dir/eco/metrics.txt [dict merge $slacks [layout_metrics] [dict create \

@@ -132,6 +132,10 @@ set setup_margin 30
 # one round the wheel's row stage 0 stood 0.4 ps short in sign-off.
 set eco_setup_rounds 2
 
+# The eco stage checks and repairs the electrical limits with the case
+# analysis of scan enable and test mode lifted, as sign-off reads them.
+set eco_free_test_controls 1
+
 # Paths into a bank are captured inside it behind up to six hold buffers and
 # the bank's clock tree, none of which the bank's timing view derates: flat
 # timing of release 1.2 missed by 9.7 ps on such paths (engine 0 to bank
