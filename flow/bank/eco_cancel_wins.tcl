@@ -508,6 +508,78 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# ELECTRICAL ROUNDS
+# The router can bring a net back longer than it was: on the bank of
+# release 1.4 a scan link of the handle state came back 55 ps over the slew
+# limit. Each round repairs the limits on the routed wires with every cell
+# of the start dont_touch, so that only buffers and the change's own cells
+# are added or sized, legalizes the round's new cells with all others
+# locked, and routes the nets that they touch.
+set rounds 0
+while {$rounds < 3} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set over [regexp -all {VIOLATED} [report_text {report_check_types -max_slew -max_capacitance -violators}]]
+  puts "Electrical violations after round $rounds: $over"
+  if {$over == 0} {
+    break
+  }
+  incr rounds
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set fenced {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend fenced $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  foreach inst $fenced {
+    $inst setDoNotTouch 0
+  }
+  set round_cells {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend round_cells $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set round_nets {}
+  foreach inst $round_cells {
+    if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+      lappend new_cells $inst
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set round_nets [$net getName] $net
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $round_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  puts "Electrical round $rounds: [llength $round_cells] cells added or sized, [dict size $round_nets] nets routed again"
+}
 set violations [report_entries $reports/drc.rpt]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "Router violations: $violations"
