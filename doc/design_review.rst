@@ -5,7 +5,8 @@ This table keeps the faults found in the design plan before design work
 (R1 to R13), in a second review of the changed plan (S1 to S6), in the
 review of the two-level plan with eight banks (R14 to R18), in the
 review of the floorplan at the locked outline (R19 to R21), and in the
-review of the top's interconnect by row (R22 to R26). Each row gives
+review of the top's interconnect by row (R22 to R26), and in the
+completion channel at the block's pins (R27). Each row gives
 the failing case, its severity, the fix and the bench run or layout run that
 covers it. Where the built fix differs from the one first planned, the row
 says so. Behaviour that the reviews left open is settled in the interface
@@ -462,3 +463,22 @@ record in runs/.
        step from the core origin, by the floorplan's log (record 036),
        and the floorplan check, which holds every origin to that step,
        passes on release 1.3's layout in CI and at release (record 038).
+   * - R27
+     - In the cancel-wins revision, two cancels of one time order of a
+       level-1 slot that cascades while a trade drains the slot's stops
+       stop the bank for good. The second cancel holds the cascade of its
+       handle while it waits for wheel room; the answers that the room
+       needs wait at the other row's landing behind a cascade that the
+       channel refuses, since the room still counts the cascade before,
+       which the bank answered with a release.
+     - severe
+     - The cancel-wins bank holds a completion of the cancel's handle only
+       while its wheel request FIFO holds at most two requests. Each
+       engine's answers to the other row have their own launch register
+       and landing. The bank pops a cascade in the cycle in which it
+       answers it, with its re-insert, and the room counts held cascades
+       and held re-inserts only.
+     - ``tb_cancel_cascade`` (unit benches of the top): 161 trials a seed
+       with the first cancel from T+40 to T+200, 8 and 4 banks, on both
+       revisions. It hangs the cancel-wins revision of ``2c7147c`` and
+       passes both revisions of ``64275b9``; CI runs it on both.

@@ -21,8 +21,9 @@ check-floorplan``, ``make check-layout``).
 
 Releases leave on two lanes by rows of banks. ``rel0_*`` carries the releases
 of banks 0 to 3 (instruments 0 to 127), and ``rel1_*`` those of banks 4 to 7
-(instruments 128 to 255). A lane that is held off stalls only its own
-banks.
+(instruments 128 to 255). A lane that is held off stalls its own banks.
+Time releases of the other lane's banks can also wait until it is ready
+again; their price releases and requests go on.
 
 Clocks
 ------
@@ -43,7 +44,8 @@ Clocks
      - 4.0 ns (250 MHz), asynchronous to ``clk``
      - 10 ns
 
-The two clocks need no phase relation. Their only crossing is the register
+Either clock may run at any frequency up to its nominal one. The two clocks
+need no phase relation. Their only crossing is the register
 port handshake inside the block, through two-flop synchronizers. Port budgets
 count from the mean clock arrival at the port registers, which the timing views
 give for each corner, and the chip tree must be balanced to that arrival. The
@@ -183,8 +185,9 @@ characterized with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
      - 2.0
 
 The path from the ``rst_n`` pin to ``req_ready`` is bounded to one ``clk``
-period. ``exchange_time`` is sampled on ``clk`` and must move monotonically in
-nanoseconds, but it need not be synchronous to anything else.
+period. ``exchange_time`` counts nanoseconds and must be synchronous to
+``clk``, within its input delay. A backward jump is ignored as the interface
+specification says.
 
 Pins
 ----

@@ -25,8 +25,8 @@ instruments and 255 order handles.
   first after reset). A handle freed in the last two cycles before the add may
   be passed over, so the add can take a later handle, or get ``FULL`` if it
   was the only free one.
-- A tick is 10 us. The current tick is ``floor(exchange_time / 10000) mod
-  2**32``.
+- A tick is 10 us. The current tick follows ``floor(exchange_time / 10000)
+  mod 2**32`` one tick at a time, so it lags after a forward jump.
 
 Ports
 -----
@@ -195,7 +195,7 @@ Ack format
      - reject code (0 when accepted)
    * - 41:31
      - handle (add accepted: the new handle; cancel: the request's handle;
-       add rejected: 0)
+       add rejected, or a rejected opcode: 0)
    * - 30:19
      - generation (as for the handle)
    * - 18:0
@@ -283,8 +283,9 @@ Release format
 Every accepted add leaves exactly one release, unless it is cancelled with an
 accepted cancel. No release follows an accepted cancel. Lane 0 carries the
 releases of banks 0 to ``NUM_BANKS/2 - 1`` and lane 1 those of the others. Within one bank,
-releases leave in the order that the bank makes them. Between banks the order
-on a lane is round robin.
+releases leave in the order that the bank makes them. Between banks a lane
+takes in round robin the banks whose next release is waiting at the lane; the
+order at the pins is otherwise free.
 
 Market data
 -----------
@@ -327,7 +328,8 @@ A trade that crosses levels releases every live order resting on them, with
 reason price. Orders of one level leave in the order that they were added.
 Levels leave nearest the trade price last: buy levels from level 0 upwards,
 sell levels from level 31 downwards. An add whose level is already crossed by
-the last trade of its instrument is released at once, after its accepted ack.
+the last trade of its instrument is released at once. The release can transfer
+before the add's ack, since they leave on different ports.
 
 An add whose level lies inside a range that an earlier trade crossed, and that
 the bank is still draining, waits until that drain ends and is then tested
@@ -342,7 +344,8 @@ add, a few cycles before it takes it.
 
 - ``1 <= d < 2**31``: the order waits for its tick (at most 5.96 hours ahead).
 - ``d = 0``, or ``d >= 2**32 - 2**20`` (at most 10.5 s in the past): the order
-  is due, and is released at once with reason time, after its accepted ack.
+  is due, and is released at once with reason time. The release can
+  transfer before the add's ack, since they leave on different ports.
   An add that is also on a level crossed by the last trade leaves with reason
   price.
 - other values: rejected with ``BAD_TIME``.
@@ -356,7 +359,12 @@ in reset, and is first read at the edge at which the core leaves reset.
 
 A release with reason time leaves within ``64 + 24 * N`` cycles of the start of
 its tick, where ``N`` is the number of orders that the wheel releases or moves
-to a lower level for that tick, as long as both lanes are ready.
+to a lower level for that tick, as long as both lanes are ready. After a
+forward jump a tick starts when the current tick reaches it, about seven
+cycles a tick while the ticks hold no orders (320 ticks took 2,239 cycles in
+a simulation of the RTL at ``64275b9``), and the order of the releases of
+different ticks is then free: orders cascaded during the catch-up can leave
+after orders of later ticks.
 
 Register port
 -------------
@@ -364,13 +372,15 @@ Register port
 A four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees
 ``reg_ack``. The block raises ``reg_ack`` when the access is done, with
-``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The host
-drops ``reg_req``, and the block then drops ``reg_ack``. The host raises the
-next ``reg_req`` only after ``reg_ack`` is low.
+``reg_rdata`` valid for a read, and holds ``reg_ack``, and ``reg_rdata`` of a
+read, until ``reg_req`` falls. The host drops ``reg_req``, and the block then
+drops ``reg_ack``. The host raises the next ``reg_req`` only after ``reg_ack``
+is low.
 
-``reg_ack`` stays low while either reset is asserted and while the core
-initializes. Addresses are byte addresses of 32-bit words. A read of an
-unlisted address returns 0, and a write to it is ignored.
+Either reset drops ``reg_ack``, even while ``reg_req`` is high, and
+``reg_ack`` does not rise while the core initializes. Addresses are byte
+addresses of 32-bit words. A read of an unlisted address returns 0, and a
+write to it is ignored. An address that is not a multiple of 4 is unlisted.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +438,8 @@ unlisted address returns 0, and a write to it is ignored.
      - ``BAND_COMMIT``
      - R/W
      - bits 15:8 instrument, bit 4 enable, bits 3:0 shift; a write commits
-       the staged band
+       the staged band. A read returns bits 15:8, 4 and 3:0 of the last
+       write, other bits 0
 
 Counters are 32 bits, wrap, and clear with the core reset.
 
@@ -437,7 +448,9 @@ a write to ``BAND_COMMIT`` applies the staged base with the written shift and
 enable to the named instrument, as one change. Trades and adds between the two
 writes see the old band. A commit to an instrument that has resting orders with
 a price is refused: the band stays as it was, ``STATUS`` bit 0 is set and
-``BAND_REFUSED`` counts. A refused commit is still acknowledged. An accepted commit clears the
+``BAND_REFUSED`` counts. A refused commit is still acknowledged. A commit to
+an instrument of a bank at or above ``NUM_BANKS`` is acknowledged and changes
+nothing; it is neither refused nor counted. An accepted commit clears the
 instrument's last trade, so that no level counts as crossed until the next
 trade under the new band.
 
@@ -499,9 +512,10 @@ low and every price is counted in ``PRICES_DROPPED`` and otherwise ignored.
      - effect
    * - ``rst_n``
      - 16 ``clk`` cycles and 4 ``reg_clk`` cycles
-     - all orders, handles, bands, counters, ``CONTROL`` and ``STATUS`` are
-       cleared; ``req_ready``, ``ack_valid``, ``relN_valid`` fall; a pending
-       register access waits and completes after initialization
+     - all orders, handles, bands, counters, ``CONTROL``, ``STATUS``,
+       ``BAND_BASE`` and ``BAND_COMMIT`` are cleared (the last two read 0);
+       ``req_ready``, ``ack_valid``, ``relN_valid`` fall; a pending register
+       access is handled as below
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles and 16 ``clk`` cycles
      - ``reg_ack`` falls and the register front end clears; the core keeps its
@@ -514,7 +528,14 @@ low and every price is counted in ``PRICES_DROPPED`` and otherwise ignored.
 ``req_ready`` is the exception: it falls as soon as ``rst_n`` falls, so that
 no request is taken on an edge after the reset starts. A request offered after
 ``rst_n`` falls is never acknowledged. Acks and releases not transferred
-before the core enters reset are lost.
+before the core enters reset are lost. Prices sampled at edges ``S - 301`` to
+``S - 2``, where ``S`` is the first edge after the reset at which ``req_ready``
+is high, are counted in ``PRICES_DROPPED``.
+
+An access pending when ``rst_n`` falls takes effect before the reset, which
+then clears it, or after the initialization, or both. One whose ``reg_ack``
+rose before the reset dropped it is not performed again. A core reset clears
+``CONTROL`` and the bands anyway, so the host sets them again after it.
 
 Where requests meet
 -------------------
@@ -582,9 +603,12 @@ wheel. The engine decides a cancel in the cycle in which it takes the cancel
 from the head of the bank's request queue. In the base revision the walker's
 read and the wheel's completions go ahead of a waiting request. In the
 cancel-wins revision a cancel at the head of the queue holds off the walker's
-read of its handle and the completion of its handle until the engine has
-taken it, so the drain and the later completions wait as long as the cancel
-does.
+read of its handle until the engine has taken it, so the drain waits as long
+as the cancel does. It holds off the completion of its handle in the same
+way while the bank's wheel requests leave room for the cancel's own unlink.
+While they do not, the cancel waits for the wheel, and the completion goes
+ahead of it as in the base revision, since the wheel's progress can need
+later completions of the bank.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +621,8 @@ does.
      - cancel accepted, no release
    * - by the cycle of the selection, and is not yet taken
      - release, cancel gets ``NOT_LIVE``
-     - cancel accepted, no release
+     - cancel accepted, no release; for a selection by the engine, only
+       while the bank's wheel requests leave room for the cancel
    * - after the cycle of the selection
      - release, cancel gets ``NOT_LIVE``
      - release, cancel gets ``NOT_LIVE``
@@ -630,8 +655,10 @@ which the cancel transfers on ``req_valid`` and ``req_ready``.
    * - time
      - ``T``, the first edge that samples ``exchange_time`` in the order's
        release tick
-     - ``R = T + 23 - ((T - S + n) mod 2)`` for banks 0 to 3, five edges
-       later for banks 4 to 7, with ``S`` and ``n`` as below
+     - ``R = T + 23 - ((T - S + n) mod 2)`` for the south row (banks below
+       ``NUM_BANKS/2``, banks 0 to 3 in this design), five edges later for
+       the north row (the others; with four banks, banks 2 and 3), with
+       ``S`` and ``n`` as below
      - ``C <= R - 10``
      - ``C <= R - 9``
 
@@ -902,7 +929,11 @@ completion. It raises ``wheel_cpl_pop`` for one cycle for each completion
 that it takes out of its FIFO, which returns one credit, and may do so in
 successive cycles. The bank takes completions out ahead of its requests and
 walks, and answers a ``WHEEL_CASCADE`` (re-insert, release or drop) before it
-takes out the next completion.
+takes out the next completion. For a cascade of a live order it raises
+``wheel_cpl_pop`` in the cycle in which its answer is decided, and a
+re-insert, if any, leaves on ``wheel_req`` in that same cycle. A re-insert
+never leaves without that pop, so the crossbar's room for re-inserts counts
+the cascades not yet popped and the re-inserts that it holds.
 
 Market data and time
 ~~~~~~~~~~~~~~~~~~~~

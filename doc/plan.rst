@@ -457,19 +457,25 @@ answer to its unlink has also arrived, in either order. A re-insert needs no
 credit. The bank sends it only in answer to a cascade, from its output
 register ahead of its queued wheel requests, and answers a cascade
 (re-insert, release or drop) before it takes its next completion out of the
-FIFO. The crossbar keeps two re-insert entries per bank and holds back the
-next cascade to a bank until it has room for that bank's re-inserts, so the
-re-inserts never wait and a completion never waits for a request. An insert
+FIFO. It pops a cascade that it reads in the cycle in which it answers it,
+and the re-insert, if any, leaves in that cycle. The crossbar keeps two
+re-insert entries per bank and holds back the next cascade to a bank while
+the cascades not yet popped and the re-inserts that it holds fill them, so
+the re-inserts never wait and a completion never waits for a request. An insert
 that is due against the last tick whose sweeps have started is released at
 once with ``WHEEL_TIME_RELEASE``.
 
 Answer room. The crossbar sends a ``WHEEL_TIME_RELEASE`` or ``WHEEL_CASCADE``
 to a bank only while it holds more than two credits for that bank, and leaves
-the last two to ``UNLINKED`` and ``NOT_LINKED`` answers. The cancel-wins bank
-holds the completion of a waiting cancel's handle until it takes the cancel,
-and the cancel waits until the bank's wheel requests drain, which needs their
-answers. Without the room a sweep of that bank's orders can fill the FIFO
-behind the held completion, and the bank never pops again.
+the last two to ``UNLINKED`` and ``NOT_LINKED`` answers, so that a sweep that
+fills a bank's FIFO never holds up an answer or the engine that gives it. An
+engine's answers to the other row cross the band on a launch register and a
+landing of their own, so an answer never waits behind a cascade that the
+bank's channel holds back. The cancel-wins bank holds the completion of a
+waiting cancel's handle only while its wheel request FIFO holds at most two
+requests, the room that the cancel needs. A cancel that waits for room waits
+for answers, and those could otherwise wait behind the held completion, so
+that the bank never pops again.
 
 Link RAM of bank ``b``: the RAM stands inside ``crs_bank`` for the floorplan,
 but the crossbar owns its port: ``link_ce``, ``link_we``, ``link_addr`` (8)
@@ -803,9 +809,10 @@ Throughput
 ----------
 
 The three bench figures are measured by runs of the bench under the traffic
-mixes below. Acks and both lanes are ready in every cycle, and each bank
-starts with about half of its handles live, so no add is refused with
-``FULL``.
+mixes below, in both revisions. Acks and both lanes are ready in every
+cycle. The first two goals are not met: the wheel carries each unlink and
+insert of one level on that level's one engine, one list operation at a
+time, and both mixes put most of their wheel operations on one level.
 
 .. list-table::
    :header-rows: 1
@@ -818,12 +825,12 @@ starts with about half of its handles live, so no add is refused with
      - at least 1.0
      - requests accepted per cycle over the window in which ``req_valid`` is
        held high
-     - 1.000 at eight banks (``+test=workload``, record 018)
+     - 0.647 at eight banks (``+test=workload``, record 039); not met
    * - ``drain_cycles_per_order``
      - at most 8
      - cycles from the crossing trade to the last release of the drain,
        divided by the orders that one bank releases
-     - 5.297 at eight banks (``+test=drain``, record 018)
+     - 53.352 at eight banks (``+test=drain``, record 039); not met
    * - ``tick_to_release_cycles``
      - at most 9
      - edges from the edge that samples ``md_valid`` to the first edge with
@@ -832,17 +839,24 @@ starts with about half of its handles live, so no add is refused with
 
 Mix for ``requests_per_cycle``:
 
+- The run starts at 09:30:00 (tick ``0xCBD90F00``), and each bank is first
+  filled with 127 orders.
 - One request every cycle, to the banks in turn.
-- Adds and cancels alternate. Every add has a trigger price that no trade of
-  the run crosses. Half of the adds also carry a release time, spread evenly
-  over the four wheel levels.
+- Adds and cancels alternate at each bank. Every add has a trigger price
+  that no trade of the run crosses. Half of the adds also carry a release
+  time, with distances drawn in turn from the four levels' spans (40 to 250,
+  300 to 60,000, 70,000 to 16 million and 17 million to 2 billion ticks).
+  From 09:30:00 about half of them fall on level 3.
 - Each cancel names a live order of its bank.
 - One price per cycle, over all instruments, crossing no resting order.
+- The figure is taken over the window from the 500th to the 3,996th
+  request.
 
 Mix for ``drain_cycles_per_order``:
 
-- Every bank holds the same number of orders on levels that one trade crosses,
-  and half of those orders also carry a release time.
+- Every bank holds 128 orders on levels that one trade crosses, and half of
+  those orders also carry a release time, all with one release tick, as
+  market-on-close orders have.
 - One trade per instrument crosses them in every bank at once, and no request
   is offered during the drain.
 
@@ -1025,8 +1039,9 @@ The built engine finishes an operation, and sends its completion, only
 once its writes to the other row have reached their ports. An unlink from
 a front of the other half waits two cycles more before its first
 pending-insert check, for the handle to cross and the result to come
-back. Empty ticks start three cycles apart when the wheel catches up, and
-each tick start holds the row stages for two cycles. The unit bench's
+back. Empty ticks start about seven cycles apart when the wheel catches up
+(320 ticks in 2,239 cycles after a jump, in a simulation of the RTL at
+``64275b9``), and each tick start holds the row stages for two cycles. The unit bench's
 throughput run (four banks) gives 0.516 operations a cycle, as before the
 change.
 
@@ -1038,7 +1053,11 @@ refusals at a bank's wheel queue with the credits, and at a level-0 wrap of
 a full slot (2,040 orders) the cascade ends at about 30% of the lateness
 bound. During the cascade the other levels get almost nothing in the model,
 because each bank's wheel operations leave in order. The specification
-bounds lateness, not that rate.
+bounds lateness, not that rate. The estimate of 0.64 operations a cycle
+holds only while the operations spread over the four engines. Where most
+fall on one level, as in both mixes now, one engine carries them at 7 to
+14 cycles an operation, and the measured rates follow from that (record
+039).
 
 The gate before layout
 ~~~~~~~~~~~~~~~~~~~~~~
