@@ -78,6 +78,10 @@ proc place_and_route_changes {masters reports} {
   return [list [llength $new_cells] [llength $changed_cells] [dict size $touched]]
 }
 
+if {![info exists eco_electrical_rounds]} {
+  set eco_electrical_rounds 3
+}
+
 proc electrical_violations {} {
   return [regexp -all {VIOLATED} [report_text {report_check_types -max_slew -max_capacitance -violators}]]
 }
@@ -151,13 +155,62 @@ while {$setup_rounds < $eco_setup_rounds} {
   incr touched_count $routed
 }
 
+# TIE TREES
+# Buffers that repeat a tie cell's constant drive nets that the timer gives
+# no slew, while sign-off reads it: at the top a BUFx2 of such a tree drove
+# a long branch to 0.368 ns. A level that sets eco_tie_buffer sizes every
+# buffer of a tie tree that is weaker than that master up to it, and the
+# stage places and routes them as its own.
+if {[info exists eco_tie_buffer]} {
+  set strong [[ord::get_db] findMaster $eco_tie_buffer]
+  regexp {^BUFx([0-9]+)} $eco_tie_buffer -> strong_drive
+  set masters [cell_masters]
+  global_route -start_incremental
+  set sized 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^BUFx([0-9]+)} $master -> drive]} {
+        continue
+      }
+      if {$drive < $strong_drive} {
+        $inst swapMaster $strong
+        incr sized
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  lassign [place_and_route_changes $masters $reports] count resized routed
+  puts "Tie trees: $sized buffers sized to $eco_tie_buffer, $routed nets routed again"
+  incr changed_count $resized
+  incr touched_count $routed
+}
+
 # ELECTRICAL ROUNDS
-# Nets routed again can detour round the crowded corners of band and
+# Up to three rounds, or a level's eco_electrical_rounds. Nets routed again
+# can detour round the crowded corners of band and
 # spine: at the locked die one 40 um connection came back 180 um long and
 # 60 ps over the slew limit. Each round repairs the limits on the new
 # wires, and places and routes only its own cells.
 set rounds 0
-while {$rounds < 3} {
+while {$rounds < $eco_electrical_rounds} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   free_test_controls
   set over [electrical_violations]

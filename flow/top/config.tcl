@@ -136,6 +136,11 @@ set eco_setup_rounds 2
 # analysis of scan enable and test mode lifted, as sign-off reads them.
 set eco_free_test_controls 1
 
+# Tie trees are sized in the eco stage, and it takes up to five electrical
+# rounds: three left one repair buffer's input 8 ps over in sign-off.
+set eco_tie_buffer BUFx5_ASAP7_75t_R
+set eco_electrical_rounds 5
+
 # Paths into a bank are captured inside it behind up to six hold buffers and
 # the bank's clock tree, none of which the bank's timing view derates: flat
 # timing of release 1.2 missed by 9.7 ps on such paths (engine 0 to bank
