@@ -125,36 +125,6 @@ write_hold_cell_report $before $reports/hold_cells.rpt $eco_hold_margin
 lassign [place_and_route_changes $masters $reports] new_count changed_count touched_count
 puts "ECO cells: $new_count new, $changed_count resized, $touched_count nets routed again"
 
-# SETUP ROUNDS
-# The first round repairs setup on the wires of the detailed route, and its
-# own cells are routed after it. Where the new wires leave setup short, a
-# level may allow more rounds (eco_setup_rounds), which repair it on them,
-# with hold after each, and place and route only their own cells.
-if {![info exists eco_setup_rounds]} {
-  set eco_setup_rounds 0
-}
-set setup_rounds 0
-while {$setup_rounds < $eco_setup_rounds} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  set worst [dict get [slack_metrics] setup_wns_ps_ss]
-  puts "Setup WNS at SS after setup round $setup_rounds: $worst ps"
-  if {$worst >= 0} {
-    break
-  }
-  incr setup_rounds
-  set masters [cell_masters]
-  global_route -start_incremental
-  reserve_find_first
-  repair_timing -setup -setup_margin $setup_margin
-  release_find_first
-  repair_timing -hold -hold_margin $eco_hold_margin
-  lassign [place_and_route_changes $masters $reports] count resized routed
-  puts "Setup round $setup_rounds: $count new, $resized resized, $routed nets routed again"
-  incr new_count $count
-  incr changed_count $resized
-  incr touched_count $routed
-}
-
 # TIE TREES
 # Buffers that repeat a tie cell's constant drive nets that the timer gives
 # no slew, while sign-off reads it: at the top a BUFx2 of such a tree drove
@@ -229,6 +199,59 @@ while {$rounds < $eco_electrical_rounds} {
   incr new_count $count
   incr changed_count $resized
   incr touched_count $routed
+}
+
+# SETUP ROUNDS
+# The first round repaired setup on the wires of the detailed route, and
+# the electrical rounds buffer long nets without regard to timing: at the
+# top they once put four BUFx2 on the request broadcast, 50 ps short. Where
+# the wires leave setup short, a level may allow more rounds
+# (eco_setup_rounds), which repair it on them, with hold after each, and
+# place and route only their own cells.
+if {![info exists eco_setup_rounds]} {
+  set eco_setup_rounds 0
+}
+set setup_rounds 0
+while {$setup_rounds < $eco_setup_rounds} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set worst [dict get [slack_metrics] setup_wns_ps_ss]
+  puts "Setup WNS at SS after setup round $setup_rounds: $worst ps"
+  if {$worst >= 0} {
+    break
+  }
+  incr setup_rounds
+  set masters [cell_masters]
+  global_route -start_incremental
+  reserve_find_first
+  repair_timing -setup -setup_margin $setup_margin
+  release_find_first
+  repair_timing -hold -hold_margin $eco_hold_margin
+  lassign [place_and_route_changes $masters $reports] count resized routed
+  puts "Setup round $setup_rounds: $count new, $resized resized, $routed nets routed again"
+  incr new_count $count
+  incr changed_count $resized
+  incr touched_count $routed
+}
+
+# LAST ELECTRICAL CHECK
+# The setup rounds size and buffer cells of their own; one more electrical
+# round, if needed, repairs what their wires broke.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+free_test_controls
+set over [electrical_violations]
+puts "Electrical violations after the setup rounds: $over"
+if {$over > 0} {
+  set masters [cell_masters]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  hold_test_controls
+  lassign [place_and_route_changes $masters $reports] count resized routed
+  puts "Last electrical round: $count new, $resized resized, $routed nets routed again"
+  incr new_count $count
+  incr changed_count $resized
+  incr touched_count $routed
+} else {
+  hold_test_controls
 }
 
 set violations [report_entries $reports/drc.rpt]
