@@ -34,7 +34,7 @@ crs_bank,wire_length_um,230572
 crs_bank_eco,bench_drain_cycles_per_order,53.352
 crs_bank_eco,bench_requests_per_cycle,0.647
 crs_bank_eco,bench_tick_to_release_cycles,9
-crs_bank_eco,cell_area_um2,4303.88
+crs_bank_eco,cell_area_um2,4304.25
 crs_bank_eco,core_area_um2,9971.55
 crs_bank_eco,die_area_um2,10189.7
 crs_bank_eco,excepted_endpoints,0
@@ -45,7 +45,7 @@ crs_bank_eco,power_mw,20.528
 crs_bank_eco,setup_slack_ns,0.013334
 crs_bank_eco,synth_cells,23374
 crs_bank_eco,timed_endpoints,28721
-crs_bank_eco,wire_length_um,234549
+crs_bank_eco,wire_length_um,234550
 crs_eco,bench_drain_cycles_per_order,6.242
 crs_eco,bench_requests_per_cycle,1
 crs_eco,bench_tick_to_release_cycles,9
