@@ -1,21 +1,21 @@
 name,figure,value
-crs,bench_drain_cycles_per_order,6.242
-crs,bench_requests_per_cycle,1
+crs,bench_drain_cycles_per_order,53.352
+crs,bench_requests_per_cycle,0.647
 crs,bench_tick_to_release_cycles,9
-crs,cell_area_um2,7549.79
+crs,cell_area_um2,7915.47
 crs,core_area_um2,97440.1
 crs,die_area_um2,98831.4
 crs,die_aspect_ratio,1.60174
 crs,excepted_endpoints,356
 crs,exceptions,10
-crs,hold_slack_ns,0.006796
+crs,hold_slack_ns,0.006251
 crs,max_delays_ns,14.952
 crs,period_ns,0.952
-crs,power_mw,190.569
-crs,setup_slack_ns,0.022668
-crs,synth_cells,36913
-crs,timed_endpoints,44914
-crs,wire_length_um,928010
+crs,power_mw,201.142
+crs,setup_slack_ns,0.019824
+crs,synth_cells,37889
+crs,timed_endpoints,45634
+crs,wire_length_um,987806
 crs_bank,bench_drain_cycles_per_order,53.352
 crs_bank,bench_requests_per_cycle,0.647
 crs_bank,bench_tick_to_release_cycles,9
@@ -46,20 +46,20 @@ crs_bank_eco,setup_slack_ns,0.013334
 crs_bank_eco,synth_cells,23374
 crs_bank_eco,timed_endpoints,28721
 crs_bank_eco,wire_length_um,234550
-crs_eco,bench_drain_cycles_per_order,6.242
-crs_eco,bench_requests_per_cycle,1
+crs_eco,bench_drain_cycles_per_order,53.352
+crs_eco,bench_requests_per_cycle,0.647
 crs_eco,bench_tick_to_release_cycles,9
-crs_eco,cell_area_um2,7551.89
+crs_eco,cell_area_um2,7917.57
 crs_eco,core_area_um2,97440.1
 crs_eco,die_area_um2,98831.4
 crs_eco,die_aspect_ratio,1.60174
 crs_eco,excepted_endpoints,356
 crs_eco,exceptions,10
-crs_eco,hold_slack_ns,0.006479
+crs_eco,hold_slack_ns,0.006247
 crs_eco,max_delays_ns,14.952
 crs_eco,period_ns,0.952
-crs_eco,power_mw,190.7
-crs_eco,setup_slack_ns,0.02266
-crs_eco,synth_cells,36937
-crs_eco,timed_endpoints,44920
-crs_eco,wire_length_um,928709
+crs_eco,power_mw,201.299
+crs_eco,setup_slack_ns,0.01983
+crs_eco,synth_cells,38169
+crs_eco,timed_endpoints,45640
+crs_eco,wire_length_um,988618
