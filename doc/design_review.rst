@@ -431,9 +431,11 @@ record in runs/.
        level-0 wrap ends in 14,495 cycles against a bound of 49,024. It
        also shows that the credits do not give the other levels their rate
        during a wrap, because each bank's wheel operations leave in order.
-       The workload run at ``requests_per_cycle`` 1.000, and the stress and
-       wrap runs within the lateness bound, the wrap's last release 10,702
-       cycles after its tick against 49,024 (record 033).
+       The stress and wrap runs stay within the lateness bound, the wrap's
+       last release 10,702 cycles after its tick against 49,024 (record
+       033). The workload run gives ``requests_per_cycle`` 0.647 under the
+       locked bench's traffic from 09:30:00, where most wheel operations
+       fall on level 3, short of the goal (record 039).
    * - R25
      - The band items come to about 780 wires with trees and grants, 113% of
        the 693 usable tracks of a 21.6 um band. A 25.92 um band needs banks

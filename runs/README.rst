@@ -383,3 +383,14 @@ floorplan's cuts from a netlist, with no layout.
      - none; 19 gcell edges over the adjusted capacity
      - 0 by the router
      - 98,831 (die)
+   * - `039 <039_cancel_cascade_and_throughput.rst>`_
+     - the hang fix (``64275b9``): bank 22,304 cells, top 37,889
+     - both levels and both ECOs again at the locked die, six top runs to
+       the eco stage's final form; release 1.4
+     - top +13.0 (flow), +19.8 (sign-off); bank +3.6 (sign-off), -1.8
+       (flow)
+     - 0.0 (top, routed)
+     - +6.3 (top, sign-off), +14.5 (banks)
+     - none
+     - 0 by the router
+     - 98,831 (die)
