@@ -199,13 +199,15 @@ two throughput goals stand open in ``signoff/pending``.
      - +19.8 ps, +6.3 ps
      - 201.1 mW; IR 0.92% (VDD), 0.85% (VSS); port skew 7.5 ps; DRC on 200
        of 1,000 windows; lines 99.57%, branches 99.19%; mutants 28 of 30
-       (6 and 13 survive), 20 of 20 in control
+       (6 and 13 survive; 6, bank 4's compare of the north row's due bank,
+       is equivalent, since bank 5's own compare comes later in the loop
+       and decides), 20 of 20 in control
    * - ``crs_eco``
      - SIGNOFF OPEN, 30 passed; open: goals
      - +19.8 ps, +6.2 ps
      - 201.3 mW; IR 0.92%; ``frozen`` passes (16 cells added, 7 spares, 0
-       moved); mutants 27 of 30 (the north row's due-bank compare, 13 and
-       lane 0's grant survive)
+       moved); mutants 27 of 30 (bank 4's due-bank compare, 13 and lane
+       0's grant survive)
 
 .. code-block:: text
 
