@@ -69,8 +69,8 @@ set pin_spacing_tracks 2
 
 # POWER GRID
 # M1 and M2 rails under the top's rows, M5 straps over band, spine and
-# channels and an M5 grid over the wheel level RAMs, M6 and M7 over the
-# whole core, M8 and M9 as the supply pins. The bank's M5 strap pins are
+# channels, twice as dense over the band, and an M5 grid over the wheel
+# level RAMs, M6 and M7 over the whole core, M8 and M9 as the supply pins. The bank's M5 strap pins are
 # fed only where M6 crosses them, so the M6 pitch sets the feed points of
 # the bank's own IR analysis. At a 10 um M6 pitch the wheel level RAMs saw
 # 1.3% of static drop, at 7 um 0.84% and at 5 um 0.70% (func, typical).

@@ -28,6 +28,70 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+
+# BAND AND WHEEL COLUMN STRAPS
+# The rails fed only every 5.4 um left 1.22% of VDD drop on the port
+# buffers at the band's east end, and the rows between each pair of level
+# RAMs had a VSS strap only at their east end, which left 1.07% on the RAM
+# clock buffers. The band takes a second set of straps halfway between the
+# first, but stops a pitch short of the spine: there the band's routes turn
+# into the spine, and the via stacks on every rail took their tracks at the
+# global route. One pair runs down the middle of the rows between the level
+# RAMs, from end to end of the spine.
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+
+set bank_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [$inst getBBox]
+    lappend bank_edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+}
+set bank_edges [lsort -real -index 0 [lsort -unique $bank_edges]]
+set spine_x0 $core_x
+set spine_x1 $core_x
+foreach west [lrange $bank_edges 0 end-1] east [lrange $bank_edges 1 end] {
+  if {[lindex $east 0] - [lindex $west 1] > $spine_x1 - $spine_x0} {
+    set spine_x0 [lindex $west 1]
+    set spine_x1 [lindex $east 0]
+  }
+}
+
+set band_offset [expr {0.3 + $m5_pitch / 2}]
+foreach {x0 x1} [list $core_x [expr {$spine_x0 - $m5_pitch}] [expr {$spine_x1 + $m5_pitch}] $core_x1] {
+  set first [expr {int(ceil(($x0 - $core_x - $band_offset) / $m5_pitch))}]
+  set last [expr {int(floor(($x1 - $core_x - $band_offset - $pair_width) / $m5_pitch))}]
+  if {$last >= $first} {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+      -offset [expr {$band_offset + $first * $m5_pitch}] -number_of_straps [expr {$last - $first + 1}]
+  }
+}
+
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+set column_x0 $spine_x0
+set column_x1 $spine_x1
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  if {$x1 < $spine_middle} {
+    set column_x0 [expr {max($column_x0, $x1 + $macro_halo)}]
+  } elseif {$x0 > $spine_middle} {
+    set column_x1 [expr {min($column_x1, $x0 - $macro_halo)}]
+  }
+}
+if {$column_x1 - $column_x0 < $pair_width} {
+  error [format "the rows between the level RAMs (%.3f to %.3f um) hold no strap pair" $column_x0 $column_x1]
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [expr {($column_x0 + $column_x1 - $pair_width + $m5_width) / 2 - $core_x}] -number_of_straps 1
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
