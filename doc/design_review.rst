@@ -5,8 +5,9 @@ This table keeps the faults found in the design plan before design work
 (R1 to R13), in a second review of the changed plan (S1 to S6), in the
 review of the two-level plan with eight banks (R14 to R18), in the
 review of the floorplan at the locked outline (R19 to R21), and in the
-review of the top's interconnect by row (R22 to R26), and in the
-completion channel at the block's pins (R27). Each row gives
+review of the top's interconnect by row (R22 to R26), in the
+completion channel at the block's pins (R27), and in the wheel's rate at
+the block's pins (R28, open). Each row gives
 the failing case, its severity, the fix and the bench run or layout run that
 covers it. Where the built fix differs from the one first planned, the row
 says so. Behaviour that the reviews left open is settled in the interface
@@ -484,3 +485,19 @@ record in runs/.
        with the first cancel from T+40 to T+200, 8 and 4 banks, on both
        revisions. It hangs the cancel-wins revision of ``2c7147c`` and
        passes both revisions of ``64275b9``; CI runs it on both.
+   * - R28
+     - At the block's pins with eight banks, the workload mix from 09:30:00
+       puts most wheel operations on level 3 and the drain puts every timed
+       order on one level-2 slot. One engine a level carrying out one list
+       operation at a time, 7 to 14 cycles each with the neighbour reads,
+       accepts 0.647 requests a cycle and drains at 53.352 cycles an order
+       (record 039).
+     - serious, open
+     - Not fixed in the released design. Updating a neighbour's pointer in
+       one field at its link RAM port gives 1.000 requests a cycle, and
+       engines that decide an operation a cycle on top of that drain at
+       5.797 cycles an order, on every run of the bench. Neither top routes
+       at the locked outline, the first with 6% more of the top's own cells
+       (record 040).
+     - ``+test=workload`` and ``+test=drain`` on the branches of record
+       040; the global routes of those branches' layouts.

@@ -813,6 +813,9 @@ mixes below, in both revisions. Acks and both lanes are ready in every
 cycle. The first two goals are not met: the wheel carries each unlink and
 insert of one level on that level's one engine, one list operation at a
 time, and both mixes put most of their wheel operations on one level.
+Updates of a neighbour in one field at its link RAM port, and engines that
+decide an operation a cycle, meet both goals in simulation, but the cells
+they add to the top do not route at the locked outline (record 040).
 
 .. list-table::
    :header-rows: 1
@@ -1834,8 +1837,10 @@ the 2% is shared out between them.
      - vertical
      - straps across the whole bank, RAMs included, 5.4 um pitch, joined to
        the RAMs' M4 supply bars (the bank's supply pins)
-     - straps over the band, the spine and the channels, 5.4 um pitch, and
-       the grid at 2.7 um over the four wheel level RAMs
+     - straps over the band, the spine and the channels, 5.4 um pitch, with
+       a second set halfway between them over the band up to a pitch short
+       of the spine, one pair down the rows between each pair of wheel
+       level RAMs, and the grid at 2.7 um over those RAMs
    * - M6
      - horizontal
      -
@@ -1858,6 +1863,15 @@ each bank in the bank's own coordinates. That drop grows with the square of
 the distance between landings. At 30 um it was about 1.05% by the estimate
 for 35 mA per bank over about 17 straps, so the 10 um pitch brings it to
 about 0.1% at a bank's 25 mW (estimate).
+
+Most of the top's own drop sits in the M1 and M2 rails between M5 straps.
+With straps only every 5.4 um the port buffers at the band's east end read
+1.220% of VDD drop by the top's own check, and the clock buffers of the
+wheel level RAMs, in rows 4.4 um wide that had a VSS strap only at their
+east end, 1.073% of VSS. The band's second set of straps stops a pitch
+short of the spine, where the band's routes turn into the spine, because
+straps up to the spine put a via stack on every rail there and took the
+tracks that global routing needed.
 
 The top keeps the M5 grid over its four wheel level RAMs, because their
 supply bars are horizontal M4, which M6 runs parallel to and which M7 straps

@@ -13,7 +13,8 @@ area is after routing, without the fill. A figure marked sign-off comes
 from the sign-off command's own extraction. Record 015 declares the RTL
 freeze and is not a run of the flow, record 032 is a queue model with no
 netlist, and record 027 counts wires across the
-floorplan's cuts from a netlist, with no layout.
+floorplan's cuts from a netlist, with no layout. The layouts of record 040
+stop at global route.
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +395,14 @@ floorplan's cuts from a netlist, with no layout.
      - none
      - 0 by the router
      - 98,831 (die)
+   * - `040 <040_wheel_rate_attempts.rst>`_
+     - three changes of the wheel on branches (``3a8ca25``, ``5827bdf``,
+       ``adace26``, ``cf329d3``); top 39,966 to 57,050 cells
+     - global route on release 1.4's bank; stopped there
+     - -427.2 to -515.7 at the first global route (field updates); not
+       reached (pipelined engines)
+     - not routed
+     - not routed
+     - 557 to 74,578 tracks over
+     - not routed
+     - not routed
