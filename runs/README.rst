@@ -406,3 +406,13 @@ stop at global route.
      - 557 to 74,578 tracks over
      - not routed
      - not routed
+   * - `041 <041_release_1_5.rst>`_
+     - release 1.4's netlists; the top's new M5 straps (``84b7e0c``)
+     - both levels and both ECOs again in a fresh clone; release 1.5
+     - top +28.3 (flow), +31.1 (sign-off); bank +3.6 (sign-off), -1.8
+       (flow)
+     - 0.0 (top, routed)
+     - +8.3 (top, sign-off), +14.5 (banks)
+     - none
+     - 0 by the router
+     - 98,831 (die)

@@ -2,20 +2,20 @@ name,figure,value
 crs,bench_drain_cycles_per_order,53.352
 crs,bench_requests_per_cycle,0.647
 crs,bench_tick_to_release_cycles,9
-crs,cell_area_um2,7915.47
+crs,cell_area_um2,7788.43
 crs,core_area_um2,97440.1
 crs,die_area_um2,98831.4
 crs,die_aspect_ratio,1.60174
 crs,excepted_endpoints,356
 crs,exceptions,10
-crs,hold_slack_ns,0.006251
+crs,hold_slack_ns,0.008259
 crs,max_delays_ns,14.952
 crs,period_ns,0.952
-crs,power_mw,201.142
-crs,setup_slack_ns,0.019824
+crs,power_mw,200.852
+crs,setup_slack_ns,0.031074
 crs,synth_cells,37889
 crs,timed_endpoints,45634
-crs,wire_length_um,987806
+crs,wire_length_um,987759
 crs_bank,bench_drain_cycles_per_order,53.352
 crs_bank,bench_requests_per_cycle,0.647
 crs_bank,bench_tick_to_release_cycles,9
@@ -49,17 +49,17 @@ crs_bank_eco,wire_length_um,234550
 crs_eco,bench_drain_cycles_per_order,53.352
 crs_eco,bench_requests_per_cycle,0.647
 crs_eco,bench_tick_to_release_cycles,9
-crs_eco,cell_area_um2,7917.57
+crs_eco,cell_area_um2,7790.53
 crs_eco,core_area_um2,97440.1
 crs_eco,die_area_um2,98831.4
 crs_eco,die_aspect_ratio,1.60174
 crs_eco,excepted_endpoints,356
 crs_eco,exceptions,10
-crs_eco,hold_slack_ns,0.006247
+crs_eco,hold_slack_ns,0.008057
 crs_eco,max_delays_ns,14.952
 crs_eco,period_ns,0.952
-crs_eco,power_mw,201.299
-crs_eco,setup_slack_ns,0.01983
+crs_eco,power_mw,201.009
+crs_eco,setup_slack_ns,0.030559
 crs_eco,synth_cells,38169
 crs_eco,timed_endpoints,45640
-crs_eco,wire_length_um,988618
+crs_eco,wire_length_um,988482
