@@ -7,6 +7,7 @@
     "rtl/crs_bank_engine.sv",
     "rtl/crs_bank_fifo.sv",
     "rtl/crs_bank_find_first.sv",
+    "rtl/crs_bank_lowest.sv",
     "rtl/crs_bank_handles.sv",
     "rtl/crs_bank_precheck.sv",
     "rtl/crs_bank_release.sv",

@@ -10,6 +10,7 @@
     "build/eco/crs_eco/rtl/crs_bank_engine.sv",
     "build/eco/crs_eco/rtl/crs_bank_fifo.sv",
     "build/eco/crs_eco/rtl/crs_bank_find_first.sv",
+    "build/eco/crs_eco/rtl/crs_bank_lowest.sv",
     "build/eco/crs_eco/rtl/crs_bank_handles.sv",
     "build/eco/crs_eco/rtl/crs_bank_precheck.sv",
     "build/eco/crs_eco/rtl/crs_bank_release.sv",

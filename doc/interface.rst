@@ -803,9 +803,9 @@ value that the pin holds just before edge E.
      - 1, 10, 1
      - registered, registered, flop
      - wheel completions, on eight credits held by the crossbar
-   * - ``link_ce``, ``link_we``, ``link_addr``, ``link_wdata``
+   * - ``link_ce``, ``link_we``, ``link_keep``, ``link_addr``, ``link_wdata``
      - in
-     - 1, 1, 8, 32
+     - 1, 1, 2, 8, 32
      - registered
      - the crossbar's access to the bank's wheel-link RAM
    * - ``link_rdata``
@@ -830,7 +830,7 @@ value that the pin holds just before edge E.
      - flop
      - the bank has finished its initialization
 
-The bank has 312 input and 261 output pins, scan included.
+The bank has 314 input and 261 output pins, scan included.
 
 .. list-table::
    :header-rows: 1
@@ -918,6 +918,15 @@ of each bank before it sends a cascade. A re-insert and a credited request
 share the output register, so at most one of them leaves in a cycle, and the
 re-insert goes first.
 
+The bank sends a wheel unlink for each accepted cancel of a timed order and
+for each timed order that it releases by price. The walker does not wait for
+room for the second kind. It marks the handle, and the bank sends the marked
+handles' unlinks one at a time, lowest local handle first, while its wheel
+request queue holds at most one request. Each such handle stays retiring
+until its answer has come, so after a burst of price releases the handles
+come back to the pool at the rate at which the wheel carries out the
+unlinks.
+
 Completions
 ~~~~~~~~~~~
 
@@ -951,12 +960,21 @@ Link RAM port
 The crossbar owns the port of the bank's wheel-link RAM (256 words of 32
 bits, single port, no write mask). An access that the bank samples at edge E
 (``link_ce`` high) is performed by the RAM at edge E + 1. A write
-(``link_we`` high) replaces the whole word at ``link_addr`` with
-``link_wdata``. A read returns the word on ``link_rdata`` after the RAM's
-clock to output following edge E + 1, and the crossbar samples it at edge
-E + 2. A read returns the value of the last write to that address performed
-before it. ``link_rdata`` is specified only in the cycle after a read is
-performed. The bank never accesses this RAM itself.
+(``link_we`` high) with ``link_keep`` at 0 replaces the whole word at
+``link_addr`` with ``link_wdata``. A read returns the word on ``link_rdata``
+after the RAM's clock to output following edge E + 1, and the crossbar
+samples it at edge E + 2. A read returns the value of the last write to that
+address performed before it. ``link_rdata`` is specified only in the cycle
+after a read is performed. The bank never accesses this RAM itself.
+
+A write with ``link_keep`` other than 0 is a field update. Bit 1 keeps the
+word's previous pointer (bits 31:21) and bit 0 its next pointer (bits
+20:10). The bank reads the word at edge E + 1 and writes it at edge E + 2
+with each field that is not kept taken from ``link_wdata``, and the level
+and slot (bits 9:0) kept as well. The crossbar must not set ``link_ce`` in
+the cycle after it sends a field update, so that the bank samples no access
+at edge E + 1. ``link_keep`` is ignored for reads, and ``link_rdata`` is not
+specified in the cycle after the update's read.
 
 Band writes
 ~~~~~~~~~~~

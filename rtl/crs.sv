@@ -145,6 +145,7 @@ module crs
   logic                         wheel_cpl_pop [NUM_BANKS];
   logic                         link_ce [NUM_BANKS];
   logic                         link_we [NUM_BANKS];
+  logic [1:0]                   link_keep [NUM_BANKS];
   logic [7:0]                   link_addr [NUM_BANKS];
   logic [31:0]                  link_wdata [NUM_BANKS];
   logic [31:0]                  link_rdata [NUM_BANKS];
@@ -187,6 +188,7 @@ module crs
       .wheel_cpl_pop    (wheel_cpl_pop[b]),
       .link_ce          (link_ce[b]),
       .link_we          (link_we[b]),
+      .link_keep        (link_keep[b]),
       .link_addr        (link_addr[b]),
       .link_wdata       (link_wdata[b]),
       .link_rdata       (link_rdata[b]),
@@ -219,6 +221,7 @@ module crs
     .wheel_cpl_pop   (wheel_cpl_pop),
     .link_ce         (link_ce),
     .link_we         (link_we),
+    .link_keep       (link_keep),
     .link_addr       (link_addr),
     .link_wdata      (link_wdata),
     .link_rdata      (link_rdata)

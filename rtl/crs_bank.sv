@@ -36,6 +36,7 @@ module crs_bank
   // wheel link RAM port
   input  logic         link_ce,
   input  logic         link_we,
+  input  logic [1:0]   link_keep,                // fields of the old word that a write keeps
   input  logic [7:0]   link_addr,
   input  logic [31:0]  link_wdata,
   output logic [31:0]  link_rdata,
@@ -69,6 +70,7 @@ module crs_bank
   wheel_cpl_t   completion_in;
   logic         link_ce_held;
   logic         link_we_held;
+  logic [1:0]   link_keep_held;
   logic [7:0]   link_addr_held;
   logic [31:0]  link_wdata_held;
   logic         ack_credit_in;
@@ -88,6 +90,7 @@ module crs_bank
     completion_in <= wheel_cpl;
     link_ce_held <= link_ce;
     link_we_held <= link_we;
+    link_keep_held <= link_keep;
     link_addr_held <= link_addr;
     link_wdata_held <= link_wdata;
     ack_credit_in <= ack_credit;
@@ -182,7 +185,7 @@ module crs_bank
 
   // COMPLETION FIFO
   // The engine takes a completion straight from the input register when none waits.
-  logic       completion_valid;
+  (* keep *) logic completion_valid;   // a net of its own, which the cancel-wins change gates
   logic [9:0] completion_data;
   logic       completion_pop;
   logic       completion_queued;
@@ -226,8 +229,8 @@ module crs_bank
   end
 
   // WHEEL REQUEST FIFO
-  logic       walker_wheel_push;
-  wheel_req_t walker_wheel_data;
+  logic       owed_push;
+  wheel_req_t owed_data;
   logic       engine_wheel_push;
   wheel_req_t engine_wheel_data;
   logic [2:0] wheel_count;
@@ -247,9 +250,9 @@ module crs_bank
     .read_clk         (gated_clk),
     .rst_n            (bank_rst_n),
     .in_flight        (1'b0),
-    .push_first       (walker_wheel_push && !wheel_bypass),
-    .push_first_data  (walker_wheel_data),
-    .push_second      (engine_wheel_push && !(wheel_bypass && !walker_wheel_push)),
+    .push_first       (owed_push && !wheel_bypass),
+    .push_first_data  (owed_data),
+    .push_second      (engine_wheel_push && !(wheel_bypass && !owed_push)),
     .push_second_data (engine_wheel_data),
     .pop              (wheel_send),
     .head_valid       (queued_valid),
@@ -275,9 +278,9 @@ module crs_bank
   assign wheel_send = queued_valid && wheel_credit_now && !reinsert_push;
 
   assign wheel_bypass = !queued_valid && wheel_credit_now && !reinsert_push
-                        && (walker_wheel_push || engine_wheel_push);
+                        && (owed_push || engine_wheel_push);
 
-  assign wheel_bypass_data = walker_wheel_push ? walker_wheel_data : engine_wheel_data;
+  assign wheel_bypass_data = owed_push ? owed_data : engine_wheel_data;
 
   always_ff @(posedge gated_clk) begin
     if (!bank_rst_n) begin
@@ -492,6 +495,8 @@ module crs_bank
   logic       candidate_found;
   logic [7:0] candidate;
   logic       handles_busy;
+  logic       owed_valid;
+  logic [7:0] owed_handle;
 
   always_comb begin
     if (!init_done) begin
@@ -522,8 +527,19 @@ module crs_bank
     .candidate_ready (candidate_ready),
     .candidate_found (candidate_found),
     .candidate       (candidate),
-    .busy            (handles_busy)
+    .busy            (handles_busy),
+    .owed_valid      (owed_valid),
+    .owed_handle     (owed_handle),
+    .owed_take       (owed_push)
   );
+
+  // OWED UNLINKS
+  // One is sent only while the queue holds at most one request, so that the
+  // engine, which takes a request that needs the wheel while the queue holds at
+  // most two, always finds room for it.
+  assign owed_push = owed_valid && wheel_count <= 3'd1;
+
+  assign owed_data = '{op: WHEEL_UNLINK, reinsert: 1'b0, local_handle: owed_handle, release_tick: 32'd0};
 
   // RESTING COUNTS
   logic       engine_count_change;
@@ -570,12 +586,67 @@ module crs_bank
 
   // The crossbar owns this port through the input registers, and its read data leave
   // straight from the RAM, one free-clock cycle after the registered link_ce.
+  // A write that keeps a field of the old word reads the word first and writes the
+  // merged word in the next cycle, in which the crossbar sends no access.
+  logic        update_valid;
+  logic [7:0]  update_addr;
+  logic [1:0]  update_keep;
+  logic [10:0] update_value;
+  logic        link_ram_ce;
+  logic        link_ram_we;
+  logic [7:0]  link_ram_addr;
+  logic [31:0] link_ram_wdata;
+  link_t       link_old;
+  link_t       link_new;
+  link_t       link_merged;
+
+  assign link_new = link_t'(link_wdata_held);
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= link_ce_held && link_we_held && link_keep_held != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_addr <= link_addr_held;
+    update_keep <= link_keep_held;
+    update_value <= link_keep_held[1] ? link_new.next : link_new.prev;
+  end
+
+  assign link_old = link_t'(link_rdata);
+
+  always_comb begin
+    link_merged = link_old;
+    if (!update_keep[1]) begin
+      link_merged.prev = update_value;
+    end
+    if (!update_keep[0]) begin
+      link_merged.next = update_value;
+    end
+  end
+
+  always_comb begin
+    link_ram_ce = link_ce_held;
+    link_ram_we = link_we_held && link_keep_held == 2'b00;
+    link_ram_addr = link_addr_held;
+    link_ram_wdata = link_wdata_held;
+    if (update_valid) begin
+      link_ram_ce = 1'b1;
+      link_ram_we = 1'b1;
+      link_ram_addr = update_addr;
+      link_ram_wdata = link_merged;
+    end
+  end
+
   crs_sram_256x32 u_link_ram (
     .clk   (clk),
-    .ce    (link_ce_held),
-    .we    (link_we_held),
-    .addr  (link_addr_held),
-    .wdata (link_wdata_held),
+    .ce    (link_ram_ce),
+    .we    (link_ram_we),
+    .addr  (link_ram_addr),
+    .wdata (link_ram_wdata),
     .rdata (link_rdata)
   );
 
@@ -641,9 +712,6 @@ module crs_bank
     .release_reserve  (walker_release_reserve),
     .release_load     (walker_release_load),
     .release_data     (walker_release_data),
-    .wheel_count      (wheel_count),
-    .wheel_push       (walker_wheel_push),
-    .wheel_push_data  (walker_wheel_data),
     .count_down       (walker_count_down),
     .count_index      (walker_count_index)
   );

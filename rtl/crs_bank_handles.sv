@@ -20,7 +20,11 @@ module crs_bank_handles (
   output logic       candidate_ready,
   output logic       candidate_found,
   output logic [7:0] candidate,
-  output logic       busy
+  output logic       busy,
+  // unlinks owed to the wheel
+  output logic       owed_valid,
+  output logic [7:0] owed_handle,
+  input  logic       owed_take
 );
 
   localparam int HANDLES = 256;
@@ -55,10 +59,13 @@ module crs_bank_handles (
           time_bits[i] <= !clear_all && !time_bits[i];
         end
       end
+      if (owed_take && owed_handle == 8'(i)) begin
+        live_bits[i] <= 1'b0;
+      end
     end
   end
 
-  assign live = live_bits[handle];
+  assign live = live_bits[handle] && !unlink_bits[handle];
 
   assign skip = skip_bits[handle];
 
@@ -176,6 +183,48 @@ module crs_bank_handles (
 
   assign candidate_ready = allocated_recently == 2'b00;
 
-  assign busy = allocated_recently != 2'b00;
+  // OWED UNLINKS
+  // The walker releases a timed order without waiting for room in the wheel
+  // request queue. It leaves the handle live and marks its unlink, and a handle
+  // with both bits owes the wheel that unlink and is live to no reader. The
+  // lowest such handle is sent once the queue has room, and its live bit is
+  // cleared then. The search is registered, so a take waits one cycle after the
+  // last one.
+  logic [HANDLES-1:0] owed_bits;
+  logic owed_any;
+  logic [7:0] owed_first;
+  logic owed_found;
+  logic owed_recent;
+  logic owed_set_recent;
+
+  assign owed_bits = live_bits & unlink_bits;
+
+  crs_bank_lowest #(
+    .INDEX_BITS (8)
+  ) u_owed_first (
+    .bits  (owed_bits),
+    .found (owed_any),
+    .index (owed_first)
+  );
+
+  always_ff @(posedge clk) begin
+    owed_handle <= owed_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_found <= 1'b0;
+      owed_recent <= 1'b1;
+      owed_set_recent <= 1'b0;
+    end else begin
+      owed_found <= owed_any && init_done;
+      owed_recent <= owed_take || !init_done;
+      owed_set_recent <= set_unlink && !clear_live;
+    end
+  end
+
+  assign owed_valid = owed_found && !owed_recent;
+
+  assign busy = allocated_recently != 2'b00 || owed_found || owed_recent || owed_set_recent;
 
 endmodule

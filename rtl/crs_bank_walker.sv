@@ -47,17 +47,13 @@ module crs_bank_walker
   input  logic         state_live,
   input  logic         state_skip,
   output logic         clear_live,
-  output logic         set_unlink,
+  output logic         set_unlink,                 // the handle owes the wheel an unlink
   output logic         clear_skip,
   // release register
   input  logic         release_free,
   output logic         release_reserve,
   output logic         release_load,
   output logic [127:0] release_data,
-  // wheel requests
-  input  logic [2:0]   wheel_count,
-  output logic         wheel_push,
-  output wheel_req_t   wheel_push_data,
   // resting priced orders, through the engine's port in the DATA cycle
   output logic         count_down,
   output logic [4:0]   count_index
@@ -253,8 +249,7 @@ module crs_bank_walker
 
   assign read_level = first ? found_level : level;
 
-  assign record_want = state == READ && !(first && !found) && band_valid && release_free
-                       && wheel_count <= 3'd2;
+  assign record_want = state == READ && !(first && !found) && band_valid && release_free;
 
   assign record_issue = record_want && record_allowed;
 
@@ -396,16 +391,13 @@ module crs_bank_walker
 
   assign release_data = message;
 
-  assign clear_live = releasing;
+  // A timed order stays live with its unlink marked, which the handle state
+  // reads as an unlink owed to the wheel.
+  assign clear_live = releasing && !record.has_time;
 
   assign set_unlink = releasing && record.has_time;
 
   assign clear_skip = data && state_skip;
-
-  assign wheel_push = releasing && record.has_time;
-
-  assign wheel_push_data = '{op: WHEEL_UNLINK, reinsert: 1'b0, local_handle: current,
-                            release_tick: 32'd0};
 
   assign count_down = releasing;
 

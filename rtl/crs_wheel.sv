@@ -30,6 +30,7 @@ module crs_wheel
   // engine lanes to any link RAM
   output logic [3:0]                      lane_valid,
   output logic [3:0]                      lane_we,
+  output logic [3:0][1:0]                 lane_keep,
   output logic [3:0][10:0]                lane_handle,
   output logic [3:0][31:0]                lane_wdata,
   input  logic [3:0]                      lane_grant,
@@ -295,6 +296,7 @@ module crs_wheel
       .slot_rdata     (slot_rdata),
       .lane_valid     (lane_valid[level]),
       .lane_we        (lane_we[level]),
+      .lane_keep      (lane_keep[level]),
       .lane_handle    (lane_handle[level]),
       .lane_wdata     (lane_wdata[level]),
       .lane_grant     (lane_grant[level]),

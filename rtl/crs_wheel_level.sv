@@ -33,6 +33,7 @@ module crs_wheel_level
   // link RAM lane
   output logic                      lane_valid,
   output logic                      lane_we,
+  output logic [1:0]                lane_keep,               // fields of the old word that a write keeps
   output logic [10:0]               lane_handle,
   output logic [31:0]               lane_wdata,
   input  logic                      lane_grant,
@@ -56,20 +57,14 @@ module crs_wheel_level
     CLEAR,
     IDLE,
     INSERT_SLOT,
-    INSERT_READ_TAIL,
     INSERT_WRITE,
-    INSERT_WAIT,
     INSERT_LINK_TAIL,
     UNLINK_REREAD,
     UNLINK_REREAD_WAIT,
     UNLINK_START,
-    UNLINK_READ_PREV,
-    UNLINK_READ_NEXT,
-    UNLINK_WRITE_SELF,
-    UNLINK_WAIT_PREV,
     UNLINK_WRITE_PREV,
-    UNLINK_WAIT_NEXT,
     UNLINK_WRITE_NEXT,
+    UNLINK_WRITE_SELF,
     UNLINK_ANSWER,
     UNLINK_NOT_LINKED,
     SWEEP_SLOT,
@@ -95,7 +90,9 @@ module crs_wheel_level
   logic        queue_dirty [4];
   logic        queue_before_sweep [4];
   logic [3:0]  queue_valid;
-  logic [3:0]  queue_hit;
+  logic [1:0]  push_hit;
+  logic        lane_writes;
+  link_t       lane_word;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [1:0][1:0] queue_count;
@@ -110,6 +107,7 @@ module crs_wheel_level
   logic [1:0]  last_write;
   logic [1:0][10:0] last_handle;
   logic        head_dirty;
+  logic        head_taken;
   logic        head_one_end;
   state_t      head_first;
 
@@ -150,8 +148,6 @@ module crs_wheel_level
   logic        one_end;
   logic        slot_read;
   state_t      unlink_first;
-  state_t      unlink_after_self;
-  state_t      unlink_after_prev;
   link_t       read_word;
   slot_t       slot_old;
   link_t       self_word;
@@ -200,18 +196,24 @@ module crs_wheel_level
                && !(insert_settling && settling_flight);
 
   // QUEUE STORAGE
-  // Every write to a queued element's word is this engine's own, so the
-  // entries watch its writes: those granted now, those granted in the last
-  // two cycles, which the front may not have seen before its word was taken,
-  // and those still on their way to the other row.
+  // Every write to a queued element's word is this engine's own. A queued
+  // word takes each of them from the cycle it is asked for: the engine
+  // waits for its grant, and taking it again is harmless. A word pushed now
+  // has seen the writes that reached its port until its front passed it on,
+  // so it is marked stale, and read again before use, if a write of its
+  // element is asked for now, was granted in the last two cycles or is still
+  // on its way to the other row.
+  assign lane_writes = lane_valid && lane_we;
+  assign lane_word = link_t'(lane_wdata);
+
   always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      queue_hit[entry] = (last_write[0] && last_handle[0] == queue_handle[entry])
-                         || (last_write[1] && last_handle[1] == queue_handle[entry])
-                         || (lane_valid && lane_we && lane_grant && lane_handle == queue_handle[entry]);
+    for (int row = 0; row < 2; row++) begin
+      push_hit[row] = (last_write[0] && last_handle[0] == push_handle[row])
+                      || (last_write[1] && last_handle[1] == push_handle[row])
+                      || (lane_writes && lane_handle == push_handle[row]);
       for (int flight = 0; flight < 2; flight++) begin
-        if (flight_write[flight] && flight_handle[flight] == queue_handle[entry]) begin
-          queue_hit[entry] = 1'b1;
+        if (flight_write[flight] && flight_handle[flight] == push_handle[row]) begin
+          push_hit[row] = 1'b1;
         end
       end
     end
@@ -244,9 +246,14 @@ module crs_wheel_level
         queue_handle[entry] <= push_handle[ROW];
         queue_prev[entry] <= push_prev[ROW];
         queue_next[entry] <= push_next[ROW];
-        queue_dirty[entry] <= push_dirty[ROW];
-      end else if (queue_hit[entry]) begin
-        queue_dirty[entry] <= 1'b1;
+        queue_dirty[entry] <= push_dirty[ROW] || push_hit[ROW];
+      end else if (lane_writes && lane_handle == queue_handle[entry]) begin
+        if (!lane_keep[1]) begin
+          queue_prev[entry] <= lane_word.prev;
+        end
+        if (!lane_keep[0]) begin
+          queue_next[entry] <= lane_word.next;
+        end
       end
     end
 
@@ -291,15 +298,18 @@ module crs_wheel_level
   // UNLINK STEPS
   // A slot word is read only when the element is at exactly one end of its list;
   // at both ends the slot simply becomes empty.
-  assign head_dirty = queue_dirty[head] || queue_hit[head];
+  assign head_dirty = queue_dirty[head];
+  assign head_taken = (queue_next[head] == queue_handle[head]);       // a sweep's self-link
   assign head_one_end = (queue_prev[head] == NULL_HANDLE) != (queue_next[head] == NULL_HANDLE);
   assign one_end = (prev == NULL_HANDLE) != (next == NULL_HANDLE);
 
+  // The neighbours' words are updated in their single fields at their ports,
+  // so an unlink reads nothing once its own word is current.
   always_comb begin
     if (queue_prev[head] != NULL_HANDLE) begin
-      head_first = UNLINK_READ_PREV;
+      head_first = UNLINK_WRITE_PREV;
     end else if (queue_next[head] != NULL_HANDLE) begin
-      head_first = UNLINK_READ_NEXT;
+      head_first = UNLINK_WRITE_NEXT;
     end else begin
       head_first = UNLINK_WRITE_SELF;
     end
@@ -307,29 +317,11 @@ module crs_wheel_level
 
   always_comb begin
     if (prev != NULL_HANDLE) begin
-      unlink_first = UNLINK_READ_PREV;
+      unlink_first = UNLINK_WRITE_PREV;
     end else if (next != NULL_HANDLE) begin
-      unlink_first = UNLINK_READ_NEXT;
+      unlink_first = UNLINK_WRITE_NEXT;
     end else begin
       unlink_first = UNLINK_WRITE_SELF;
-    end
-  end
-
-  always_comb begin
-    if (prev != NULL_HANDLE) begin
-      unlink_after_self = (!wait_prev || lane_return) ? UNLINK_WRITE_PREV : UNLINK_WAIT_PREV;
-    end else if (next != NULL_HANDLE) begin
-      unlink_after_self = (!wait_next || lane_return) ? UNLINK_WRITE_NEXT : UNLINK_WAIT_NEXT;
-    end else begin
-      unlink_after_self = UNLINK_ANSWER;
-    end
-  end
-
-  always_comb begin
-    if (next != NULL_HANDLE) begin
-      unlink_after_prev = (!wait_next || lane_return) ? UNLINK_WRITE_NEXT : UNLINK_WAIT_NEXT;
-    end else begin
-      unlink_after_prev = UNLINK_ANSWER;
     end
   end
 
@@ -363,33 +355,19 @@ module crs_wheel_level
           end else if (pop) begin
             if (!queue_unlink[head]) begin
               state <= INSERT_SLOT;
+            end else if (head_dirty) begin
+              state <= UNLINK_REREAD;
             end else begin
-              state <= head_dirty ? UNLINK_REREAD : head_first;
+              state <= head_taken ? UNLINK_NOT_LINKED : head_first;
             end
           end
         end
         INSERT_SLOT: begin
-          state <= (slot_old.tail == NULL_HANDLE) ? INSERT_WRITE : INSERT_READ_TAIL;
-        end
-        INSERT_READ_TAIL: begin
-          if (lane_grant) begin
-            state <= INSERT_WRITE;
-          end
+          state <= INSERT_WRITE;
         end
         INSERT_WRITE: begin
           if (lane_grant) begin
-            if (prev == NULL_HANDLE) begin
-              state <= IDLE;
-            end else if (!wait_prev || lane_return) begin
-              state <= INSERT_LINK_TAIL;
-            end else begin
-              state <= INSERT_WAIT;
-            end
-          end
-        end
-        INSERT_WAIT: begin
-          if (!wait_prev || lane_return) begin
-            state <= INSERT_LINK_TAIL;
+            state <= (prev == NULL_HANDLE) ? IDLE : INSERT_LINK_TAIL;
           end
         end
         INSERT_LINK_TAIL: begin
@@ -410,37 +388,17 @@ module crs_wheel_level
         UNLINK_START: begin
           state <= unlink_first;
         end
-        UNLINK_READ_PREV: begin
+        UNLINK_WRITE_PREV: begin
           if (lane_grant) begin
-            state <= (next != NULL_HANDLE) ? UNLINK_READ_NEXT : UNLINK_WRITE_SELF;
+            state <= (next != NULL_HANDLE) ? UNLINK_WRITE_NEXT : UNLINK_WRITE_SELF;
           end
         end
-        UNLINK_READ_NEXT: begin
+        UNLINK_WRITE_NEXT: begin
           if (lane_grant) begin
             state <= UNLINK_WRITE_SELF;
           end
         end
         UNLINK_WRITE_SELF: begin
-          if (lane_grant) begin
-            state <= unlink_after_self;
-          end
-        end
-        UNLINK_WAIT_PREV: begin
-          if (!wait_prev || lane_return) begin
-            state <= UNLINK_WRITE_PREV;
-          end
-        end
-        UNLINK_WRITE_PREV: begin
-          if (lane_grant) begin
-            state <= unlink_after_prev;
-          end
-        end
-        UNLINK_WAIT_NEXT: begin
-          if (!wait_next || lane_return) begin
-            state <= UNLINK_WRITE_NEXT;
-          end
-        end
-        UNLINK_WRITE_NEXT: begin
           if (lane_grant) begin
             state <= UNLINK_ANSWER;
           end
@@ -605,7 +563,7 @@ module crs_wheel_level
         end
       end
       if (lane_grant && !lane_we) begin
-        if (state == INSERT_READ_TAIL || state == UNLINK_READ_PREV || state == SWEEP_READ_AHEAD) begin
+        if (state == SWEEP_READ_AHEAD) begin
           wait_prev <= 1'b1;
         end else begin
           wait_next <= 1'b1;
@@ -635,7 +593,7 @@ module crs_wheel_level
       if (resume_sweep || start_sweep) begin
         slot_read = 1'b1;
       end else if (pop) begin
-        slot_read = !queue_unlink[head] || (!head_dirty && head_one_end);
+        slot_read = !queue_unlink[head] || (!head_dirty && !head_taken && head_one_end);
       end
     end
     if (state == UNLINK_START) begin
@@ -702,13 +660,10 @@ module crs_wheel_level
   always_comb begin
     lane_valid = 1'b0;
     lane_we = 1'b0;
+    lane_keep = 2'b00;
     lane_handle = handle;
     lane_wdata = self_word;
     case (state)
-      INSERT_READ_TAIL: begin
-        lane_valid = 1'b1;
-        lane_handle = prev;
-      end
       INSERT_WRITE: begin
         lane_valid = 1'b1;
         lane_we = 1'b1;
@@ -717,17 +672,14 @@ module crs_wheel_level
       INSERT_LINK_TAIL: begin
         lane_valid = 1'b1;
         lane_we = 1'b1;
+        lane_keep = 2'b10;
         lane_handle = prev;
-        lane_wdata = {prev_link, handle, prev_place};
+        lane_wdata = link_t'{prev: NULL_HANDLE, next: handle, level: 2'd0, slot: 8'd0};
       end
       UNLINK_REREAD, SWEEP_READ_HEAD: begin
         lane_valid = 1'b1;
       end
-      UNLINK_READ_PREV: begin
-        lane_valid = 1'b1;
-        lane_handle = prev;
-      end
-      UNLINK_READ_NEXT, SWEEP_READ_NEXT: begin
+      SWEEP_READ_NEXT: begin
         lane_valid = 1'b1;
         lane_handle = next;
       end
@@ -742,14 +694,16 @@ module crs_wheel_level
       UNLINK_WRITE_PREV: begin
         lane_valid = 1'b1;
         lane_we = 1'b1;
+        lane_keep = 2'b10;
         lane_handle = prev;
-        lane_wdata = {prev_link, next, prev_place};
+        lane_wdata = link_t'{prev: NULL_HANDLE, next: next, level: 2'd0, slot: 8'd0};
       end
       UNLINK_WRITE_NEXT: begin
         lane_valid = 1'b1;
         lane_we = 1'b1;
+        lane_keep = 2'b01;
         lane_handle = next;
-        lane_wdata = {prev, next_link, next_place};
+        lane_wdata = link_t'{prev: prev, next: NULL_HANDLE, level: 2'd0, slot: 8'd0};
       end
       SWEEP_WRITE_NEXT: begin
         lane_valid = 1'b1;
@@ -769,7 +723,7 @@ module crs_wheel_level
       pending_insert[entry] = !queue_unlink[entry] && queue_valid[entry];
       pending_handle[entry] = queue_handle[entry];
     end
-    pending_insert[4] = (state == INSERT_SLOT) || (state == INSERT_READ_TAIL) || (state == INSERT_WRITE)
+    pending_insert[4] = (state == INSERT_SLOT) || (state == INSERT_WRITE)
                         || insert_settling;
     pending_handle[4] = insert_settling ? settling_handle : handle;
   end

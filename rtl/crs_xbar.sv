@@ -20,6 +20,7 @@ module crs_xbar
   // link RAM ports, registered at the bank pins
   output logic        link_ce    [NUM_BANKS],
   output logic        link_we    [NUM_BANKS],
+  output logic [1:0]  link_keep  [NUM_BANKS],
   output logic [7:0]  link_addr  [NUM_BANKS],
   output logic [31:0] link_wdata [NUM_BANKS],
   input  logic [31:0] link_rdata [NUM_BANKS]
@@ -69,6 +70,7 @@ module crs_xbar
 
   logic [ENGINES-1:0]          lane_valid;
   logic [ENGINES-1:0]          lane_we;
+  logic [ENGINES-1:0][1:0]     lane_keep;
   logic [ENGINES-1:0][10:0]    lane_handle;
   logic [ENGINES-1:0][31:0]    lane_wdata;
   logic [ENGINES-1:0]          lane_grant;
@@ -81,6 +83,7 @@ module crs_xbar
   // engine accesses as each row sees them
   logic [1:0][ENGINES-1:0]        row_valid;
   logic [1:0][ENGINES-1:0]        row_we;
+  logic [1:0][ENGINES-1:0][1:0]   row_keep;
   logic [1:0][ENGINES-1:0][10:0]  row_handle;
   logic [1:0][ENGINES-1:0][31:0]  row_wdata;
   logic [1:0][ENGINES-1:0]        row_grant;
@@ -88,7 +91,7 @@ module crs_xbar
   logic [1:0][ENGINES-1:0][31:0]  row_return_data;
   logic [1:0][ENGINES-1:0]        row_credit;
   logic [ENGINES-1:0]             far_valid;
-  logic [ENGINES-1:0][43:0]       far_request;
+  logic [ENGINES-1:0][45:0]       far_request;
   logic [ENGINES-1:0]             near_valid;
 
   logic [NUM_BANKS-1:0]        answer_valid;
@@ -168,6 +171,7 @@ module crs_xbar
     .port_return_data    (port_return_data),
     .lane_valid          (lane_valid),
     .lane_we             (lane_we),
+    .lane_keep           (lane_keep),
     .lane_handle         (lane_handle),
     .lane_wdata          (lane_wdata),
     .lane_grant          (lane_grant),
@@ -206,6 +210,7 @@ module crs_xbar
       .rst_n       (rst_n),
       .lane_valid  (lane_valid[engine]),
       .lane_we     (lane_we[engine]),
+      .lane_keep   (lane_keep[engine]),
       .lane_handle (lane_handle[engine]),
       .lane_wdata  (lane_wdata[engine]),
       .lane_grant  (lane_grant[engine]),
@@ -227,6 +232,7 @@ module crs_xbar
 
     assign row_valid[HOME][engine] = near_valid[engine];
     assign row_we[HOME][engine] = lane_we[engine];
+    assign row_keep[HOME][engine] = lane_keep[engine];
     assign row_handle[HOME][engine] = lane_handle[engine];
     assign row_wdata[HOME][engine] = lane_wdata[engine];
     assign row_credit[HOME][engine] = 1'b0;
@@ -290,10 +296,10 @@ module crs_xbar
     // landings of the other half's engines
     for (genvar engine = 0; engine < ENGINES; engine++) begin : g_far
       if (engine_row(engine) != row) begin : g_landing
-        logic [43:0] request;
+        logic [45:0] request;
 
         crs_xbar_landing #(
-          .WIDTH (44)
+          .WIDTH (46)
         ) u_landing (
           .clk       (clk),
           .rst_n     (rst_n),
@@ -305,6 +311,7 @@ module crs_xbar
           .credit    (row_credit[row][engine])
         );
 
+        assign row_keep[row][engine] = request[45:44];
         assign row_we[row][engine] = request[43];
         assign row_handle[row][engine] = request[42:32];
         assign row_wdata[row][engine] = request[31:0];
@@ -459,12 +466,14 @@ module crs_xbar
     localparam logic ROW = bank_row(bank);
 
     logic [ENGINES-1:0]       engine_we;
+    logic [ENGINES-1:0][1:0]  engine_keep;
     logic [ENGINES-1:0][7:0]  engine_addr;
     logic [ENGINES-1:0][31:0] engine_wdata;
 
     for (genvar engine = 0; engine < ENGINES; engine++) begin : g_lane
       assign engine_valid[engine] = row_valid[ROW][engine] && (row_handle[ROW][engine][10:8] == 3'(bank));
       assign engine_we[engine] = row_we[ROW][engine];
+      assign engine_keep[engine] = row_keep[ROW][engine];
       assign engine_addr[engine] = row_handle[ROW][engine][7:0];
       assign engine_wdata[engine] = row_wdata[ROW][engine];
     end
@@ -479,6 +488,7 @@ module crs_xbar
       .init_wdata    ({3'(bank), init_count[7:0], 3'(bank), init_count[7:0], 10'd0}),
       .engine_valid  (engine_valid),
       .engine_we     (engine_we),
+      .engine_keep   (engine_keep),
       .engine_addr   (engine_addr),
       .engine_wdata  (engine_wdata),
       .engine_grant  (port_engine_grant[bank]),
@@ -487,6 +497,7 @@ module crs_xbar
       .front_grant   (front_read_grant[bank]),
       .link_ce       (link_ce[bank]),
       .link_we       (link_we[bank]),
+      .link_keep     (link_keep[bank]),
       .link_addr     (link_addr[bank]),
       .link_wdata    (link_wdata[bank]),
       .link_rdata    (link_rdata[bank]),

@@ -8,6 +8,7 @@ module crs_xbar_engine_link #(
   // engine lane
   input  logic        lane_valid,
   input  logic        lane_we,
+  input  logic [1:0]  lane_keep,
   input  logic [10:0] lane_handle,
   input  logic [31:0] lane_wdata,
   output logic        lane_grant,
@@ -23,7 +24,7 @@ module crs_xbar_engine_link #(
   input  logic [31:0] near_data,
   // other row
   output logic        far_valid,
-  output logic [43:0] far_request,              // write enable, handle, write data
+  output logic [45:0] far_request,              // kept fields, write enable, handle, write data
   input  logic        far_credit,
   input  logic        far_return,
   input  logic [31:0] far_data
@@ -42,14 +43,14 @@ module crs_xbar_engine_link #(
   // The grant is given when the launch register takes the access. The row
   // performs the accesses in order, so reads still follow the engine's writes.
   crs_xbar_launch #(
-    .WIDTH   (44),
+    .WIDTH   (46),
     .CREDITS (2)
   ) u_launch (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_valid && far),
     .in_ready  (far_ready),
-    .in_data   ({lane_we, lane_handle, lane_wdata}),
+    .in_data   ({lane_keep, lane_we, lane_handle, lane_wdata}),
     .out_valid (far_valid),
     .out_data  (far_request),
     .credit    (far_credit)

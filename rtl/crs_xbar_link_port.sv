@@ -11,6 +11,7 @@ module crs_xbar_link_port #(
   // level engines
   input  logic [ENGINES-1:0]       engine_valid,
   input  logic [ENGINES-1:0]       engine_we,
+  input  logic [ENGINES-1:0][1:0]  engine_keep,             // fields of the old word that a write keeps
   input  logic [ENGINES-1:0][7:0]  engine_addr,
   input  logic [ENGINES-1:0][31:0] engine_wdata,
   output logic [ENGINES-1:0]       engine_grant,
@@ -21,6 +22,7 @@ module crs_xbar_link_port #(
   // RAM port, registered in the bank
   output logic                     link_ce,
   output logic                     link_we,
+  output logic [1:0]               link_keep,
   output logic [7:0]               link_addr,
   output logic [31:0]              link_wdata,
   input  logic [31:0]              link_rdata,
@@ -43,6 +45,8 @@ module crs_xbar_link_port #(
   logic [LANES-1:0] data_ready;
   logic             returned;
   logic             selected_we;
+  logic [1:0]       selected_keep;
+  logic             updating;
   logic [7:0]       selected_addr;
   logic [31:0]      selected_wdata;
 
@@ -62,9 +66,13 @@ module crs_xbar_link_port #(
     end
   end
 
+  // A write that keeps fields of the old word is merged by the bank, which reads the
+  // word in the cycle after its pins take it and writes it in the next. The port
+  // grants nothing in the cycle after such a write, so that the bank's RAM is free
+  // for the merged word.
   always_comb begin
     grant = '0;
-    if (!init_valid) begin
+    if (!init_valid && !updating) begin
       grant[ENGINES] = request[ENGINES];
       for (int offset = ENGINES - 1; offset >= 0; offset--) begin
         if (request[(int'(first_engine) + offset) % ENGINES]) begin
@@ -80,11 +88,13 @@ module crs_xbar_link_port #(
 
   always_comb begin
     selected_we = init_valid;
+    selected_keep = 2'b00;
     selected_addr = init_addr;
     selected_wdata = init_wdata;
     for (int lane = 0; lane < ENGINES; lane++) begin
       if (grant[lane]) begin
         selected_we = engine_we[lane];
+        selected_keep = engine_we[lane] ? engine_keep[lane] : 2'b00;
         selected_addr = engine_addr[lane];
         selected_wdata = engine_wdata[lane];
       end
@@ -97,17 +107,21 @@ module crs_xbar_link_port #(
 
   // PORT
   // The bank registers these at its pins, so the RAM sees them an edge later as from a
-  // register here. The copy below holds what the RAM sees in that cycle.
+  // register here. The copy below holds what the RAM sees in that cycle, and for a
+  // field update the read that comes a cycle ahead of its write.
   assign link_ce = init_valid || (grant != '0);
   assign link_we = selected_we;
+  assign link_keep = selected_keep;
   assign link_addr = selected_addr;
   assign link_wdata = selected_wdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_write <= 1'b0;
+      updating <= 1'b0;
     end else begin
       port_write <= link_ce && selected_we;
+      updating <= link_ce && selected_we && (selected_keep != 2'b00);
     end
   end
 

@@ -181,15 +181,13 @@ def completion_idle():
 # wish any value in the other states, so they are left out of the
 # comparison, as are the walker's unused codes. The wish is a conjunction,
 # and synthesis reads some of its terms apart where a consumer has them
-# already. States in which the wheel's room or the found level fails are
-# left out too, so that a net of the other terms is found, whose consumers
-# then all follow the change.
+# already. States in which the found level fails are left out too, so that
+# a net of the other terms is found, whose consumers then all follow the
+# change.
 def walker_want():
     walker_state = [register(f"u_walker.state[{i}]") for i in range(3)]
     engine_state = [register(f"u_engine.state[{i}]") for i in range(5)]
     found = [register(f"u_walker.group_found[{g}]") for g in range(4)]
-    write = [register(f"u_wheel_requests.write_pointer[{i}]") for i in range(3)]
-    read = [register(f"u_wheel_requests.read_pointer[{i}]") for i in range(3)]
     others = [register(name) for name in ("u_walker.first", "u_walker.band_valid", "u_release.credit",
                                             "release_credit_in", "u_release.reserved")]
 
@@ -201,16 +199,14 @@ def walker_want():
                 return sum(((q[name] >> vector) & 1) << i for i, name in enumerate(names))
             first, band_valid, credit, credit_in, reserved = [(q[name] >> vector) & 1 for name in others]
             found = number(found_names) != 0
-            count = (number(write) - number(read)) % 8
             value = (number(walker_state) == 2 and not (first and not found) and band_valid
-                     and (credit or credit_in) and not reserved and number(engine_state) not in (6, 10)
-                     and count <= 2)
+                     and (credit or credit_in) and not reserved and number(engine_state) not in (6, 10))
             result |= int(value) << vector
-            care |= int(number(walker_state) <= 4 and number(engine_state) in (0, 6, 9) and count <= 2
+            care |= int(number(walker_state) <= 4 and number(engine_state) in (0, 6, 9)
                         and not (first and not found)) << vector
         return result, care
     found_names = found
-    return walker_state + engine_state + found + write + read + others, function
+    return walker_state + engine_state + found + others, function
 
 
 def signals():

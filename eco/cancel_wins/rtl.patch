@@ -1,6 +1,6 @@
 --- a/rtl/crs_bank.sv
 +++ b/rtl/crs_bank.sv
-@@ -579,6 +579,16 @@
+@@ -632,6 +632,16 @@
      .rdata (link_rdata)
    );
  
@@ -17,7 +17,7 @@
    // WALKER
    logic         engine_idle;
    logic         engine_record_free;
-@@ -625,6 +635,8 @@
+@@ -678,6 +688,8 @@
      .level            (walker_level),
      .head_rdata       (head_rdata),
      .head_write       (walker_head_write),
@@ -26,7 +26,7 @@
      .record_allowed   (engine_record_free),
      .record_want      (walker_record_want),
      .record_ce        (walker_record_ce),
-@@ -681,6 +693,8 @@
+@@ -731,6 +743,8 @@
      .request_active     (request_active),
      .request_pop        (request_pop),
      .completion_valid   (completion_valid),
@@ -91,12 +91,13 @@
    input  logic         record_allowed,
    output logic         record_want,
    output logic         record_ce,
-@@ -254,7 +256,7 @@
+@@ -249,7 +251,8 @@
+ 
    assign read_level = first ? found_level : level;
  
-   assign record_want = state == READ && !(first && !found) && band_valid && release_free
--                       && wheel_count <= 3'd2;
-+                       && wheel_count <= 3'd2 && !(cancel_waiting && read_handle == cancel_handle);
+-  assign record_want = state == READ && !(first && !found) && band_valid && release_free;
++  assign record_want = state == READ && !(first && !found) && band_valid && release_free
++                       && !(cancel_waiting && read_handle == cancel_handle);
  
    assign record_issue = record_want && record_allowed;
  

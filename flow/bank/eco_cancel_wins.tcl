@@ -436,12 +436,13 @@ set completion_held [gate AND3x2 SL [list A $cancel_waiting B [sense $completion
   C [sense $wheel_room 1]] Y]
 foreach entry [dict get $eco_anchors completion_idle] {
   lassign $entry name true
-  if {!$true} {
-    error "the completion anchor is expected as idle, not valid"
+  set anchor_net [net_of $name]
+  if {$true} {
+    set anchor_new [gate OR2x4 SL [list A $anchor_net B $completion_held] Y]
+  } else {
+    set anchor_new [gate AND2x4 SL [list A $anchor_net B [sense [list $completion_held 1] 0]] Y]
   }
-  set idle [net_of $name]
-  set idle_new [gate OR2x4 SL [list A $idle B $completion_held] Y]
-  move_loads $idle $idle_new
+  move_loads $anchor_net $anchor_new
 }
 place_new_cells
 use_spares
