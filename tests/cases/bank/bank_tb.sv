@@ -29,6 +29,7 @@ module bank_tb;
   logic         wheel_cpl_pop;
   logic         link_ce = 1'b0;
   logic         link_we = 1'b0;
+  logic [1:0]   link_keep = '0;
   logic [7:0]   link_addr = '0;
   logic [31:0]  link_wdata = '0;
   logic [31:0]  link_rdata;
@@ -74,6 +75,7 @@ module bank_tb;
     .wheel_cpl_pop   (wheel_cpl_pop),
     .link_ce         (link_ce),
     .link_we         (link_we),
+    .link_keep       (link_keep),
     .link_addr       (link_addr),
     .link_wdata      (link_wdata),
     .link_rdata      (link_rdata),
@@ -192,6 +194,8 @@ module bank_tb;
   int          reinserts = 0;
   int          unlinks = 0;
   wheel_req_t  last_request;
+  logic [7:0]  unlink_handles[$];
+  int unsigned unlink_cycles[$];
 
   always @(posedge clk) begin
     wheel_cpl_t answer;
@@ -213,6 +217,8 @@ module bank_tb;
         wheel_tick[wheel_req.local_handle] = wheel_req.release_tick;
       end else begin
         unlinks++;
+        unlink_handles.push_back(wheel_req.local_handle);
+        unlink_cycles.push_back(cycle);
         answer.local_handle = wheel_req.local_handle;
         if (in_wheel[wheel_req.local_handle] && !answer_not_linked[wheel_req.local_handle]) begin
           answer.kind = WHEEL_UNLINKED;
@@ -261,6 +267,56 @@ module bank_tb;
     completions.push_back(deferred[position]);
     deferred.delete(position);
   endtask
+
+  // LINK RAM DRIVERS
+  // Every link input but link_ce carries noise in a cycle without an access.
+  task automatic link_idle();
+    link_ce = 1'b0;
+    link_we = 1'($urandom());
+    link_keep = 2'($urandom());
+    link_addr = 8'($urandom());
+    link_wdata = $urandom();
+  endtask
+
+  // The cycle after a write is left idle, as the crossbar must after a field update.
+  task automatic link_write(input logic [7:0] address, input logic [1:0] keep, input logic [31:0] data);
+    @(negedge clk);
+    link_ce = 1'b1;
+    link_we = 1'b1;
+    link_keep = keep;
+    link_addr = address;
+    link_wdata = data;
+    @(negedge clk);
+    link_idle();
+  endtask
+
+  task automatic link_read(input logic [7:0] address, input logic [1:0] keep, output logic [31:0] data);
+    @(negedge clk);
+    link_ce = 1'b1;
+    link_we = 1'b0;
+    link_keep = keep;
+    link_addr = address;
+    link_wdata = $urandom();
+    @(negedge clk);
+    link_idle();
+    @(negedge clk);
+    data = link_rdata;
+  endtask
+
+  function automatic logic [31:0] link_merge(input logic [31:0] old_word, input logic [1:0] keep,
+                                             input logic [31:0] data);
+    link_t merged;
+    link_t update;
+    merged = link_t'(old_word);
+    update = link_t'(data);
+    if (!keep[1]) begin
+      merged.prev = update.prev;
+    end
+    if (!keep[0]) begin
+      merged.next = update.next;
+    end
+    return merged;
+  endfunction
 
   // DRIVERS
   task automatic tick(input int cycles);
@@ -673,6 +729,66 @@ module bank_tb;
     @(negedge clk);
     check(link_rdata == 32'hCAFE_0007, "link RAM read two edges after the access");
 
+    // LINK FIELD UPDATES
+    begin
+      logic [31:0] word;
+      logic [31:0] expected;
+      logic [31:0] first;
+      first = link_t'{prev: 11'h2A5, next: 11'h15A, level: 2'd2, slot: 8'hC3};
+      link_write(8'd40, 2'b00, first);
+      link_read(8'd40, 2'b00, word);
+      check(word == first, "plain write then read");
+      expected = link_merge(first, 2'b10, 32'h5A5A_A5A5);
+      link_write(8'd40, 2'b10, 32'h5A5A_A5A5);
+      link_read(8'd40, 2'b00, word);
+      check(word == expected && word[31:21] == first[31:21] && word[20:10] == 11'(32'h5A5A_A5A5 >> 10)
+            && word[9:0] == first[9:0],
+            $sformatf("update keeping prev writes next only (%h, expected %h)", word, expected));
+      expected = link_merge(expected, 2'b01, 32'hC33C_3CC3);
+      link_write(8'd40, 2'b01, 32'hC33C_3CC3);
+      link_read(8'd40, 2'b00, word);
+      check(word == expected && word[31:21] == 11'(32'hC33C_3CC3 >> 21)
+            && word[20:10] == 11'(32'h5A5A_A5A5 >> 10) && word[9:0] == first[9:0],
+            $sformatf("update keeping next writes prev only (%h, expected %h)", word, expected));
+      link_write(8'd40, 2'b11, 32'hFFFF_FFFF);
+      link_read(8'd40, 2'b00, word);
+      check(word == expected, $sformatf("update keeping both fields changes nothing (%h)", word));
+      link_write(8'd40, 2'b00, 32'h0123_4567);
+      link_read(8'd40, 2'b00, word);
+      check(word == 32'h0123_4567, $sformatf("plain write replaces the whole word (%h)", word));
+      link_read(8'd40, 2'b11, word);
+      check(word == 32'h0123_4567, $sformatf("link_keep ignored on a read (%h)", word));
+      link_read(8'd40, 2'b01, word);
+      check(word == 32'h0123_4567, $sformatf("read with link_keep writes nothing (%h)", word));
+
+      // an update leaves the word beside it alone
+      link_write(8'd41, 2'b00, 32'h89AB_CDEF);
+      link_write(8'd40, 2'b10, 32'hFEDC_BA98);
+      link_read(8'd41, 2'b00, word);
+      check(word == 32'h89AB_CDEF, $sformatf("update of one word leaves the next word (%h)", word));
+      link_read(8'd40, 2'b00, word);
+      expected = link_merge(32'h0123_4567, 2'b10, 32'hFEDC_BA98);
+      check(word == expected, $sformatf("update after a plain write to another word (%h, expected %h)",
+                                        word, expected));
+
+      // an update right behind a plain write of its word merges with that write
+      @(negedge clk);
+      link_ce = 1'b1;
+      link_we = 1'b1;
+      link_keep = 2'b00;
+      link_addr = 8'd42;
+      link_wdata = 32'h3333_3333;
+      @(negedge clk);
+      link_keep = 2'b01;
+      link_wdata = 32'hCCCC_CCCC;
+      @(negedge clk);
+      link_idle();
+      link_read(8'd42, 2'b00, word);
+      expected = link_merge(32'h3333_3333, 2'b01, 32'hCCCC_CCCC);
+      check(word == expected, $sformatf("update merges the plain write just before it (%h, expected %h)",
+                                        word, expected));
+    end
+
     // BANDS AND REJECTS
     set_band(5'd3, BASE, 4'd4, 1'b1, refused);
     check(!refused, "band commit on an empty instrument");
@@ -1060,6 +1176,162 @@ module bank_tb;
     end
     set_band(5'd3, 32'd2000, 4'd2, 1'b1, refused);
     check(!refused, "band commit accepted once no priced order rests");
+    // OWED UNLINKS
+    // Forty timed buy stops at one level, on handles across the wrap of the
+    // rotation. The wheel credit is withheld with inserts queued ahead, so
+    // every unlink of the drain is owed when the trade crosses the level.
+    begin
+      localparam int OWED = 40;
+      ack_t        order;
+      ack_t        owed[OWED];
+      bit          reallocated[OWED];
+      bit          unlinked_before[OWED];
+      int          release_base;
+      int          unlink_base;
+      int          deferred_base;
+      int          unlink_count;
+      int          position;
+      int          guard;
+      int unsigned last_release;
+      int unsigned released_at[OWED];
+      set_band(5'd12, 32'd8000, 4'd0, 1'b1, refused);
+      check(!refused, "band of the owed-unlink instrument");
+      trade(5'd12, 32'd8000);
+
+      // filler stops at level 20 take the rotation near its end
+      guard = 0;
+      do begin
+        add_order(1'b0, 1'b1, 1'b0, 5'd12, 32'd8020, 32'd0, 32'(1100 + guard), order);
+        guard++;
+      end while (order.ack_type == ACK_ADD && order.handle[7:0] < 8'd230 && guard < 255);
+      check(order.ack_type == ACK_ADD && order.handle[7:0] >= 8'd230, "rotation taken near its end");
+
+      for (int i = 0; i < OWED; i++) begin
+        add_order(1'b0, 1'b1, 1'b1, 5'd12, 32'd8010, current_tick + 5000, 32'(1400 + i), owed[i]);
+        check(owed[i].ack_type == ACK_ADD, "timed stop accepted");
+      end
+      tick(20);
+      for (int i = 0; i < OWED; i++) begin
+        check(in_wheel[owed[i].handle[7:0]], "timed stop inserted");
+      end
+      check(owed[OWED - 1].handle[7:0] < owed[0].handle[7:0], "owed handles wrap round the rotation");
+
+      // The first insert spends the credit and three wait in the queue, which is
+      // as full as the engine fills it.
+      wheel_req_ready = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        add_order(1'b1, 1'b0, 1'b1, 5'd9, 32'd0, current_tick + 5000, 32'(1450 + i), order);
+      end
+      tick(10);
+      check(dut.wheel_count == 3'd3, $sformatf("wheel request queue holds 3 (%0d)", dut.wheel_count));
+
+      release_base = releases.size();
+      unlink_base = unlink_handles.size();
+      trade(5'd12, 32'd8015);
+      wait_releases(release_base + OWED);
+      tick(20);
+      check(releases.size() == release_base + OWED,
+            $sformatf("all %0d stops released with the wheel credit withheld (%0d)", OWED,
+                      releases.size() - release_base));
+      if (releases.size() >= release_base + OWED) begin
+        last_release = release_cycles[release_base + OWED - 1];
+        $display("FIGURE owed_drain_cycles %0d for %0d timed orders", last_release - trade_cycle, OWED);
+        check(last_release - trade_cycle <= 8 * OWED,
+              $sformatf("timed stops released within 8 cycles an order (%0d cycles)", last_release - trade_cycle));
+        for (int i = 0; i < OWED; i++) begin
+          check(releases[release_base + i].handle == owed[i].handle
+                && releases[release_base + i].reason == REASON_PRICE,
+                $sformatf("price release %0d in add order", i));
+        end
+      end
+      for (int i = 0; i < OWED; i++) begin
+        check(!dut.u_handles.free[owed[i].handle[7:0]], "released timed stop retiring while its unlink is owed");
+      end
+
+      // credits back, answers held
+      deferred_base = deferred.size();
+      defer_answers = 1'b1;
+      wheel_req_ready = 1'b1;
+      guard = 0;
+      while (unlink_handles.size() < unlink_base + OWED && guard < 50 * OWED) begin
+        tick(1);
+        guard++;
+      end
+      tick(50);
+      unlink_count = unlink_handles.size() - unlink_base;
+      check(unlink_count == OWED, $sformatf("exactly %0d unlinks after the drain (%0d)", OWED, unlink_count));
+      for (int i = 0; i < OWED; i++) begin
+        unlinked_before[i] = 1'b0;
+        released_at[i] = '1;
+        for (int j = release_base; j < releases.size(); j++) begin
+          if (releases[j].handle == owed[i].handle && releases[j].generation == owed[i].generation) begin
+            released_at[i] = release_cycles[j];
+          end
+        end
+      end
+      for (int k = 0; k < unlink_count; k++) begin
+        logic [7:0] handle;
+        handle = unlink_handles[unlink_base + k];
+        position = -1;
+        for (int i = 0; i < OWED; i++) begin
+          if (owed[i].handle[7:0] == handle) begin
+            position = i;
+          end
+        end
+        check(position >= 0, $sformatf("unlink of handle %0d is for a released stop", handle));
+        if (position < 0) begin
+          continue;
+        end
+        check(!unlinked_before[position], $sformatf("one unlink of handle %0d", handle));
+        for (int i = 0; i < OWED; i++) begin
+          check(unlinked_before[i] || released_at[i] >= unlink_cycles[unlink_base + k]
+                || owed[i].handle[7:0] >= handle,
+                $sformatf("unlink of handle %0d sent while handle %0d waits", handle, owed[i].handle[7:0]));
+        end
+        unlinked_before[position] = 1'b1;
+      end
+      for (int i = 0; i < OWED; i++) begin
+        check(!dut.u_handles.free[owed[i].handle[7:0]], "handle retiring until its unlink is answered");
+      end
+      check(deferred.size() == deferred_base + OWED, "every owed unlink answered unlinked");
+      defer_answers = 1'b0;
+      while (deferred.size() > deferred_base) begin
+        check(deferred[deferred_base].kind == WHEEL_UNLINKED, "owed unlink answered unlinked");
+        release_deferred(deferred_base);
+      end
+      guard = 0;
+      while ((completions.size() != 0 || credits != 8) && guard < 50 * OWED) begin
+        tick(1);
+        guard++;
+      end
+      tick(5);
+      for (int i = 0; i < OWED; i++) begin
+        check(dut.u_handles.free[owed[i].handle[7:0]],
+              $sformatf("handle %0d free after its unlink is answered", owed[i].handle[7:0]));
+      end
+
+      // a fill of the bank takes every one of them again
+      for (int i = 0; i < OWED; i++) begin
+        reallocated[i] = 1'b0;
+      end
+      guard = 0;
+      do begin
+        add_order(1'b0, 1'b1, 1'b0, 5'd12, 32'd8020, 32'd0, 32'(1500 + guard), order);
+        for (int i = 0; i < OWED; i++) begin
+          if (order.ack_type == ACK_ADD && order.handle == owed[i].handle) begin
+            reallocated[i] = 1'b1;
+          end
+        end
+        guard++;
+      end while (order.ack_type == ACK_ADD && guard < 256);
+      check(order.code == REJ_FULL, "bank filled up to FULL");
+      for (int i = 0; i < OWED; i++) begin
+        check(reallocated[i], $sformatf("handle %0d of a drained timed stop given again", owed[i].handle[7:0]));
+      end
+      cancel_order(owed[0].handle[7:0], owed[0].generation + 12'd1, 32'd1799, order);
+      check(order.ack_type == ACK_CANCEL, "room for the next add");
+    end
+
     // RESET IN MID-TRAFFIC, THEN FULL AT 255 HANDLES
     rel_ready = 1'b0;
     send(add_request(1'b0, 1'b0, 1'b1, 5'd9, 32'd0, current_tick + 10, 32'd900));

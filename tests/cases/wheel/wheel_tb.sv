@@ -26,13 +26,20 @@ module wheel_tb #(
   logic        wheel_cpl_pop   [BANKS];
   logic        link_ce    [BANKS];
   logic        link_we    [BANKS];
+  logic [1:0]  link_keep  [BANKS];
   logic [7:0]  link_addr  [BANKS];
   logic [31:0] link_wdata [BANKS];
   logic [31:0] link_rdata [BANKS];
   logic        link_ce_held    [BANKS];
   logic        link_we_held    [BANKS];
+  logic [1:0]  link_keep_held  [BANKS];
   logic [7:0]  link_addr_held  [BANKS];
   logic [31:0] link_wdata_held [BANKS];
+  logic        link_ram_ce     [BANKS];
+  logic        link_ram_we     [BANKS];
+  logic [7:0]  link_ram_addr   [BANKS];
+  logic [31:0] link_ram_wdata  [BANKS];
+  logic [31:0] link_ram_rdata  [BANKS];
 
   crs_xbar #(
     .NUM_BANKS (BANKS)
@@ -50,28 +57,68 @@ module wheel_tb #(
     .wheel_cpl_pop   (wheel_cpl_pop),
     .link_ce         (link_ce),
     .link_we         (link_we),
+    .link_keep       (link_keep),
     .link_addr       (link_addr),
     .link_wdata      (link_wdata),
     .link_rdata      (link_rdata)
   );
 
   // The bank registers the link port at its pins, and the read data leave
-  // straight from the RAM.
+  // straight from the RAM. A field update reads the word at the edge after
+  // the pins take it and writes the merged word at the next edge. The read
+  // data are scrambled in every cycle that does not follow a plain read, in
+  // which the specification leaves them open.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_link
+    logic        update;
+    logic [1:0]  update_keep;
+    logic [7:0]  update_addr;
+    logic [31:0] update_wdata;
+    logic        read_done;
+    logic [31:0] noise;
+    link_t       old_word;
+    link_t       new_word;
+    link_t       merged;
+
     always_ff @(posedge clk) begin
       link_ce_held[bank] <= link_ce[bank];
       link_we_held[bank] <= link_we[bank];
+      link_keep_held[bank] <= link_keep[bank];
       link_addr_held[bank] <= link_addr[bank];
       link_wdata_held[bank] <= link_wdata[bank];
+      update <= rst_n && link_ce_held[bank] && link_we_held[bank] && link_keep_held[bank] != 2'b00;
+      update_keep <= link_keep_held[bank];
+      update_addr <= link_addr_held[bank];
+      update_wdata <= link_wdata_held[bank];
+      read_done <= link_ce_held[bank] && !link_we_held[bank] && !update;
+      noise <= $urandom();
     end
+
+    assign old_word = link_t'(link_ram_rdata[bank]);
+    assign new_word = link_t'(update_wdata);
+
+    always_comb begin
+      merged = old_word;
+      if (!update_keep[1]) begin
+        merged.prev = new_word.prev;
+      end
+      if (!update_keep[0]) begin
+        merged.next = new_word.next;
+      end
+    end
+
+    assign link_ram_ce[bank] = update || link_ce_held[bank];
+    assign link_ram_we[bank] = update || (link_we_held[bank] && link_keep_held[bank] == 2'b00);
+    assign link_ram_addr[bank] = update ? update_addr : link_addr_held[bank];
+    assign link_ram_wdata[bank] = update ? 32'(merged) : link_wdata_held[bank];
+    assign link_rdata[bank] = read_done ? link_ram_rdata[bank] : noise;
 
     crs_sram_256x32 u_link_ram (
       .clk   (clk),
-      .ce    (link_ce_held[bank]),
-      .we    (link_we_held[bank]),
-      .addr  (link_addr_held[bank]),
-      .wdata (link_wdata_held[bank]),
-      .rdata (link_rdata[bank])
+      .ce    (link_ram_ce[bank]),
+      .we    (link_ram_we[bank]),
+      .addr  (link_ram_addr[bank]),
+      .wdata (link_ram_wdata[bank]),
+      .rdata (link_ram_rdata[bank])
     );
   end
 
@@ -82,8 +129,26 @@ module wheel_tb #(
 
   always @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (link_ce_held[bank] && link_we_held[bank]) begin
-        link_shadow[bank][link_addr_held[bank]] <= link_wdata_held[bank];
+      if (link_ram_ce[bank] && link_ram_we[bank]) begin
+        link_shadow[bank][link_ram_addr[bank]] <= link_ram_wdata[bank];
+      end
+    end
+  end
+
+  // FIELD UPDATES AT THE BANK PINS
+  // The bank's RAM is busy with the merged write at the edge after an update
+  // is read, so the crossbar must leave the pins idle in the cycle after it.
+  longint field_updates = 0;
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (rst_n && link_ce[bank] && link_we[bank] && link_keep[bank] != 2'b00) begin
+        field_updates++;
+      end
+      if (rst_n && link_ce_held[bank] && link_we_held[bank] && link_keep_held[bank] != 2'b00
+          && link_ce[bank]) begin
+        fail($sformatf("bank %0d link access in the cycle after a field update of word %0d",
+                       bank, link_addr_held[bank]));
       end
     end
   end
@@ -138,8 +203,8 @@ module wheel_tb #(
   // merge, and one would be lost.
   localparam int SOUTH = (BANKS + 1) / 2;
 
-  logic [43:0] far_pending [4][$];
-  longint      held_far_reads = 0;
+  logic [45:0] far_pending [4][$];
+  longint      held_far_updates = 0;
   longint      overtaking_writes = 0;
   longint      stale_rereads = 0;
   longint      watched_overtakes = 0;
@@ -151,7 +216,7 @@ module wheel_tb #(
   always @(posedge clk) begin
     int    returns;
     int    far_row;
-    bit    other_read;
+    bit    other_access;
     link_t word;
     if (!rst_n) begin
       for (int engine = 0; engine < 4; engine++) begin
@@ -172,22 +237,22 @@ module wheel_tb #(
         end
       end
 
-      // a far read held at its port while a later read of the same engine waits for another bank
+      // a far field update held at its port while a later access of the same engine waits for another bank
       for (int engine = 0; engine < 4; engine++) begin
         far_row = (engine >= 2) ? 0 : 1;
         if (dut.far_valid[engine]) begin
           far_pending[engine].push_back(dut.far_request[engine]);
         end
-        if (dut.row_valid[far_row][engine] && !dut.row_we[far_row][engine] && !dut.row_grant[far_row][engine]) begin
-          other_read = 1'b0;
+        if (dut.row_valid[far_row][engine] && dut.row_we[far_row][engine]
+            && dut.row_keep[far_row][engine] != 2'b00 && !dut.row_grant[far_row][engine]) begin
+          other_access = 1'b0;
           for (int index = 1; index < far_pending[engine].size(); index++) begin
-            if (!far_pending[engine][index][43]
-                && far_pending[engine][index][42:40] != dut.row_handle[far_row][engine][10:8]) begin
-              other_read = 1'b1;
+            if (far_pending[engine][index][42:40] != dut.row_handle[far_row][engine][10:8]) begin
+              other_access = 1'b1;
             end
           end
-          if (other_read) begin
-            held_far_reads++;
+          if (other_access) begin
+            held_far_updates++;
           end
         end
         if (dut.row_valid[far_row][engine] && dut.row_grant[far_row][engine] && far_pending[engine].size() != 0) begin
@@ -202,7 +267,8 @@ module wheel_tb #(
           overtaken[bank][dut.front_read_addr[bank]] = 1'b0;
         end else if (link_ce[bank] && link_we[bank]) begin
           word = link_t'(link_wdata[bank]);
-          if (front_copy[bank][link_addr[bank]] && word.next != 11'(bank * 256 + int'(link_addr[bank]))) begin
+          if (front_copy[bank][link_addr[bank]]
+              && (link_keep[bank][0] || word.next != 11'(bank * 256 + int'(link_addr[bank])))) begin
             overtaking_writes++;
             overtaken[bank][link_addr[bank]] = 1'b1;
             if (bank == watch_bank && int'(link_addr[bank]) == watch_local) begin
@@ -954,10 +1020,11 @@ module wheel_tb #(
     end
   endtask
 
-  // TWO READS OF ONE ENGINE TO TWO BANKS OF THE OTHER ROW
+  // TWO FIELD UPDATES OF ONE ENGINE TO TWO BANKS OF THE OTHER ROW
   // P A N in one slot of an engine, with P and N in two banks of the other row.
-  // The engines of that row keep P's port busy, so P's read waits there in
-  // some of the delays while N's read is already on its way.
+  // The engines of that row keep P's port busy, so the update of P's next
+  // waits there in some of the delays while the update of N's prev is already
+  // on its way.
   task automatic test_far_returns();
     int  level;
     int  first;
@@ -975,21 +1042,21 @@ module wheel_tb #(
         insert_settled(home + 1, 10, tick_for(level, 40));
         insert_settled(first + 2, 10, tick_for(level, 40));
         load_port(first + 1);
-        held_before = held_far_reads;
+        held_before = held_far_updates;
         unlinked = 0;
         press_port(first + 1);
         wait_cycles(delay);
         cancel(home + 1, 10);
         settle(60);
-        held += held_far_reads - held_before;
+        held += held_far_updates - held_before;
         if (unlinked != 13) begin
           fail($sformatf("far row %0d delay %0d: %0d unlinked answers, expected 13", far_row, delay, unlinked));
         end
         hazard_finish();
       end
-      $display("far reads to row %0d: %0d cycles held at a port with a second read behind", far_row, held);
+      $display("far updates to row %0d: %0d cycles held at a port with a second access behind", far_row, held);
       if (held == 0) begin
-        fail($sformatf("no far read to row %0d was held at its port", far_row));
+        fail($sformatf("no far update to row %0d was held at its port", far_row));
       end
     end
   endtask
@@ -1183,8 +1250,8 @@ module wheel_tb #(
       fail("first tick wrong");
     end
     run_test(test_name);
-    $display("releases %0d cascades %0d unlinked %0d not_linked %0d bank_released %0d worst_lateness %0d",
-             releases, cascades, unlinked, not_linked, self_released, worst_lateness);
+    $display("releases %0d cascades %0d unlinked %0d not_linked %0d bank_released %0d worst_lateness %0d field_updates %0d",
+             releases, cascades, unlinked, not_linked, self_released, worst_lateness, field_updates);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
