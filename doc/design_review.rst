@@ -7,7 +7,7 @@ review of the two-level plan with eight banks (R14 to R18), in the
 review of the floorplan at the locked outline (R19 to R21), and in the
 review of the top's interconnect by row (R22 to R26), in the
 completion channel at the block's pins (R27), and in the wheel's rate at
-the block's pins (R28, open). Each row gives
+the block's pins (R28). Each row gives
 the failing case, its severity, the fix and the bench run or layout run that
 covers it. Where the built fix differs from the one first planned, the row
 says so. Behaviour that the reviews left open is settled in the interface
@@ -41,7 +41,8 @@ record in runs/.
      - serious
      - One engine per level carries out one list operation at a time, and it
        is the only writer of its level's slot words and of the link words in
-       its lists, so the second unlink reads what the first wrote. A link
+       its lists. A queued unlink's word takes the engine's writes to its
+       element, so the second unlink starts from what the first wrote. A link
        word read early by the front stage is marked stale by a later write to
        it and read again. This replaces the planned table of entries in
        flight and its one-cycle forwarding.
@@ -436,7 +437,8 @@ record in runs/.
        last release 10,702 cycles after its tick against 49,024 (record
        033). The workload run gives ``requests_per_cycle`` 0.647 under the
        locked bench's traffic from 09:30:00, where most wheel operations
-       fall on level 3, short of the goal (record 039).
+       fall on level 3, short of the goal (record 039), which R28
+       resolves.
    * - R25
      - The band items come to about 780 wires with trees and grants, 113% of
        the 693 usable tracks of a 21.6 um band. A 25.92 um band needs banks
@@ -492,12 +494,26 @@ record in runs/.
        operation at a time, 7 to 14 cycles each with the neighbour reads,
        accepts 0.647 requests a cycle and drains at 53.352 cycles an order
        (record 039).
-     - serious, open
-     - Not fixed in the released design. Updating a neighbour's pointer in
-       one field at its link RAM port gives 1.000 requests a cycle, and
-       engines that decide an operation a cycle on top of that drain at
-       5.797 cycles an order, on every run of the bench. Neither top routes
-       at the locked outline, the first with 6% more of the top's own cells
-       (record 040).
-     - ``+test=workload`` and ``+test=drain`` on the branches of record
-       040; the global routes of those branches' layouts.
+     - serious, resolved in simulation
+     - An insert or an unlink no longer reads a neighbour. A write at a
+       bank's link RAM port can keep fields of the old word
+       (``link_keep``), which the bank merges by a read and a write in
+       consecutive cycles, and the port grants nothing in the cycle after
+       it. An unlink updates one pointer of each neighbour by such a write,
+       and an insert updates the old tail's next pointer the same way. A
+       queued unlink's word takes the engine's own writes to its element,
+       and an unlink of an element that a sweep took is answered without
+       any access. The walker no longer waits for room in the bank's wheel
+       request queue. A released timed order's handle owes its unlink,
+       which the bank sends, lowest handle first, while the queue holds at
+       most one request, so after a burst the handles come back at the
+       engine's rate. The layout and sign-off figures are in record 042.
+     - ``+test=workload`` (1.000 requests a cycle) and ``+test=drain``
+       (4.094 cycles an order) at eight banks in both revisions, with
+       ``+test=latency`` still at 9 and every run of the bench passing. The
+       wheel unit bench, whose monitor fails any port access in the cycle
+       after a field update, with ``far_returns`` holding far field updates
+       at their port. The bank unit bench, with field updates at the link
+       RAM port and 40 owed unlinks across the wrap of the handle rotation
+       while the wheel credit is withheld. Both unit benches pass. Layouts
+       in record 042.

@@ -25,6 +25,12 @@ of banks 0 to 3 (instruments 0 to 127), and ``rel1_*`` those of banks 4 to 7
 Time releases of the other lane's banks can also wait until it is ready
 again; their price releases and requests go on.
 
+A timed order that leaves by price still owes the wheel an unlink, which its
+bank sends at the rate of the wheel level that holds it. After a burst of
+such releases the handles come back to the pool late, up to about 1,950
+cycles after the last release in the drain of the locked bench, and a bank
+that was nearly full can answer adds with ``FULL`` until then.
+
 Clocks
 ------
 
@@ -319,10 +325,9 @@ A copy mirrored about either axis must still put its pins and straps on the
 top's tracks. At both levels the M4 and M5 tracks start half a pitch
 (0.024 um) from the mirror origin, which is the bank's origin in the bank and
 the core origin in the top, and every bank origin lies on a grid of 0.432 um
-across and 2.16 um up from the core origin. The floorplan check finds none of
-the bank's 573 signal pins and 68 straps off their tracks or mirrored tracks,
-and none of the 4,584 bank pins and 544 bank straps of the eight copies off
-the top's tracks.
+across and 2.16 um up from the core origin. The floorplan check holds every
+signal pin and strap of the bank on its track and mirrored track, and every
+pin and strap of the eight copies on the top's tracks.
 
 Bank port budgets
 -----------------

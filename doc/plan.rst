@@ -175,18 +175,16 @@ the bank's ``band_done``.
 
 A credit goes round the bank's output register, the receiver, the receiver's
 credit register and the bank's input register, so each channel of a bank
-carries at most one transfer every four cycles, re-inserts aside. The flat
-block released one order in about 4.6 cycles while it drained
-(``+test=drain``), and a bank acks one request per eight cycles of the
-workload, so the loop is expected to stay below both rates. The drain run at
-eight banks measures it.
+carries at most one transfer every four cycles, re-inserts aside. A bank
+acks one request per eight cycles of the workload, well below that. The
+drain at eight banks releases an order of a bank about every 4.1 cycles
+(section Throughput), close to that limit.
 
 Link read buses. The wheel engines and front stages of any level can read
-the link RAMs of several banks in the same cycle, and the drain mix reads
-about 1.5 link words a cycle. A read bus shared by the banks of a row would
-be driven by two banks two edges later. Each bank's link RAM therefore has its
-own 32-bit read bus into the spine, eight in all, and only releases and acks
-merge along a row.
+the link RAMs of several banks in the same cycle. A read bus shared by the
+banks of a row would be driven by two banks two edges later. Each bank's
+link RAM therefore has its own 32-bit read bus into the spine, eight in all,
+and only releases and acks merge along a row.
 
 The bank's ports and the credit protocol are specified in the interface
 specification, section "Bank ports".
@@ -285,7 +283,8 @@ Price release
    leaves, so no links are rewritten during the walk. When a level is done,
    the walker reads the row again and writes it back with that level empty, so
    each drained level costs one head write. A timed order that leaves by price
-   sends ``WHEEL_UNLINK`` to the wheel.
+   owes the wheel a ``WHEEL_UNLINK``, which the bank sends later (section
+   Special cases, Owed unlinks), so the walk never waits for the wheel.
 
 Time release
    The wheel advances the current tick one tick at a time and sweeps the slot
@@ -356,6 +355,19 @@ Retiring handles
    ``WHEEL_CASCADE``) have arrived. One bit per handle toggles on each of these
    two, so they can arrive in either order and the bit is clear again once
    both have come. A message for a retiring handle never makes a release.
+
+Owed unlinks
+   The walker releases a timed order without waiting for room in the bank's
+   wheel request queue. It leaves the handle's live bit set and sets its
+   unlink bit, and a handle with both bits set owes the wheel an unlink. Such
+   a handle reads as not live everywhere, so a cancel of it gets
+   ``NOT_LIVE`` and a time release of it is dropped. The bank sends the
+   unlink of the lowest owed handle while its wheel request queue holds at
+   most one request, and clears the live bit then. The engine takes a request
+   that needs the wheel only while the queue holds at most two, so it always
+   finds room. The handle then retires as any other. After a burst of price
+   releases the handles come back to the pool at the rate at which the
+   level's engine carries out the unlinks, not at the rate of the releases.
 
 Unlink during a cascade
    A cascaded order is in no wheel list between its removal and its
@@ -478,14 +490,20 @@ for answers, and those could otherwise wait behind the held completion, so
 that the bank never pops again.
 
 Link RAM of bank ``b``: the RAM stands inside ``crs_bank`` for the floorplan,
-but the crossbar owns its port: ``link_ce``, ``link_we``, ``link_addr`` (8)
-and ``link_wdata`` (32) in, ``link_rdata`` (32) out. The crossbar's arbiter
-drives the inputs, the bank registers them at its pins, and the macro takes
-the access at the next edge on the bank's free clock. Its read data leaves
-the bank straight from the macro, on a bus of its own, and the crossbar
-registers it at the spine an edge later. The crossbar keeps a copy of the
-port registers, which marks a link word that the front stage read early as
-stale when a later write to the same handle reaches the RAM.
+but the crossbar owns its port: ``link_ce``, ``link_we``, ``link_keep`` (2),
+``link_addr`` (8) and ``link_wdata`` (32) in, ``link_rdata`` (32) out. The
+crossbar's arbiter drives the inputs, the bank registers them at its pins,
+and the macro takes the access at the next edge on the bank's free clock.
+Its read data leaves the bank straight from the macro, on a bus of its own,
+and the crossbar registers it at the spine an edge later. The crossbar keeps
+a copy of the port registers, which marks a link word that the front stage
+read early as stale when a later write to the same handle reaches the RAM.
+
+A write with ``link_keep`` not 0 is a field update, which keeps the named
+pointer fields of the old word. The bank reads the word at the edge at which
+the macro would take a plain write and writes the merged word at the next
+edge, from its own registers. The port's arbiter grants nothing in the cycle
+after it sends a field update, so the macro is free for that write.
 
 Bank ``b`` to egress: ``rel_valid`` and ``rel_data`` (128 bits) from the
 bank's release register, on one credit returned by ``rel_credit``. Lane 0
@@ -526,9 +544,10 @@ have passed since reset.
 
 Clock gating. Each bank has one ``crs_clock_gate`` at its clock pin (test
 enable on ``scan_en``). The bank's input registers, the write ports of its
-request queue and completion FIFO, and its link RAM run on the free clock.
-Everything else in the bank runs on the gated clock. The enable is decoded
-from flops only, so the latch in the gate has it half a cycle early.
+request queue and completion FIFO, and its link RAM with the registers of a
+field update run on the free clock. Everything else in the bank runs on the
+gated clock. The enable is decoded from flops only, so the latch in the gate
+has it half a cycle early.
 
 Data structures
 ---------------
@@ -537,7 +556,8 @@ A handle is 11 bits, ``{bank[2:0], local[7:0]}``. Local 255 is the null
 pointer, so each bank holds 255 orders. The generation of a handle is kept in
 its record and advances by one at each allocation. The fakerams are single port
 with no write mask, so every field update is a read followed by a whole-word
-write, and each RAM does one access per cycle.
+write, and each RAM does one access per cycle. The link RAM makes the two
+accesses of a pointer update itself, behind one write at its port.
 
 .. list-table::
    :header-rows: 1
@@ -583,9 +603,10 @@ items):
 - Band table of 32 entries, each a base price (32 bits), a shift (4) and an
   enable (1,442 flops).
 - Handle state of 255 entries, four bits each: live, skip (a cancelled order
-  in a list that the walker drains), unlink (a wheel unlink awaits its answer)
-  and time (toggled by the ``WHEEL_NOT_LINKED`` answer and by the dropped time
-  release or cascade). A handle is free when no bit is set (1,130 flops).
+  in a list that the walker drains), unlink (with live, an unlink owed to the
+  wheel, and without it, a wheel unlink that awaits its answer) and time
+  (toggled by the ``WHEEL_NOT_LINKED`` answer and by the dropped time release
+  or cascade). A handle is free when no bit is set (1,130 flops).
 - Trigger state (829 flops). For each instrument side, the last trade as a
   count of crossed levels (a buy count n crosses the levels below n, a sell
   count n the top n levels), and the mark up to which trades have crossed,
@@ -593,6 +614,8 @@ items):
 - Count of resting priced orders per instrument, for the band commit.
 - Allocator registers for the last allocated local handle and the prepared
   candidate.
+- The lowest owed handle (8 bits and three flags), and the address, kept
+  fields and new pointer of a field update at the link RAM (22 flops).
 
 The head row is not cached. The walker and the engine each change the row by
 a read followed in the next cycle by a write of the same row, as a locked
@@ -603,6 +626,10 @@ a search. The search over 255 handles is split into two steps, the first free
 handle in each group of 16 and then the first group after the last allocated
 handle, wrapping. The candidate lags the handle state by two cycles, and the
 next allocation waits two cycles after an allocation or a handle going live.
+
+The lowest owed handle is found over the 255 handles by a tree of pairwise
+choices and registered once. Because the result lags the handle state by a
+cycle, the bank sends no owed unlink in the cycle after it sends one.
 
 Levels
    A stop order's level is ``(price - base) >> shift``, and its price must lie
@@ -646,7 +673,7 @@ below must fit.
    * - wheel insert at a slot's tail
      -
      -
-     - 1 write, then 1 read and 1 write of the old tail
+     - 1 write, then a field update of the old tail's next pointer
      - 1 read, 1 write
    * - price unlink (cancel or time release)
      - 1 read, and 1 write if it was the head
@@ -656,13 +683,13 @@ below must fit.
    * - wheel unlink (cancel or price release)
      -
      -
-     - 1 read in the front stage, reads and writes of the neighbours, 1 write
+     - 1 read in the front stage, a field update of each neighbour, 1 write
        of itself
      - 1 read and 1 write at one end of the list, 1 write at both
    * - price release in a walk
      - 1 read per level scanned, 1 read and 1 write per level drained
      - 1 read
-     - wheel unlink sent to the wheel
+     - wheel unlink owed, sent later by the bank
      -
    * - time release of a slot's head
      -
@@ -675,6 +702,9 @@ below must fit.
      - 1 read of its release tick
      - as a time release, then an insert
      - 1 write, then 1 read and 1 write
+
+A field update is one write at the link RAM port, which the bank carries out
+as a read and a write of the word in consecutive cycles.
 
 A cascade is two wheel operations with the bank between them. The wheel takes
 the order out of its slot as for a time release and sends ``WHEEL_CASCADE``.
@@ -733,19 +763,25 @@ operation in the queue of its level's engine. The engines reach the link RAMs
 through one arbiter per bank's link RAM port, with fixed priority to the lower
 levels.
 
-Each engine carries out one list operation at a time. An insert writes the
-new element, then reads and rewrites the old tail, then the slot word. An
-unlink reads both neighbours and rewrites them, rewrites the slot word if the
-element was at an end, and points the element to itself. A slot word is read
-only when the element is at exactly one end of its list, because at both ends
-the slot simply becomes empty.
+Each engine finishes one operation before it starts the next. An insert or an
+unlink reads no neighbour's word. An insert reads the slot word and writes it
+with the new tail, writes the new element, and then updates the old tail's
+next pointer by a field update. An unlink, once its own word is current,
+updates the previous element's next pointer and the next element's previous
+pointer by field updates, writes the slot word if the element was at an end,
+and points the element to itself. A slot word is read only when the element
+is at exactly one end of its list, because at both ends the slot simply
+becomes empty. An unlink whose word already points to itself when it reaches
+the engine, because a sweep took the element, is answered
+``WHEEL_NOT_LINKED`` without any access.
 
 The link RAM of a bank sits in the bank, while the crossbar that drives its
 port sits in the spine. The port registers are the bank's input registers at
 its pins, the access reaches the macro at the next edge, and the read data
 is registered back in the crossbar at the edge after the access. A read
 therefore returns three edges after its grant inside a row, and five across
-the band (section Top interconnect).
+the band (section Top interconnect). A field update holds its port for two
+cycles, since the arbiter grants nothing in the cycle after it.
 
 Single writer per level
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,13 +792,18 @@ bank array. Neither is needed, because a slot list never leaves its level:
 - The slot words of a level and the link words of every element in that
   level's lists are written only by that level's engine.
 - The engine finishes one operation before it starts the next, and its
-  accesses reach a RAM port in the order in which it issues them. So two
-  unlinks of neighbours in one list run one after the other and the second
-  reads what the first wrote. No forwarding is needed.
+  accesses reach a RAM port in the order in which it issues them. A
+  neighbour is changed only in one pointer field, at its own port, so
+  two unlinks of neighbours in one list never undo each other's pointers.
 - The front stage reads an unlink's link word before the operation reaches
   its engine. If a later write to that handle reaches the bank's link RAM
   port in the meantime, the copy is marked stale, and the engine reads the
   word again before it uses it.
+- Once the word waits in the engine's queue, it takes the engine's own
+  writes to its element from the cycle in which each write is asked for, so
+  it stays current. A word pushed to the queue is marked stale if a write of
+  its element is asked for in that cycle, was granted in the last two
+  cycles, or is still on its way to the other row.
 - An unlink waits only for a pending insert of the same handle, so that the
   element word is written before it is read.
 
@@ -810,12 +851,8 @@ Throughput
 
 The three bench figures are measured by runs of the bench under the traffic
 mixes below, in both revisions. Acks and both lanes are ready in every
-cycle. The first two goals are not met: the wheel carries each unlink and
-insert of one level on that level's one engine, one list operation at a
-time, and both mixes put most of their wheel operations on one level.
-Updates of a neighbour in one field at its link RAM port, and engines that
-decide an operation a cycle, meet both goals in simulation, but the cells
-they add to the top do not route at the locked outline (record 040).
+cycle. Every goal is met in simulation at eight banks, with the same
+figures in both revisions, and every run of the bench passes.
 
 .. list-table::
    :header-rows: 1
@@ -828,17 +865,17 @@ they add to the top do not route at the locked outline (record 040).
      - at least 1.0
      - requests accepted per cycle over the window in which ``req_valid`` is
        held high
-     - 0.647 at eight banks (``+test=workload``, record 039); not met
+     - 1.000 (``+test=workload``)
    * - ``drain_cycles_per_order``
      - at most 8
      - cycles from the crossing trade to the last release of the drain,
        divided by the orders that one bank releases
-     - 53.352 at eight banks (``+test=drain``, record 039); not met
+     - 4.094, 1,024 orders in 524 cycles (``+test=drain``)
    * - ``tick_to_release_cycles``
      - at most 9
      - edges from the edge that samples ``md_valid`` to the first edge with
        ``relN_valid`` high, bank idle, one order on the crossed level
-     - 9 at eight banks (``+test=latency``, record 018)
+     - 9 (``+test=latency``)
 
 Mix for ``requests_per_cycle``:
 
@@ -870,12 +907,19 @@ single-port RAMs and a request costs about five record RAM accesses. The flat
 block with four banks therefore accepted only 0.564 requests per cycle, or
 one request per 7.1 cycles per bank. At that rate eight banks take the one
 request per cycle that the mix offers, because the mix sends the requests to
-the banks in turn (estimate).
+the banks in turn, and the workload run at eight banks confirms it.
 
-The drain uses one record read per order, and a bank releases an order in
-about 4.6 cycles. By estimate the requests of one bank take about five of
-every 8 cycles of its record RAM port and a drain about two more, so both mixes
-can run at once.
+The drain uses one record read per order. By estimate the requests of one
+bank take about five of every 8 cycles of its record RAM port and a drain
+about two more, so both mixes can run at once.
+
+The drain puts every timed order on one level-2 slot, so the unlinks of its
+price releases all go to one engine. The walker does not wait for them
+(section Special cases, Owed unlinks). In the drain run the banks sent their
+512 owed unlinks from about cycle 3,434 to about 5,900 of the run, roughly
+one every 4.7 cycles on the level's one engine. The drained timed orders'
+handles therefore came back to the pool up to about 1,950 cycles after the
+last release, and until then they count against each bank's 255 handles.
 
 A burst to one bank or one wheel level is served at that resource's rate, and
 ``req_ready`` falls when the target queue is full. The market-data port has no
@@ -974,20 +1018,18 @@ a pending insert of the same handle, still see every write and insert that
 can overtake them. Where a crossing register delays a write or an insert,
 the compare is made on the side where the write happens, and only its
 one-bit result crosses. A write from the other half passes a crossing flop
-and a bank input flop, so the snoop's window there is two cycles, and the
-snoop also covers the words waiting in the engines' input queues. The
-forwarding of a neighbour pointer written in the previous cycle stays one
-cycle.
+and a bank input flop, so the snoop's window there is two cycles. The words
+waiting in the engines' input queues are kept current by the engine itself
+(section Single writer per level).
 
 As built, each front copies an unlink's handle into a register for the
 other half (8 bits), whose engines compare it with their queued inserts for
 that row and their current insert, and one result bit a front comes back.
-The engines of the front's own half are compared directly. An engine marks
-a queued word stale on its own writes of the last three cycles and on its
-writes still on their way to the other row. The tick is copied where band
-and spine meet, once for the banks and once for the dispatcher, each copy
-loaded with the same next value in the same cycle as the tick tracker's own
-register, so only the next value crosses the north half.
+The engines of the front's own half are compared directly. The tick is
+copied where band and spine meet, once for the banks and once for the
+dispatcher, each copy loaded with the same next value in the same cycle as
+the tick tracker's own register, so only the next value crosses the north
+half.
 
 Wheel cycle counts
 ~~~~~~~~~~~~~~~~~~
@@ -998,7 +1040,9 @@ band, which adds a crossing flop each way. A write is posted, and an
 engine's accesses reach one port in the order of issue. The counts below
 are engine cycles from taking an operation to being free for the next,
 with r the read time of the bank concerned. They are the plan's figures;
-the bench's unit runs measure the built ones.
+the bench's unit runs measure the built ones. The built counts are those of
+record 033, except for the insert at a tail and the unlink, which changed
+with the field updates.
 
 .. list-table::
    :header-rows: 1
@@ -1006,7 +1050,7 @@ the bench's unit runs measure the built ones.
    * - operation
      - accesses
      - cycles, planned
-     - cycles as built, in row and across (record 033)
+     - cycles as built, in row and across
    * - link read, issue to data
      - grant at the port, bank input register, RAM, return register
      - 3 in the row, 5 across
@@ -1016,17 +1060,16 @@ the bench's unit runs measure the built ones.
      - 3
      - 3 and 5
    * - insert at a slot's tail
-     - slot word read, the old tail's read with the element's write beside
-       it, the old tail's write and the slot word's write
-     - 3 + r (6 or 8)
-     - 7 and 9; measured means of all inserts 4.22 and 6.87
+     - slot word read and write, the element's write, the old tail's field
+       update
+     - 4
+     - not measured alone since the change
    * - unlink
-     - both neighbour reads in flight at once, the element's own write
-       beside them, both neighbour writes, and the slot word at an end
-       beside the reads
-     - 3 + the later neighbour read (6 or 8)
-     - 8 with everything in the row; measured means 4.26 and 7.05, 10.0
-       and 14.3 when the offered word must be read again
+     - a field update of each neighbour, the element's own write with the
+       slot word at an end beside it, the answer
+     - 5 with both neighbours in the row, one more when they share a port
+     - about 4.7 an unlink in the drain at eight banks (``+test=drain``);
+       a word that must be read again adds about r
    * - time release of a slot's head
      - the next element's read ahead, its write, the element's own write,
        the slot word's write
@@ -1044,23 +1087,23 @@ a front of the other half waits two cycles more before its first
 pending-insert check, for the handle to cross and the result to come
 back. Empty ticks start about seven cycles apart when the wheel catches up
 (320 ticks in 2,239 cycles after a jump, in a simulation of the RTL at
-``64275b9``), and each tick start holds the row stages for two cycles. The unit bench's
-throughput run (four banks) gives 0.516 operations a cycle, as before the
-change.
+``64275b9``), and each tick start holds the row stages for two cycles. The
+unit bench's throughput run (four banks) gives 0.619 operations a cycle with
+the field updates, against 0.516 with the neighbour reads.
 
-Over the workload mix an insert averages 5.0 cycles and an unlink 7.5, so
-an operation averages 6.25 cycles and four engines can carry about 0.64
-operations a cycle against the mix's 0.5. The margin is small, so a queue
-model of the mix was run before the RTL (record 032). It halves the
-refusals at a bank's wheel queue with the credits, and at a level-0 wrap of
-a full slot (2,040 orders) the cascade ends at about 30% of the lateness
-bound. During the cascade the other levels get almost nothing in the model,
-because each bank's wheel operations leave in order. The specification
-bounds lateness, not that rate. The estimate of 0.64 operations a cycle
-holds only while the operations spread over the four engines. Where most
-fall on one level, as in both mixes now, one engine carries them at 7 to
-14 cycles an operation, and the measured rates follow from that (record
-039).
+A queue model of the workload mix was run before the RTL (record 032),
+with the neighbour reads of that time (5.0 cycles an insert and 7.5 an
+unlink). It halves the refusals at a bank's wheel queue with the credits,
+and at a level-0 wrap of a full slot (2,040 orders) the cascade ends at
+about 30% of the lateness bound. During the cascade the other levels get
+almost nothing in the model, because each bank's wheel operations leave in
+order. The specification bounds lateness, not that rate.
+
+Both locked mixes put most of their wheel operations on one level, so one
+engine carries them. Without neighbour reads that engine keeps up with one
+request a cycle in the workload mix. In the drain its unlinks are slower
+than the banks' releases, and the unlinks wait in the banks as owed ones
+(section Throughput).
 
 The gate before layout
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1132,7 +1175,9 @@ command fits in one level on this machine. The placed count grows with hold
 cells and repeaters. The flat layout added 7,418 hold cells to 111,740
 synthesized cells (runs/016), about 7%, and the top adds the repeaters of its
 channels (section Floorplan). The estimates are replaced by each level's
-first synthesis.
+first synthesis. Measured in the bank's synthesis at the working tree, with
+the field updates and the owed unlinks, the bank has 24,764 cells and
+6,771.9 um2 of cells before layout, and its flops are given under Test.
 
 Utilization is the scan-inserted cell area over the area that macros and
 their halos leave free. Cell area is taken at about 0.16 um2 per synthesized
@@ -1355,8 +1400,9 @@ Clocks
 In the bank, ``clk`` enters at its clock pin and goes straight to the bank's
 clock gate (``crs_clock_gate``, test enable on ``scan_en``) and to the free
 clock tree. The free clock drives the input registers, the write ports of the
-request queue and the completion FIFO, and the link RAM. The gated clock
-drives everything else, with the clock gates that synthesis infers below it.
+request queue and the completion FIFO, and the link RAM with the registers
+of a field update. The gated clock drives everything else, with the clock
+gates that synthesis infers below it.
 The head and record RAMs are on the gated clock. Each SRAM clock pin is taken
 off before the tree is built and then gets a leaf buffer of its own, fed by
 the net that feeds the nearest register leaf behind the same driver, so that
@@ -1492,6 +1538,10 @@ budgets).
    * - link RAM read data to the crossbar's read register
      - up to about 200 um
      - RAM clock to output in the bank, 0.580 ns in the top
+   * - link RAM read data through the field merge to the same RAM's write
+       data
+     - inside the bank, beside the link RAM
+     - one cycle, the RAM's clock to output and a field select
    * - credit pulses from a receiver back to its bank
      - up to about 450 um
      - a whole cycle, registered at both ends
@@ -1586,8 +1636,8 @@ location after global placement.
    * - length
      - at most 1,800 flops
      - at most 1,800 flops
-   * - flops (estimate)
-     - about 5,450
+   * - flops
+     - 5,381 in synthesis, in chains of 1,793 to 1,794
      - 9,473 on ``clk`` with the interconnect by row (about 7,000 before)
    * - order
      - by location after global placement
@@ -1604,12 +1654,13 @@ through them would stop (runs/008). No chain crosses between the two clocks,
 so no lock-up latch is needed, and no chain ends on the first stage of a
 synchronizer. ``test_mode`` bypasses both reset synchronizers.
 
-Three chains of 1,800 hold 5,400 flops. The bank's estimate of about 5,450
-flops (5,128 in the first synthesis, less the 81 market data and re-insert
-flops that the port registers replace, plus about 400 port, output and credit
-registers) lies just above that. The first synthesis of the bank with its
-port registers decides it. If the count stays above 5,400, the bank's scan
-ports need a fourth chain, and the top gets eight more scan ports.
+Three chains of 1,800 hold 5,400 flops. The bank was estimated at about
+5,450 flops (5,128 in the first synthesis, less the 81 market data and
+re-insert flops that the port registers replace, plus about 400 port, output
+and credit registers). Measured in the bank's synthesis at the working
+tree, it stays 19 flops under the limit. A change that adds more than 19
+flops to the bank needs a fourth chain, and the top then gets eight more
+scan ports.
 
 The top's own flops were 7,073 in the flat count at eight banks (48,097 less
 eight banks of 5,128). The credits add one entry per bank in the lanes and in
@@ -1623,7 +1674,7 @@ A bank's chain passes through the top on a plain wire from the top's scan
 port to the bank's pin. In shift at 10 ns the bank keeps 2.0 ns each way at
 its pins, as the top does at its scan ports, which leaves the transport
 several nanoseconds (section Bank port budgets). ``scan_en``
-reaches about 5,450 loads in each bank and about 7,000 in the top, and each
+reaches about 5,400 loads in each bank and about 7,000 in the top, and each
 level builds its own buffer tree for it. The scan shift simulation runs
 every chain of both levels from the top's scan ports.
 
