@@ -432,15 +432,22 @@ for {set i 0} {$i < 8} {incr i} {
   lappend completion_handle [anchor completion_handle_$i 1]
 }
 set completion_equal [handle_equal $cancel_handle $completion_handle]
-set completion_held [gate AND3x2 SL [list A $cancel_waiting B [sense $completion_equal 1] \
-  C [sense $wheel_room 1]] Y]
+set held_inputs [list A $cancel_waiting B [sense $completion_equal 1] C [sense $wheel_room 1]]
 foreach entry [dict get $eco_anchors completion_idle] {
   lassign $entry name true
   set anchor_net [net_of $name]
   if {$true} {
+    if {![info exists completion_held]} {
+      set completion_held [gate AND3x2 SL $held_inputs Y]
+    }
     set anchor_new [gate OR2x4 SL [list A $anchor_net B $completion_held] Y]
   } else {
-    set anchor_new [gate AND2x4 SL [list A $anchor_net B [sense [list $completion_held 1] 0]] Y]
+    # The anchor is the completion's valid, so the held completion is
+    # built inverted, without an inverter on the path of the handle compare.
+    if {![info exists completion_free]} {
+      set completion_free [gate NAND3x2 SL $held_inputs Y]
+    }
+    set anchor_new [gate AND2x4 SL [list A $anchor_net B $completion_free] Y]
   }
   move_loads $anchor_net $anchor_new
 }
