@@ -31,7 +31,6 @@ module bank_pins_tb;
   logic         wheel_cpl_pop;
   logic         link_ce = 1'b0;
   logic         link_we = 1'b0;
-  logic [1:0]   link_keep = '0;
   logic [7:0]   link_addr = '0;
   logic [31:0]  link_wdata = '0;
   logic [31:0]  link_rdata;
@@ -74,7 +73,6 @@ module bank_pins_tb;
     .wheel_cpl_pop    (wheel_cpl_pop),
     .link_ce          (link_ce),
     .link_we          (link_we),
-    .link_keep        (link_keep),
     .link_addr        (link_addr),
     .link_wdata       (link_wdata),
     .link_rdata       (link_rdata),
@@ -225,7 +223,6 @@ module bank_pins_tb;
     end
     wheel_cpl = wheel_cpl_t'(10'($urandom()));
     link_we = 1'($urandom());
-    link_keep = 2'($urandom());
     link_addr = 8'($urandom());
     link_wdata = $urandom();
   endtask
