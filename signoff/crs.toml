@@ -54,6 +54,14 @@ top = "tb_top_due"
 files = ["tests/cases/top/tb_top_due.sv"]
 plusargs = ["+case=north", "+case=south"]
 
+# A level-1 slot whose sweep waits on held lanes while the order behind its
+# head is cancelled, over separate resets, and the walk to the slot 128
+# above it.
+[[extra_bench]]
+top = "tb_sweep_unlink"
+files = ["tests/cases/top/tb_sweep_unlink.sv"]
+plusargs = ["+case=sweep", "+case=partner"]
+
 # SCAN
 # Ports 0 to 23 pass the banks' chains, three a bank, and ports 24 to 30
 # the top's own, the register port's last.

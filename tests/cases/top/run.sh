@@ -50,6 +50,7 @@ run tb_register "$rtl/crs_sync.sv" "$rtl/crs_reset_sync.sv" "$rtl/crs_reg_front.
 run tb_top_smoke $design tb/models/*.sv
 run tb_top_latency $design tb/models/*.sv
 run tb_top_due $design tb/models/*.sv
+run tb_sweep_unlink $design tb/models/*.sv
 for banks in ${NUM_BANKS:-8 4}; do
   run_as "tb_cancel_cascade_$banks" "-GNUM_BANKS=$banks" tb_cancel_cascade $design tb/models/*.sv
 done
