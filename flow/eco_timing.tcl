@@ -235,7 +235,15 @@ while {$setup_rounds < $eco_setup_rounds} {
 
 # LAST ELECTRICAL CHECK
 # The setup rounds size and buffer cells of their own; one more electrical
-# round, if needed, repairs what their wires broke.
+# round, if needed, repairs what their wires broke. A level may hold its
+# outputs to a lower slew here (eco_output_slew_ps), because sign-off
+# extracts the wires to the output pins a little heavier than the flow.
+if {[info exists eco_output_slew_ps]} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $eco_output_slew_ps [all_outputs]
+  }
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 free_test_controls
 set over [electrical_violations]
@@ -252,6 +260,51 @@ if {$over > 0} {
   incr touched_count $routed
 } else {
   hold_test_controls
+}
+
+# OUTPUT DRIVERS
+# The port buffers are dont_touch, so repair_design leaves them as they are.
+# At a level that holds its outputs to eco_output_slew_ps each such buffer
+# over that slew becomes a BUFx6f of its own threshold voltage, and stays
+# dont_touch.
+set drivers {}
+if {[info exists eco_output_slew_ps]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  foreach line [split [report_text {report_check_types -max_slew -violators}] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] $name
+      }
+    }
+  }
+}
+if {[dict size $drivers] > 0} {
+  set masters [cell_masters]
+  global_route -start_incremental
+  dict for {inst_name port} $drivers {
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\S+)$} $master -> vt]} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+      $inst setDoNotTouch $held
+      puts "Output $port: $inst_name from $master to BUFx6f_ASAP7_75t_$vt"
+    } else {
+      puts "Output $port: $inst_name is a $master, not a buffer, and stays"
+    }
+  }
+  lassign [place_and_route_changes $masters $reports] count resized routed
+  puts "Output drivers: $resized resized, $routed nets routed again"
+  incr changed_count $resized
+  incr touched_count $routed
 }
 
 set violations [report_entries $reports/drc.rpt]

@@ -136,6 +136,11 @@ set eco_setup_rounds 2
 # analysis of scan enable and test mode lifted, as sign-off reads them.
 set eco_free_test_controls 1
 
+# The last electrical check of the eco stage holds the outputs 10% under
+# their 150 ps limit: an acknowledge output that the flow read just under
+# the limit read 151.2 ps in sign-off.
+set eco_output_slew_ps 135
+
 # Tie trees are sized in the eco stage, and it takes up to five electrical
 # rounds: three left one repair buffer's input 8 ps over in sign-off.
 set eco_tie_buffer BUFx5_ASAP7_75t_R
