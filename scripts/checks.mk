@@ -198,7 +198,8 @@ check-flat-timing:
 	@echo "flat timing of $(FLAT_TOP_NETLIST) with $(FLAT_BANK_NETLIST), logs in $(FLAT)"
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),{ $(call flat_session,$(corner),$(mode)); } &)) wait
 	@for log in $(FLAT)/*.log; do \
-	  grep -E '^flat |^  level ' $$log \
+	  grep -E '^flat |^  level ' $$log; \
+	  grep -qE '^flat timing (PASS|FAIL) ' $$log \
 	    || { tail -3 $$log; echo "flat timing FAIL: no verdict in $$log"; echo $$log >> $(FLAT)/failed; }; \
 	done
 	@if [ -s $(FLAT)/failed ]; then echo "check-flat-timing: FAIL ($$(sort -u $(FLAT)/failed | tr '\n' ' '))"; exit 1; fi
