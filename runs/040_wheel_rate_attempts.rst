@@ -8,8 +8,10 @@ most 8. Each level's engine carries out one list operation at a time, and
 an unlink read both neighbours' words before it rewrote them. This record
 covers three changes of the top's wheel that raise those figures in
 simulation, and the layouts that show the top cannot hold any of them at
-the locked outline. None of them is on ``main``; each stands on a branch of
-its own, and the released design keeps release 1.4's wheel.
+the locked outline. None of them is on ``main``; each stood on a branch of
+its own, and the released design keeps release 1.4's wheel. Those branches
+are not kept in this repository, so the commits named here cannot be
+checked out from it. Record 042 carries the field update into the bank.
 
 The bank's RTL, pins and layout are the same in all three.
 

@@ -416,3 +416,14 @@ stop at global route.
      - none
      - 0 by the router
      - 98,831 (die)
+   * - `042 <042_field_updates_owed_unlinks.rst>`_
+     - field updates in the bank, owed unlinks (``07183b4``); bank 24,764
+       cells, top 38,248
+     - both levels and both ECOs in a fresh clone of ``59e3e32``; release 1.6
+     - top +14.3 (flow), +27.2 (sign-off); bank +21.6 (flow), +36.7
+       (sign-off)
+     - 0.0 (top, routed)
+     - +8.0 (top, sign-off), +13.8 (banks)
+     - none
+     - 0 by the router
+     - 98,831 (die)
