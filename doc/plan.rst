@@ -1088,8 +1088,9 @@ pending-insert check, for the handle to cross and the result to come
 back. Empty ticks start about seven cycles apart when the wheel catches up
 (320 ticks in 2,239 cycles after a jump, in a simulation of the RTL at
 ``64275b9``), and each tick start holds the row stages for two cycles. The
-unit bench's throughput run (four banks) gives 0.619 operations a cycle with
-the field updates, against 0.516 with the neighbour reads.
+unit bench's throughput run (four banks, ``tests/cases/wheel``) gives 0.619
+operations a cycle with the field updates (``2c03599``), against 0.516 with
+the neighbour reads.
 
 A queue model of the workload mix was run before the RTL (record 032),
 with the neighbour reads of that time (5.0 cycles an insert and 7.5 an
@@ -1175,9 +1176,9 @@ command fits in one level on this machine. The placed count grows with hold
 cells and repeaters. The flat layout added 7,418 hold cells to 111,740
 synthesized cells (runs/016), about 7%, and the top adds the repeaters of its
 channels (section Floorplan). The estimates are replaced by each level's
-first synthesis. Measured in the bank's synthesis at the working tree, with
-the field updates and the owed unlinks, the bank has 24,764 cells and
-6,771.9 um2 of cells before layout, and its flops are given under Test.
+first synthesis. With the field updates and the owed unlinks the bank
+synthesizes to 24,764 cells and 6,771.9 um2 of cells before layout (record
+042), and its flops are given under Test.
 
 Utilization is the scan-inserted cell area over the area that macros and
 their halos leave free. Cell area is taken at about 0.16 um2 per synthesized
