@@ -31,7 +31,7 @@ run() {
 for test in directed wrap wrap_cancel throughput "random +seed=1" "random +seed=2" "random +seed=3"; do
   run "$build" "$test"
 done
-for test in far_returns stale_word stale_word_upper insert_unlink; do
+for test in far_returns stale_word stale_word_upper insert_unlink far_settle; do
   run "$build.8" "$test"
 done
 exit $status

@@ -171,6 +171,9 @@ module wheel_tb #(
   bit          reinsert_when_due;
   bit          eager;                        // pop every completion at once
   bit          strict_answers;               // every completion must be an unlinked answer
+  int          answer_bank = -1;             // a handle inserted again as its unlinked answer is popped
+  int          answer_local = -1;
+  logic [31:0] answer_tick;
 
   longint cycle = 0;
   longint tick_start [logic [31:0]];
@@ -402,6 +405,10 @@ module wheel_tb #(
         wheel_cpl_t taken;
         taken = completion_fifo[bank].pop_front();
         take_completion(bank, taken);
+        if (taken.kind == WHEEL_UNLINKED && bank == answer_bank && int'(taken.local_handle) == answer_local) begin
+          answer_bank = -1;
+          insert(bank, answer_local, answer_tick);
+        end
         if (taken.kind == WHEEL_CASCADE) begin
           cascade_open[bank] = 1'b1;
           reinsert_wait[bank] = 2 + int'($urandom % 4);
@@ -561,6 +568,7 @@ module wheel_tb #(
     end
     eager = 1'b0;
     strict_answers = 1'b0;
+    answer_bank = -1;
     tick_start.delete();
     releases = 0;
     cascades = 0;
@@ -1193,6 +1201,74 @@ module wheel_tb #(
     $display("insert and unlink of one handle: %0d cases", cases);
   endtask
 
+  // LEVEL 3 WRITES WAITING AT A BUSY PORT OF THE OTHER ROW
+  // H sits in a south bank on level 3, whose engine is in the north half,
+  // alone or between P and N of its own bank. Lists on levels 0 to 2 keep
+  // H's port busy while H is cancelled, so the engine's writes wait on their
+  // way. The bank inserts H again on level 1 in the cycle it pops the unlinked
+  // answer, and that insert must stand: H must be answered unlinked once more
+  // at the end. An extra level 3 insert in another bank of the row first
+  // moves the engine's writes by one place in its list of writes in flight.
+  task automatic test_far_settle();
+    int bank;
+    int cases;
+    int errors_before;
+    bank = 1;
+    cases = 0;
+    for (int shift = 0; shift < 2; shift++) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        for (int lead = 0; lead < 60; lead++) begin
+          hazard_start();
+          if (shift == 1) begin
+            insert_settled(bank + 1, 61, tick_for(3, 71));
+          end
+          if (shape == 1) begin
+            insert_settled(bank, 62, tick_for(3, 70));
+          end
+          insert_settled(bank, 60, tick_for(3, 70));
+          if (shape == 1) begin
+            insert_settled(bank, 63, tick_for(3, 70));
+          end
+
+          // port traffic on the three lower levels
+          for (int index = 0; index < 6; index++) begin
+            for (int level = 0; level < 3; level++) begin
+              insert_settled(bank, 20 + index + 10 * level, tick_for(level, 50));
+              insert_settled(presser_bank(bank, index), 20 + index + 10 * level, tick_for(level, 50));
+            end
+          end
+          unlinked = 0;
+          for (int index = 0; index < 6; index++) begin
+            for (int level = 0; level < 3; level++) begin
+              cancel(presser_bank(bank, index), 20 + index + 10 * level);
+            end
+          end
+
+          // cancel H, then insert it again on its answer
+          wait_cycles(lead);
+          answer_bank = bank;
+          answer_local = 60;
+          answer_tick = tick_for(1, 80);
+          cancel(bank, 60);
+          settle(60);
+          answer_bank = -1;
+          if (unlinked != 19 || state[bank][60] != LIVE) begin
+            fail($sformatf("shift %0d shape %0d lead %0d: %0d unlinked answers of 19, handle 60 in state %0d",
+                           shift, shape, lead, unlinked, state[bank][60]));
+          end
+          errors_before = errors;
+          hazard_finish();
+          if (errors != errors_before) begin
+            fail($sformatf("shift %0d shape %0d lead %0d: the second insert of handle 60 did not stand",
+                           shift, shape, lead));
+          end
+          cases++;
+        end
+      end
+    end
+    $display("level 3 writes held at a busy port: %0d cases", cases);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "directed": begin
@@ -1211,6 +1287,7 @@ module wheel_tb #(
       "stale_word": test_stale_word(0);
       "stale_word_upper": test_stale_word(1);
       "insert_unlink": test_insert_unlink();
+      "far_settle": test_far_settle();
       default: fail({"unknown test ", name});
     endcase
   endtask
