@@ -199,10 +199,12 @@ survived a first run of this netlist. Mutants 6 (equivalent by reading, as
 in release 1.5) and 14 survive, and control mutant 106; 14 and 106 sit in
 the level-3 engine's link to the other row. Planted alone in copies of the
 RTL, 106 fails the wheel unit bench (its returns assertion in six cases, a
-hang in random seed 3), which the command does not count, and 14 passes
-the wheel, top unit and locked benches, although monitors in a copy showed
-it changing the engine's insert settle and completion hold in up to 510
-cycles a case; no test for it was written. At ``crs_eco`` mutant 21, lane
+hang in random seed 3), which the command does not count. 14 passed the
+wheel, top unit and locked benches, although monitors in a copy showed it
+changing the engine's insert settle and completion hold in up to 510
+cycles a case; the wheel bench's new ``far_settle`` case (``6901248``) catches it in 18 of its 240 timings, where a
+level-3 unlink answered before its last write lands lets that write
+overwrite the handle's re-insert. At ``crs_eco`` mutant 21, lane
 0's grant, survives as well, because that run does not count
 ``tb_top_due``.
 
