@@ -213,6 +213,12 @@ A first recording run of both banks in the working checkout failed
 drive ``link_keep``. It was put back (``e738518``); left unconnected, the
 pin is held at 0 and the bench passes.
 
+Release runs in the same clone at ``6c241dc``, which changes no input of a
+layout, gave SIGNOFF PASS at ``crs_bank`` (28 passed) and ``crs_bank_eco``
+(29), their ``record`` within 2% of the recording runs. The two top release
+runs that ran beside them were stopped by the machine's memory limit (four
+sign-off runs and a unit bench build side by side) before their verdict.
+
 CI (``.ci/run``, empty HOME) passed 21 of 21 steps in 42.3 minutes from a
 fresh clone of ``59e3e32``, beside the clean clone's top layout and bank
 sign-off runs.
