@@ -16,7 +16,7 @@ the flat timing across both levels reads them. The die is 397.872 um by
 core is 395.712 um by 246.240 um, four rows (1.08 um) inside the die on
 every side. The outline was sized for the specification's 58% utilization.
 The cells added after the freeze raise the whole block's utilization, as the
-specification defines it, to 63.19% placed and 69.90% routed (``make
+specification defines it, to 66.52% placed and 73.75% routed (``make
 check-floorplan``, ``make check-layout``).
 
 Releases leave on two lanes by rows of banks. ``rel0_*`` carries the releases
@@ -57,7 +57,7 @@ count from the mean clock arrival at the port registers, which the timing views
 give for each corner, and the chip tree must be balanced to that arrival. The
 top's tree balances the bank clock pins against the bank's own insertion
 delay, so the registers of both levels share that arrival. Flat timing of
-this layout across both levels (record 038) gives the arrivals below, from
+this layout across both levels (record 042) gives the arrivals below, from
 the clock pin in the functional mode. All 751 port registers on ``clk`` and
 all 84 on ``reg_clk`` lie within 30 ps of their clock's mean at both corners.
 
@@ -72,27 +72,27 @@ all 84 on ``reg_clk`` lie within 30 ps of their clock's mean at both corners.
      - mean by level (ps)
    * - ``clk``
      - SS
-     - 52,253
-     - 427.9 to 461.6
-     - 441.7
-     - banks 436.0 to 444.9, top 447.2
+     - 52,753
+     - 444.7 to 488.5
+     - 458.4
+     - banks 453.7 to 462.3, top 464.8
    * - ``clk``
      - FF
-     - 52,253
-     - 249.7 to 274.6
-     - 260.5
-     - banks 256.2 to 262.9, top 264.6
+     - 52,753
+     - 260.6 to 292.4
+     - 271.9
+     - banks 268.1 to 272.6, top 279.2
    * - ``reg_clk``
      - SS
      - 95
-     - 201.9 to 205.0
-     - 203.3
+     - 186.2 to 189.2
+     - 187.8
      - all in the top
    * - ``reg_clk``
      - FF
      - 95
-     - 110.3 to 116.0
-     - 112.2
+     - 99.6 to 103.3
+     - 100.9
      - all in the top
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
@@ -338,8 +338,8 @@ bank clock pin earlier than the top's registers by the bank's insertion delay,
 so the registers of both levels share one mean arrival, which the budgets
 count from. The insertion delay then enters only as the mismatch between the
 two trees. The bank run reports the insertion delay at each corner, and the
-top's clock tree takes it from there. The bank's layout reads 272.6 to
-289.4 ps at SS and 148.6 to 162.2 ps at FF, with the 5% derates (``make
+top's clock tree takes it from there. The bank's layout reads 270.5 to
+290.5 ps at SS and 147.6 to 163.5 ps at FF, with the 5% derates (``make
 check-layout``).
 
 .. list-table::
@@ -427,7 +427,7 @@ specification states both revisions (sections Cancel wins and Close cutoff).
 Cancel wins is a change of the bank, signed off as ``crs_bank_eco``. A
 cancel at the head of the bank's request queue holds off the walker's record
 read and the engine's completion of its handle until the engine has taken
-the cancel. The ECO adds 142 cells, rewires 10 of the bank's spares and
+the cancel. The ECO adds 283 cells, rewires 8 of the bank's spares and
 moves none. Close cutoff is a change of the top, signed off as ``crs_eco``
 with the eight banks on the ``crs_bank_eco`` views. It adds the ``CONTROL``
 flop on an existing clock leaf and scan chain, the register decode and the
