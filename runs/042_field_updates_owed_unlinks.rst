@@ -218,6 +218,8 @@ layout, gave SIGNOFF PASS at ``crs_bank`` (28 passed) and ``crs_bank_eco``
 (29), their ``record`` within 2% of the recording runs. The two top release
 runs that ran beside them were stopped by the machine's memory limit (four
 sign-off runs and a unit bench build side by side) before their verdict.
+Run again as a pair, they gave SIGNOFF PASS at ``crs`` (30 passed) and
+``crs_eco`` (31), ``record`` compared.
 
 CI (``.ci/run``, empty HOME) passed 21 of 21 steps in 42.3 minutes from a
 fresh clone of ``59e3e32``, beside the clean clone's top layout and bank
