@@ -219,7 +219,10 @@ layout, gave SIGNOFF PASS at ``crs_bank`` (28 passed) and ``crs_bank_eco``
 runs that ran beside them were stopped by the machine's memory limit (four
 sign-off runs and a unit bench build side by side) before their verdict.
 Run again as a pair, they gave SIGNOFF PASS at ``crs`` (30 passed) and
-``crs_eco`` (31), ``record`` compared.
+``crs_eco`` (31), ``record`` compared. A release run counts the mutants
+caught by the block's own bench alone: 26 of 30 at ``crs`` (86.7%, against
+the 85% bar), where mutants 0 and 21, which the extra benches catch,
+survive as well.
 
 CI (``.ci/run``, empty HOME) passed 21 of 21 steps in 42.3 minutes from a
 fresh clone of ``59e3e32``, beside the clean clone's top layout and bank
