@@ -1056,7 +1056,24 @@ module crs_tb;
     send_price(instrument, level_price(instrument, 12) + $urandom_range(0, 7 * 16));
   endfunction
 
+  // The mix at three times of the trading day, and the lowest rate: 09:30:00, and the minutes at which its
+  // distances put the most on level 3 (14:38:00) and on level 2 (15:48:00).
   task automatic test_workload();
+    longint starts [3];
+    real rate;
+    real lowest;
+    starts = '{64'd34200, 64'd52680, 64'd56880};
+    lowest = 2.0;
+    foreach (starts[i]) begin
+      workload_at(starts[i] * 64'd1000000000, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE requests_per_cycle %.3f", lowest);
+  endtask
+
+  task automatic workload_at(longint start_ns, output real rate);
     bit [31:0] pool [MAX_BANKS][$];
     int bank_step [MAX_BANKS];
     int total;
@@ -1070,9 +1087,7 @@ module crs_tb;
     longint end_taken;
     longint start_offered;
     longint end_offered;
-    real rate;
-    // Trading hours, 09:30:00, so that the release distances do not fall one range to a wheel level.
-    start_core(64'd34200 * 64'd1000000000);
+    start_core(start_ns);
     standard_bands(2);
     time_step = 39;
     for (int i = 0; i < num_banks * 127; i++) begin
@@ -1133,9 +1148,8 @@ module crs_tb;
     time_step = 0;
     checkpoint();
     rate = real'(end_taken - start_taken) / real'(end_cycle - start_cycle);
-    $display("workload: %0d requests taken in %0d cycles of the window, a request offered in %0d of them",
-             end_taken - start_taken, end_cycle - start_cycle, end_offered - start_offered);
-    $display("FIGURE requests_per_cycle %.3f", rate);
+    $display("workload from %0d s: %0d requests taken in %0d cycles of the window, a request offered in %0d of them, %.3f a cycle",
+             start_ns / 64'd1000000000, end_taken - start_taken, end_cycle - start_cycle, end_offered - start_offered, rate);
   endtask
 
   // DRAIN
