@@ -879,14 +879,17 @@ figures in both revisions, and every run of the bench passes.
 
 Mix for ``requests_per_cycle``:
 
-- The run starts at 09:30:00 (tick ``0xCBD90F00``), and each bank is first
-  filled with 127 orders.
+- The mix is run three times, each from a reset, from 09:30:00, 14:38:00
+  and 15:48:00 (tick ``0xCBD90F00``, and ticks ``0x39FF4D00`` and
+  ``0x5307FE00`` once the tick has wrapped at 2**32), and the figure is the
+  lowest rate of the three. Each bank is first filled with 127 orders.
 - One request every cycle, to the banks in turn.
 - Adds and cancels alternate at each bank. Every add has a trigger price
   that no trade of the run crosses. Half of the adds also carry a release
   time, with distances drawn in turn from the four levels' spans (40 to 250,
   300 to 60,000, 70,000 to 16 million and 17 million to 2 billion ticks).
-  From 09:30:00 about half of them fall on level 3.
+  From those three times 46% and 56% of the timed adds fall on level 3, and
+  50% on level 2.
 - Each cancel names a live order of its bank.
 - One price per cycle, over all instruments, crossing no resting order.
 - The figure is taken over the window from the 500th to the 3,996th
