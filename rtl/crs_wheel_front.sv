@@ -62,7 +62,7 @@ module crs_wheel_front
 
   assign read_valid = (state == READ);
   assign read_addr = local_handle;
-  assign offer_valid = (state == OFFER);
+  assign offer_valid = (state == OFFER) && !(unlink && dirty);
   assign offer_unlink = unlink;
   assign offer_local = local_handle;
   assign offer_word = word;
@@ -122,8 +122,11 @@ module crs_wheel_front
           next_state = (returned.next == {BANK_ID, local_handle}) ? ANSWER : OFFER;
         end
       end
+      // An unlink's word that a write made stale is read again.
       OFFER: begin
-        if (offer_taken) begin
+        if (unlink && dirty) begin
+          next_state = READ;
+        end else if (offer_taken) begin
           next_state = IDLE;
         end
       end

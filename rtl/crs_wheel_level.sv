@@ -1,4 +1,4 @@
-// Level engine: one list operation at a time on the slot lists of one wheel level.
+// Level engine: the slot lists of one wheel level, one operation's link writes at a time, the next operation's slot word beside them.
 module crs_wheel_level
   import crs_pkg::*;
 #(
@@ -53,20 +53,12 @@ module crs_wheel_level
   localparam slot_t EMPTY_SLOT = '{zero: 10'd0, head: NULL_HANDLE, tail: NULL_HANDLE};
   localparam logic [1:0] SWEEP_KIND = (LEVEL == 2'd0) ? WHEEL_TIME_RELEASE : WHEEL_CASCADE;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [3:0] {
     CLEAR,
-    IDLE,
-    INSERT_SLOT,
-    INSERT_WRITE,
-    INSERT_LINK_TAIL,
+    RUN,
     UNLINK_REREAD,
     UNLINK_REREAD_WAIT,
-    UNLINK_START,
-    UNLINK_WRITE_PREV,
-    UNLINK_WRITE_NEXT,
-    UNLINK_WRITE_SELF,
-    UNLINK_ANSWER,
-    UNLINK_NOT_LINKED,
+    UNLINK_DECIDE,
     SWEEP_SLOT,
     SWEEP_READ_HEAD,
     SWEEP_WAIT_HEAD,
@@ -106,10 +98,60 @@ module crs_wheel_level
   logic        queue_head_before;
   logic [1:0]  last_write;
   logic [1:0][10:0] last_handle;
+
+  // HEAD OF THE QUEUES
+  // The operation that pops next. Its slot word is read ahead and, once the
+  // lane has asked for every write of the operation before it, its slot
+  // word is written before it pops. From then on it is locked as the head.
+  logic [10:0] head_handle;
+  logic [7:0]  head_slot;
+  logic        head_unlink;
+  logic        head_hit;
+  logic [10:0] head_prev;
+  logic [10:0] head_next;
   logic        head_dirty;
   logic        head_taken;
-  logic        head_one_end;
-  state_t      head_first;
+  logic        head_clean;
+  logic        head_step;                   // its slot word changes
+  logic        head_data;                   // and needs the word as it is
+  logic        head_read;                   // the slot RAM read the head's word last cycle
+  logic        head_ready;
+  logic        head_locked;
+  logic        locked_row;
+  logic [10:0] locked_tail;                 // an insert's old tail, once its slot is written
+  slot_t       step_word;
+  logic        step;
+  logic        schedule;
+
+  // LANE STAGE
+  // The operation that pops holds only writes of link words, asked one a
+  // cycle. The next operation pops in the cycle its last write is granted.
+  // The writes of one operation touch different elements, so they may go in
+  // any order: the own word goes first, and the field updates after it,
+  // since a port grants nothing in the cycle after a field update.
+  logic        op_valid;
+  logic        op_insert;
+  logic        write_prev;                  // previous element's next field
+  logic        write_next;                  // next element's previous field
+  logic        write_self;                  // the element's own word
+  logic        write_tail;                  // an insert's old tail, its next field
+  logic        op_last;
+  logic        op_finish;
+  logic        op_free;
+  logic        settle_block;
+
+  // ANSWERS
+  // Unlink answers wait in a queue of two, in order, so that the engine goes
+  // on while an answer waits for its write to reach the other row.
+  logic [1:0]  answer_count;
+  logic [10:0] answer_handle [2];
+  logic        answer_kind [2];             // 1 for not linked
+  logic        answer_room;
+  logic        answer_any;
+  logic        answer_push;
+  logic        answer_push_kind;
+  logic [10:0] answer_push_handle;
+  logic        answer_pop;
 
   // SWEEP
   // A sweep takes the head of its slot one order at a time and leaves the
@@ -124,6 +166,8 @@ module crs_wheel_level
   logic [10:0] sweep_handle;
   logic        sweep_last;
   logic        sweep_done;
+  logic        sweep_go;
+  logic        sweep_taken;
 
   // CURRENT OPERATION
   state_t      state;
@@ -132,12 +176,11 @@ module crs_wheel_level
   logic [7:0]  slot;
   logic [10:0] prev;
   logic [10:0] next;
+  logic        not_linked;
   logic [10:0] prev_link;                   // previous element's own prev
   logic [9:0]  prev_place;                  // and its level and slot
   logic [10:0] next_link;                   // next element's own next
   logic [9:0]  next_place;
-  logic [10:0] slot_keep;                   // the end of the slot that stays
-  logic        slot_capture;
   logic        wait_prev;
   logic        wait_next;
 
@@ -145,9 +188,9 @@ module crs_wheel_level
   logic        pop_allowed;
   logic        start_sweep;
   logic        resume_sweep;
-  logic        one_end;
-  logic        slot_read;
-  state_t      unlink_first;
+  logic        decide_one_end;
+  logic        decide_data;
+  slot_t       decide_word;
   link_t       read_word;
   slot_t       slot_old;
   link_t       self_word;
@@ -159,6 +202,8 @@ module crs_wheel_level
   logic        settling_flight;
   logic        cpl_blocked;
   logic [10:0] settling_handle;
+  logic        read_valid;                  // the slot RAM read last cycle
+  logic [7:0]  read_slot;                   // and at this address
 
   assign sweep_free = !sweep_requested;
 
@@ -188,12 +233,9 @@ module crs_wheel_level
     end
   end
 
-  // The rows take turns when both have an operation.
-  assign pop_row = (row_eligible == 2'b11) ? turn : row_eligible[1];
+  // The rows take turns when both have an operation, except that a locked head stays the head.
+  assign pop_row = head_locked ? locked_row : ((row_eligible == 2'b11) ? turn : row_eligible[1]);
   assign head = {pop_row, queue_read[pop_row]};
-
-  assign pop = (state == IDLE) && !resume_sweep && !start_sweep && pop_allowed && (row_eligible != 2'b00)
-               && !(insert_settling && settling_flight);
 
   // QUEUE STORAGE
   // Every write to a queued element's word is this engine's own. A queued
@@ -295,44 +337,185 @@ module crs_wheel_level
     end
   end
 
-  // UNLINK STEPS
-  // A slot word is read only when the element is at exactly one end of its list;
-  // at both ends the slot simply becomes empty.
+  // HEAD DECISIONS
+  // The head's word takes the write that the lane asks for now. An unlink
+  // decides its slot word only once the lane asks for the last write of the
+  // operation before it, since an earlier one may change its neighbours.
+  assign slot_old = slot_t'(slot_rdata);
+  assign head_handle = queue_handle[head];
+  assign head_slot = queue_slot[head];
+  assign head_unlink = queue_unlink[head];
+  assign head_hit = lane_writes && (lane_handle == head_handle);
+  assign head_prev = (head_hit && !lane_keep[1]) ? lane_word.prev : queue_prev[head];
+  assign head_next = (head_hit && !lane_keep[0]) ? lane_word.next : queue_next[head];
   assign head_dirty = queue_dirty[head];
-  assign head_taken = (queue_next[head] == queue_handle[head]);       // a sweep's self-link
-  assign head_one_end = (queue_prev[head] == NULL_HANDLE) != (queue_next[head] == NULL_HANDLE);
-  assign one_end = (prev == NULL_HANDLE) != (next == NULL_HANDLE);
+  assign head_taken = (head_next == head_handle);                    // a sweep's self-link
+  assign head_clean = head_unlink && !head_dirty && !head_taken;
+  // A slot word is read only when the element is at exactly one end of its
+  // list; at both ends the slot simply becomes empty.
+  assign head_step = !head_unlink || (head_clean && ((head_prev == NULL_HANDLE) || (head_next == NULL_HANDLE)));
+  assign head_data = !head_unlink || (head_clean && ((head_prev == NULL_HANDLE) != (head_next == NULL_HANDLE)));
+  assign head_read = read_valid && (read_slot == head_slot);
 
-  // The neighbours' words are updated in their single fields at their ports,
-  // so an unlink reads nothing once its own word is current.
   always_comb begin
-    if (queue_prev[head] != NULL_HANDLE) begin
-      head_first = UNLINK_WRITE_PREV;
-    end else if (queue_next[head] != NULL_HANDLE) begin
-      head_first = UNLINK_WRITE_NEXT;
+    if (!head_unlink) begin
+      step_word = slot_t'{zero: 10'd0,
+                          head: (slot_old.head == NULL_HANDLE) ? head_handle : slot_old.head,
+                          tail: head_handle};
     end else begin
-      head_first = UNLINK_WRITE_SELF;
+      step_word = slot_t'{zero: 10'd0,
+                          head: (head_prev == NULL_HANDLE) ? head_next : slot_old.head,
+                          tail: (head_next == NULL_HANDLE) ? head_prev : slot_old.tail};
     end
   end
 
+  // A locked head pops even if a sweep waits to resume, since its slot word is written.
+  assign schedule = (state == RUN)
+                    && (head_locked || (!resume_sweep && !start_sweep && pop_allowed && (row_eligible != 2'b00)));
+  assign step = schedule && !head_locked && head_step && (!head_data || head_read)
+                && (!head_unlink || !op_valid || (op_last && lane_valid));
+
+  // An insert waits while the own word of the insert before it is on its way
+  // to the other row, because the two would share one pending entry.
+  assign settle_block = (insert_settling && settling_flight)
+                        || (state == RUN && op_valid && op_insert && write_self && lane_grant);
+
   always_comb begin
-    if (prev != NULL_HANDLE) begin
-      unlink_first = UNLINK_WRITE_PREV;
-    end else if (next != NULL_HANDLE) begin
-      unlink_first = UNLINK_WRITE_NEXT;
+    if (!head_unlink) begin
+      head_ready = (head_locked || step) && !settle_block;
+    end else if (head_dirty) begin
+      head_ready = 1'b1;
+    end else if (head_taken) begin
+      head_ready = !op_valid && answer_room;
     end else begin
-      unlink_first = UNLINK_WRITE_SELF;
+      head_ready = !head_step || head_locked || step;
     end
   end
 
+  assign pop = schedule && op_free && head_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_locked <= 1'b0;
+    end else if (pop) begin
+      head_locked <= 1'b0;
+    end else if (step) begin
+      head_locked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      locked_row <= pop_row;
+      locked_tail <= slot_old.tail;
+    end
+  end
+
+  // LANE STAGE STATE
+  assign op_last = $onehot({write_prev, write_next, write_self, write_tail});
+  assign op_finish = (state == RUN) && op_valid && op_last && lane_grant;
+  assign op_free = !op_valid || op_finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (pop && (!head_unlink || (!head_dirty && !head_taken))) begin
+      op_valid <= 1'b1;
+    end else if (state == UNLINK_DECIDE && !not_linked && !(decide_one_end && !decide_data)) begin
+      op_valid <= 1'b1;
+    end else if (op_finish) begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      op_insert <= !head_unlink;
+      write_prev <= head_unlink && (head_prev != NULL_HANDLE);
+      write_next <= head_unlink && (head_next != NULL_HANDLE);
+      write_self <= 1'b1;
+      write_tail <= !head_unlink && ((head_locked ? locked_tail : slot_old.tail) != NULL_HANDLE);
+    end else if (state == UNLINK_DECIDE) begin
+      op_insert <= 1'b0;
+      write_prev <= (prev != NULL_HANDLE);
+      write_next <= (next != NULL_HANDLE);
+      write_self <= 1'b1;
+      write_tail <= 1'b0;
+    end else if (state == RUN && op_valid && lane_grant) begin
+      if (write_self) begin
+        write_self <= 1'b0;
+      end else if (write_tail) begin
+        write_tail <= 1'b0;
+      end else if (write_prev) begin
+        write_prev <= 1'b0;
+      end else begin
+        write_next <= 1'b0;
+      end
+    end
+  end
+
+  // ANSWER QUEUE
+  always_comb begin
+    answer_push = 1'b0;
+    answer_push_kind = 1'b0;
+    answer_push_handle = handle;
+    if (op_finish && !op_insert) begin
+      answer_push = 1'b1;
+    end else if (pop && head_unlink && !head_dirty && head_taken) begin
+      answer_push = 1'b1;
+      answer_push_kind = 1'b1;
+      answer_push_handle = head_handle;
+    end else if (state == UNLINK_DECIDE && not_linked && answer_room) begin
+      answer_push = 1'b1;
+      answer_push_kind = 1'b1;
+    end
+  end
+
+  assign answer_room = (answer_count != 2'd2);
+  assign answer_any = (answer_count != 2'd0);
+  assign answer_pop = answer_any && cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_count <= 2'd0;
+    end else begin
+      answer_count <= answer_count + {1'b0, answer_push} - {1'b0, answer_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_pop) begin
+      answer_handle[0] <= answer_handle[1];
+      answer_kind[0] <= answer_kind[1];
+    end
+    if (answer_push) begin
+      if (answer_count == 2'd0 || (answer_count == 2'd1 && answer_pop)) begin
+        answer_handle[0] <= answer_push_handle;
+        answer_kind[0] <= answer_push_kind;
+      end else begin
+        answer_handle[1] <= answer_push_handle;
+        answer_kind[1] <= answer_push_kind;
+      end
+    end
+  end
+
+  // SWEEP AND REREAD STEPS
   assign read_word = link_t'(lane_data);
   assign reads_done = !wait_next && (!wait_prev || lane_return);
   assign ahead_next = (lane_return && wait_prev) ? read_word.next : prev_link;
   assign ahead_place = (lane_return && wait_prev) ? {read_word.level, read_word.slot} : prev_place;
   assign sweeping = (state == SWEEP_READ_AHEAD) || (state == SWEEP_WRITE_NEXT)
                     || (state == SWEEP_WRITE_HEAD) || (state == SWEEP_COMPLETE);
-  assign slot_old = slot_t'(slot_rdata);
   assign self_word = '{prev: handle, next: handle, level: 2'd0, slot: 8'd0};
+  assign sweep_go = (state == RUN) && !op_valid && !head_locked && (resume_sweep || start_sweep);
+  assign sweep_taken = cpl_ready && !answer_any;
+
+  // An unlink read again decides its slot word as a head does.
+  assign decide_one_end = (prev == NULL_HANDLE) != (next == NULL_HANDLE);
+  assign decide_data = read_valid && (read_slot == slot);
+  assign decide_word = slot_t'{zero: 10'd0,
+                               head: (prev == NULL_HANDLE) ? next : slot_old.head,
+                               tail: (next == NULL_HANDLE) ? prev : slot_old.tail};
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -346,33 +529,14 @@ module crs_wheel_level
           clear_count <= clear_count + 8'd1;
           if (clear_count == 8'd255) begin
             init_done <= 1'b1;
-            state <= IDLE;
+            state <= RUN;
           end
         end
-        IDLE: begin
-          if (resume_sweep || start_sweep) begin
+        RUN: begin
+          if (sweep_go) begin
             state <= SWEEP_SLOT;
-          end else if (pop) begin
-            if (!queue_unlink[head]) begin
-              state <= INSERT_SLOT;
-            end else if (head_dirty) begin
-              state <= UNLINK_REREAD;
-            end else begin
-              state <= head_taken ? UNLINK_NOT_LINKED : head_first;
-            end
-          end
-        end
-        INSERT_SLOT: begin
-          state <= INSERT_WRITE;
-        end
-        INSERT_WRITE: begin
-          if (lane_grant) begin
-            state <= (prev == NULL_HANDLE) ? IDLE : INSERT_LINK_TAIL;
-          end
-        end
-        INSERT_LINK_TAIL: begin
-          if (lane_grant) begin
-            state <= IDLE;
+          end else if (pop && head_unlink && head_dirty) begin
+            state <= UNLINK_REREAD;
           end
         end
         UNLINK_REREAD: begin
@@ -382,34 +546,16 @@ module crs_wheel_level
         end
         UNLINK_REREAD_WAIT: begin
           if (lane_return) begin
-            state <= (read_word.next == handle) ? UNLINK_NOT_LINKED : UNLINK_START;
+            state <= UNLINK_DECIDE;
           end
         end
-        UNLINK_START: begin
-          state <= unlink_first;
-        end
-        UNLINK_WRITE_PREV: begin
-          if (lane_grant) begin
-            state <= (next != NULL_HANDLE) ? UNLINK_WRITE_NEXT : UNLINK_WRITE_SELF;
-          end
-        end
-        UNLINK_WRITE_NEXT: begin
-          if (lane_grant) begin
-            state <= UNLINK_WRITE_SELF;
-          end
-        end
-        UNLINK_WRITE_SELF: begin
-          if (lane_grant) begin
-            state <= UNLINK_ANSWER;
-          end
-        end
-        UNLINK_ANSWER, UNLINK_NOT_LINKED: begin
-          if (cpl_ready) begin
-            state <= IDLE;
+        UNLINK_DECIDE: begin
+          if (not_linked ? answer_room : !(decide_one_end && !decide_data)) begin
+            state <= RUN;
           end
         end
         SWEEP_SLOT: begin
-          state <= (slot_old.head == NULL_HANDLE) ? IDLE : SWEEP_READ_HEAD;
+          state <= (slot_old.head == NULL_HANDLE) ? RUN : SWEEP_READ_HEAD;
         end
         SWEEP_READ_HEAD: begin
           if (lane_grant) begin
@@ -447,9 +593,9 @@ module crs_wheel_level
           end
         end
         SWEEP_COMPLETE: begin
-          if (cpl_ready) begin
+          if (sweep_taken) begin
             if (next == NULL_HANDLE) begin
-              state <= IDLE;
+              state <= RUN;
             end else if (next_link == NULL_HANDLE) begin
               state <= SWEEP_WRITE_HEAD;
             end else if (ahead_next == NULL_HANDLE) begin
@@ -458,11 +604,11 @@ module crs_wheel_level
               state <= SWEEP_READ_AHEAD;
             end
           end else if (queued && reads_done && !cpl_blocked) begin
-            state <= IDLE;
+            state <= RUN;
           end
         end
         default: begin
-          state <= IDLE;
+          state <= RUN;
         end
       endcase
     end
@@ -470,8 +616,8 @@ module crs_wheel_level
 
   // SWEEP STATE
   assign sweep_done = (state == SWEEP_SLOT && slot_old.head == NULL_HANDLE)
-                      || (state == SWEEP_COMPLETE && cpl_ready && next == NULL_HANDLE)
-                      || (state == IDLE && sweep_paused && cpl_ready && sweep_last);
+                      || (state == SWEEP_COMPLETE && sweep_taken && next == NULL_HANDLE)
+                      || (state == RUN && sweep_paused && sweep_taken && sweep_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -486,12 +632,12 @@ module crs_wheel_level
       end
       if (sweep_done) begin
         sweep_active <= 1'b0;
-      end else if (state == IDLE && start_sweep) begin
+      end else if (sweep_go && start_sweep) begin
         sweep_active <= 1'b1;
       end
-      if (state == SWEEP_COMPLETE && !cpl_ready && queued && reads_done && !cpl_blocked) begin
+      if (state == SWEEP_COMPLETE && !sweep_taken && queued && reads_done && !cpl_blocked) begin
         sweep_paused <= 1'b1;
-      end else if (state == IDLE && cpl_ready) begin
+      end else if (state == RUN && sweep_taken) begin
         sweep_paused <= 1'b0;
       end
     end
@@ -513,19 +659,21 @@ module crs_wheel_level
   // OPERATION REGISTERS
   always_ff @(posedge clk) begin
     case (state)
-      IDLE: begin
-        handle <= queue_handle[head];
-        slot <= queue_slot[head];
-        prev <= queue_prev[head];
-        next <= queue_next[head];
-      end
-      INSERT_SLOT: begin
-        prev <= slot_old.tail;
+      RUN: begin
+        if (pop) begin
+          handle <= head_handle;
+          slot <= head_slot;
+          prev <= !head_unlink ? (head_locked ? locked_tail : slot_old.tail) : head_prev;
+          next <= !head_unlink ? NULL_HANDLE : head_next;
+        end
       end
       UNLINK_REREAD_WAIT: begin
-        prev <= read_word.prev;
-        next <= read_word.next;
-        slot <= read_word.slot;
+        if (lane_return) begin
+          prev <= read_word.prev;
+          next <= read_word.next;
+          slot <= read_word.slot;
+          not_linked <= (read_word.next == handle);
+        end
       end
       SWEEP_SLOT: begin
         handle <= slot_old.head;
@@ -534,7 +682,7 @@ module crs_wheel_level
         next <= read_word.next;
       end
       SWEEP_COMPLETE: begin
-        if (cpl_ready) begin
+        if (sweep_taken) begin
           handle <= next;
           next <= next_link;
         end
@@ -548,8 +696,7 @@ module crs_wheel_level
   // the next order's word moves over then, from the lane or the prev registers.
 
   // READ RETURNS
-  // Reads come back in the order they were granted, and an unlink reads its
-  // previous element before its next one.
+  // Reads come back in the order they were granted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_prev <= 1'b0;
@@ -580,54 +727,49 @@ module crs_wheel_level
     if (lane_return && !wait_prev) begin
       next_link <= read_word.next;
       next_place <= {read_word.level, read_word.slot};
-    end else if (state == SWEEP_COMPLETE && cpl_ready) begin
+    end else if (state == SWEEP_COMPLETE && sweep_taken) begin
       next_link <= ahead_next;
       next_place <= ahead_place;
     end
   end
 
   // SLOT RAM
+  // Each cycle the RAM is not written, it reads the word that the head or
+  // a reread unlink needs next; a word read is used only in the cycle after.
   always_comb begin
-    slot_read = 1'b0;
-    if (state == IDLE) begin
-      if (resume_sweep || start_sweep) begin
-        slot_read = 1'b1;
-      end else if (pop) begin
-        slot_read = !queue_unlink[head] || (!head_dirty && !head_taken && head_one_end);
-      end
-    end
-    if (state == UNLINK_START) begin
-      slot_read = one_end;
-    end
-  end
-
-  always_comb begin
-    slot_ce = slot_read;
+    slot_ce = 1'b0;
     slot_we = 1'b0;
-    slot_addr = slot;
+    slot_addr = head_slot;
     slot_wdata = EMPTY_SLOT;
-    if (state == IDLE) begin
-      slot_addr = (resume_sweep || start_sweep) ? sweep_target : queue_slot[head];
-    end
     case (state)
       CLEAR: begin
         slot_ce = 1'b1;
         slot_we = 1'b1;
         slot_addr = clear_count;
       end
-      INSERT_SLOT: begin
-        slot_ce = 1'b1;
-        slot_we = 1'b1;
-        slot_wdata = slot_t'{zero: 10'd0,
-                             head: (slot_old.head == NULL_HANDLE) ? handle : slot_old.head,
-                             tail: handle};
+      RUN: begin
+        if (sweep_go) begin
+          slot_ce = 1'b1;
+          slot_addr = sweep_target;
+        end else if (step) begin
+          slot_ce = 1'b1;
+          slot_we = 1'b1;
+          slot_wdata = step_word;
+        end else begin
+          slot_ce = (row_eligible != 2'b00) && !head_locked && head_data;
+        end
       end
-      UNLINK_WRITE_SELF: begin
-        slot_ce = (prev == NULL_HANDLE) || (next == NULL_HANDLE);
-        slot_we = 1'b1;
-        slot_wdata = slot_t'{zero: 10'd0,
-                             head: (prev == NULL_HANDLE) ? next : slot_keep,
-                             tail: (next == NULL_HANDLE) ? prev : slot_keep};
+      UNLINK_DECIDE: begin
+        slot_addr = slot;
+        if (!not_linked) begin
+          if (decide_one_end && !decide_data) begin
+            slot_ce = 1'b1;
+          end else if ((prev == NULL_HANDLE) || (next == NULL_HANDLE)) begin
+            slot_ce = 1'b1;
+            slot_we = 1'b1;
+            slot_wdata = decide_word;
+          end
+        end
       end
       SWEEP_WRITE_HEAD: begin
         slot_ce = 1'b1;
@@ -644,16 +786,14 @@ module crs_wheel_level
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_capture <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      slot_capture <= slot_read;
+      read_valid <= slot_ce && !slot_we;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_capture) begin
-      slot_keep <= (prev == NULL_HANDLE) ? slot_old.tail : slot_old.head;
-    end
+    read_slot <= slot_addr;
   end
 
   // LINK RAM LANE
@@ -664,17 +804,29 @@ module crs_wheel_level
     lane_handle = handle;
     lane_wdata = self_word;
     case (state)
-      INSERT_WRITE: begin
-        lane_valid = 1'b1;
-        lane_we = 1'b1;
-        lane_wdata = link_t'{prev: prev, next: NULL_HANDLE, level: LEVEL, slot: slot};
-      end
-      INSERT_LINK_TAIL: begin
-        lane_valid = 1'b1;
-        lane_we = 1'b1;
-        lane_keep = 2'b10;
-        lane_handle = prev;
-        lane_wdata = link_t'{prev: NULL_HANDLE, next: handle, level: 2'd0, slot: 8'd0};
+      RUN: begin
+        // An unlink's last write waits for room for its answer.
+        if (op_valid) begin
+          lane_valid = op_insert || !op_last || answer_room;
+          lane_we = 1'b1;
+          if (write_self) begin
+            if (op_insert) begin
+              lane_wdata = link_t'{prev: prev, next: NULL_HANDLE, level: LEVEL, slot: slot};
+            end
+          end else if (write_tail) begin
+            lane_keep = 2'b10;
+            lane_handle = prev;
+            lane_wdata = link_t'{prev: NULL_HANDLE, next: handle, level: 2'd0, slot: 8'd0};
+          end else if (write_prev) begin
+            lane_keep = 2'b10;
+            lane_handle = prev;
+            lane_wdata = link_t'{prev: NULL_HANDLE, next: next, level: 2'd0, slot: 8'd0};
+          end else begin
+            lane_keep = 2'b01;
+            lane_handle = next;
+            lane_wdata = link_t'{prev: prev, next: NULL_HANDLE, level: 2'd0, slot: 8'd0};
+          end
+        end
       end
       UNLINK_REREAD, SWEEP_READ_HEAD: begin
         lane_valid = 1'b1;
@@ -687,23 +839,9 @@ module crs_wheel_level
         lane_valid = 1'b1;
         lane_handle = next_link;
       end
-      UNLINK_WRITE_SELF, SWEEP_WRITE_HEAD: begin
+      SWEEP_WRITE_HEAD: begin
         lane_valid = 1'b1;
         lane_we = 1'b1;
-      end
-      UNLINK_WRITE_PREV: begin
-        lane_valid = 1'b1;
-        lane_we = 1'b1;
-        lane_keep = 2'b10;
-        lane_handle = prev;
-        lane_wdata = link_t'{prev: NULL_HANDLE, next: next, level: 2'd0, slot: 8'd0};
-      end
-      UNLINK_WRITE_NEXT: begin
-        lane_valid = 1'b1;
-        lane_we = 1'b1;
-        lane_keep = 2'b01;
-        lane_handle = next;
-        lane_wdata = link_t'{prev: prev, next: NULL_HANDLE, level: 2'd0, slot: 8'd0};
       end
       SWEEP_WRITE_NEXT: begin
         lane_valid = 1'b1;
@@ -723,14 +861,12 @@ module crs_wheel_level
       pending_insert[entry] = !queue_unlink[entry] && queue_valid[entry];
       pending_handle[entry] = queue_handle[entry];
     end
-    pending_insert[4] = (state == INSERT_SLOT) || (state == INSERT_WRITE)
-                        || insert_settling;
+    pending_insert[4] = (op_valid && op_insert && write_self) || insert_settling;
     pending_handle[4] = insert_settling ? settling_handle : handle;
   end
 
   // An element word written to the other row stays pending until it reaches
   // its port, so that an unlink of the same handle cannot read ahead of it.
-  // The next operation waits for that, since it may be another insert.
 
   always_comb begin
     settling_flight = 1'b0;
@@ -744,7 +880,7 @@ module crs_wheel_level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_settling <= 1'b0;
-    end else if (state == INSERT_WRITE && lane_grant) begin
+    end else if (state == RUN && op_valid && op_insert && write_self && lane_grant) begin
       insert_settling <= 1'b1;
     end else if (!settling_flight) begin
       insert_settling <= 1'b0;
@@ -752,16 +888,17 @@ module crs_wheel_level
   end
 
   always_ff @(posedge clk) begin
-    if (state == INSERT_WRITE && lane_grant) begin
+    if (state == RUN && op_valid && op_insert && write_self && lane_grant) begin
       settling_handle <= handle;
     end
   end
 
   // COMPLETIONS
-  // A paused sweep offers its completion whenever the engine is idle, and a
-  // sweep's completion waits for its read ahead. No completion leaves while a
-  // write of its element is on its way to the other row, because the bank may
-  // reuse or insert the handle again through another engine.
+  // Answers go first. A paused sweep offers its completion whenever the
+  // engine runs operations, and a sweep's completion waits for its read
+  // ahead. No completion leaves while a write of its element is on its way
+  // to the other row, because the bank may reuse or insert the handle again
+  // through another engine.
   always_comb begin
     cpl_blocked = 1'b0;
     for (int flight = 0; flight < 2; flight++) begin
@@ -776,26 +913,25 @@ module crs_wheel_level
     cpl_bank = handle[10:8];
     cpl_local = handle[7:0];
     cpl_kind = SWEEP_KIND;
-    case (state)
-      UNLINK_ANSWER: begin
-        cpl_valid = 1'b1;
-        cpl_kind = WHEEL_UNLINKED;
-      end
-      UNLINK_NOT_LINKED: begin
-        cpl_valid = 1'b1;
-        cpl_kind = WHEEL_NOT_LINKED;
-      end
-      SWEEP_COMPLETE: begin
-        cpl_valid = reads_done;
-      end
-      IDLE: begin
-        cpl_valid = sweep_paused;
-        cpl_bank = sweep_handle[10:8];
-        cpl_local = sweep_handle[7:0];
-      end
-      default: begin
-      end
-    endcase
+    if (answer_any) begin
+      cpl_valid = 1'b1;
+      cpl_bank = answer_handle[0][10:8];
+      cpl_local = answer_handle[0][7:0];
+      cpl_kind = answer_kind[0] ? WHEEL_NOT_LINKED : WHEEL_UNLINKED;
+    end else begin
+      case (state)
+        SWEEP_COMPLETE: begin
+          cpl_valid = reads_done;
+        end
+        RUN: begin
+          cpl_valid = sweep_paused;
+          cpl_bank = sweep_handle[10:8];
+          cpl_local = sweep_handle[7:0];
+        end
+        default: begin
+        end
+      endcase
+    end
     if (cpl_blocked) begin
       cpl_valid = 1'b0;
     end
