@@ -22,7 +22,7 @@ compile "$build.8" 8
 
 status=0
 run() {
-  result=$("$1/wheel_tb" +test=$2 2>&1 | grep -E "BENCH|FIGURE|ERROR|%Error|held|overtaken|of one handle" || true)
+  result=$("$1/wheel_tb" +test=$2 2>&1 | grep -E "BENCH|FIGURE|ERROR|%Error|held|overtaken|of one handle|unlink chains|slot streams" || true)
   echo "$2: $result" | tr '\n' ' '
   echo
   echo "$result" | grep -q "BENCH PASS" || status=1
@@ -31,7 +31,7 @@ run() {
 for test in directed wrap wrap_cancel throughput "random +seed=1" "random +seed=2" "random +seed=3"; do
   run "$build" "$test"
 done
-for test in far_returns stale_word stale_word_upper insert_unlink far_settle; do
+for test in far_returns stale_word stale_word_upper insert_unlink far_settle unlink_chain slot_stream; do
   run "$build.8" "$test"
 done
 exit $status

@@ -286,6 +286,82 @@ module wheel_tb #(
     end
   end
 
+  // ANSWERS AHEAD OF THEIR SELF-LINK
+  // The bank may reuse a handle, or insert it again through another engine,
+  // as soon as its unlinked answer arrives. The element's self-link must
+  // therefore be at the bank's link pins by the edge that delivers the answer.
+  // Only the cases that set answer_watch make this check.
+  bit     answer_watch;
+  bit     self_seen [MAX_BANKS][256];
+  longint watched_answers = 0;
+
+  always @(posedge clk) begin
+    link_t word;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      word = link_t'(link_wdata[bank]);
+      if (rst_n && link_ce[bank] && link_we[bank] && link_keep[bank] == 2'b00
+          && word.prev == 11'(bank * 256 + int'(link_addr[bank]))
+          && word.next == 11'(bank * 256 + int'(link_addr[bank]))) begin
+        self_seen[bank][link_addr[bank]] = 1'b1;
+      end
+      if (answer_watch && wheel_cpl_valid[bank] && wheel_cpl[bank].kind == WHEEL_UNLINKED) begin
+        watched_answers++;
+        if (!self_seen[bank][wheel_cpl[bank].local_handle]) begin
+          fail($sformatf("unlinked answer for %0d.%0d reached the bank before its self-link reached the link pins",
+                         bank, wheel_cpl[bank].local_handle));
+        end
+      end
+    end
+  end
+
+  // ENGINE EVENTS
+  // Counted inside the engines, since the pins do not show when an
+  // operation leaves its queue.
+  longint engine_pops = 0;
+  longint chained_pops = 0;                  // in the cycle the last write of the one before is granted
+  longint early_steps = 0;                   // unlink slot words written beside the last write before
+  longint forwarded_steps = 0;               // and that write was to the unlink's own word
+  longint insert_steps = 0;                  // insert slot words written while the one before writes
+  longint head_unlinks = 0;                  // unlinks of the first element of a list
+  longint answers_full = 0;                  // cycles with both answer entries taken
+
+  for (genvar level = 0; level < 4; level++) begin : g_engine_events
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (dut.u_wheel.g_level[level].u_engine.pop) begin
+          engine_pops++;
+          if (dut.u_wheel.g_level[level].u_engine.op_valid) begin
+            chained_pops++;
+          end
+          if (dut.u_wheel.g_level[level].u_engine.head_unlink
+              && dut.u_wheel.g_level[level].u_engine.head_prev == NULL_HANDLE) begin
+            head_unlinks++;
+          end
+        end
+        if (dut.u_wheel.g_level[level].u_engine.step && dut.u_wheel.g_level[level].u_engine.op_valid) begin
+          if (dut.u_wheel.g_level[level].u_engine.head_unlink) begin
+            early_steps++;
+            if (dut.u_wheel.g_level[level].u_engine.head_hit) begin
+              forwarded_steps++;
+            end
+          end else begin
+            insert_steps++;
+          end
+        end
+        if (dut.u_wheel.g_level[level].u_engine.answer_count == 2'd2) begin
+          answers_full++;
+        end
+      end
+    end
+  end
+
+  // INSERT AGAIN ON THE UNLINKED ANSWER
+  // A handle marked here is inserted again, at the tick given, by its bank in
+  // the cycle it pops the handle's unlinked answer.
+  bit          again_valid [MAX_BANKS][256];
+  logic [31:0] again_tick [MAX_BANKS][256];
+  longint      again_inserts = 0;
+
   // COMPLETION CHECKS
   task automatic take_completion(input int bank, input wheel_cpl_t cpl);
     int local_handle;
@@ -409,6 +485,11 @@ module wheel_tb #(
           answer_bank = -1;
           insert(bank, answer_local, answer_tick);
         end
+        if (taken.kind == WHEEL_UNLINKED && again_valid[bank][taken.local_handle]) begin
+          again_valid[bank][taken.local_handle] = 1'b0;
+          again_inserts++;
+          insert(bank, int'(taken.local_handle), again_tick[bank][taken.local_handle]);
+        end
         if (taken.kind == WHEEL_CASCADE) begin
           cascade_open[bank] = 1'b1;
           reinsert_wait[bank] = 2 + int'($urandom % 4);
@@ -445,6 +526,7 @@ module wheel_tb #(
   task automatic cancel(input int bank, input int local_handle);
     if (state[bank][local_handle] == LIVE) begin
       state[bank][local_handle] = RETIRING;
+      self_seen[bank][local_handle] = 1'b0;
       request_queue[bank].push_back('{op: WHEEL_UNLINK, reinsert: 1'b0, local_handle: 8'(local_handle),
                                       release_tick: 32'd0});
     end
@@ -532,6 +614,125 @@ module wheel_tb #(
           fail($sformatf("level 3 slot %0d not empty", slot));
         end
       end
+    end
+  endtask
+
+  // LIST WALK
+  // Every slot list is walked from its slot word through the link RAM copy.
+  // Each element must be live in its bank's model, placed at the level and
+  // slot of its release tick, and listed once, with prev and next agreeing.
+  bit          listed [MAX_BANKS][256];
+  logic [10:0] walked [$];
+
+  function automatic slot_t slot_word_of(input int level, input int slot);
+    case (level)
+      0: return slot_t'(dut.u_wheel.g_level[0].u_slot_ram.u_macro.mem[slot]);
+      1: return slot_t'(dut.u_wheel.g_level[1].u_slot_ram.u_macro.mem[slot]);
+      2: return slot_t'(dut.u_wheel.g_level[2].u_slot_ram.u_macro.mem[slot]);
+      default: return slot_t'(dut.u_wheel.g_level[3].u_slot_ram.u_macro.mem[slot]);
+    endcase
+  endfunction
+
+  // The level is the highest byte in which the tick differs from the time.
+  function automatic int level_of(input logic [31:0] tick);
+    logic [31:0] difference;
+    difference = tick ^ current_tick;
+    if (difference[31:24] != 8'd0) return 3;
+    if (difference[23:16] != 8'd0) return 2;
+    if (difference[15:8] != 8'd0) return 1;
+    return 0;
+  endfunction
+
+  task automatic walk_slot(input int level, input int slot);
+    slot_t       slot_word;
+    link_t       word;
+    logic [10:0] element;
+    logic [10:0] previous;
+    int          bank;
+    int          local_handle;
+    walked.delete();
+    slot_word = slot_word_of(level, slot);
+    if ((slot_word.head == NULL_HANDLE) != (slot_word.tail == NULL_HANDLE)) begin
+      fail($sformatf("level %0d slot %0d: head %h tail %h", level, slot, slot_word.head, slot_word.tail));
+      return;
+    end
+    element = slot_word.head;
+    previous = NULL_HANDLE;
+    while (element != NULL_HANDLE) begin
+      bank = int'(element[10:8]);
+      local_handle = int'(element[7:0]);
+      if (bank >= BANKS || local_handle >= HANDLES) begin
+        fail($sformatf("level %0d slot %0d: handle %h after %h", level, slot, element, previous));
+        return;
+      end
+      if (listed[bank][local_handle]) begin
+        fail($sformatf("level %0d slot %0d: %0d.%0d listed twice", level, slot, bank, local_handle));
+        return;
+      end
+      listed[bank][local_handle] = 1'b1;
+      walked.push_back(element);
+      word = link_t'(link_shadow[bank][local_handle]);
+      if (word.prev != previous) begin
+        fail($sformatf("level %0d slot %0d: %0d.%0d prev %h, expected %h", level, slot, bank, local_handle,
+                       word.prev, previous));
+      end
+      if (int'(word.level) != level || int'(word.slot) != slot) begin
+        fail($sformatf("level %0d slot %0d: %0d.%0d says level %0d slot %0d", level, slot, bank, local_handle,
+                       word.level, word.slot));
+      end
+      if (state[bank][local_handle] != LIVE) begin
+        fail($sformatf("level %0d slot %0d: %0d.%0d listed in state %0d", level, slot, bank, local_handle,
+                       state[bank][local_handle]));
+      end else if (level_of(release_at[bank][local_handle]) != level
+                   || int'(release_at[bank][local_handle][8 * level +: 8]) != slot) begin
+        fail($sformatf("level %0d slot %0d: %0d.%0d has release tick %h", level, slot, bank, local_handle,
+                       release_at[bank][local_handle]));
+      end
+      previous = element;
+      element = word.next;
+    end
+    if (previous != slot_word.tail) begin
+      fail($sformatf("level %0d slot %0d: list ends at %h, slot tail %h", level, slot, previous, slot_word.tail));
+    end
+  endtask
+
+  // Every list whole, every live handle in one, every free handle self-linked.
+  task automatic check_lists();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int local_handle = 0; local_handle < 256; local_handle++) begin
+        listed[bank][local_handle] = 1'b0;
+      end
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int slot = 0; slot < 256; slot++) begin
+        walk_slot(level, slot);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int local_handle = 0; local_handle < HANDLES; local_handle++) begin
+        if (state[bank][local_handle] == LIVE && !listed[bank][local_handle]) begin
+          fail($sformatf("live handle %0d.%0d in no list", bank, local_handle));
+        end
+      end
+    end
+    check_structure();
+  endtask
+
+  // One slot list, in exactly the order given.
+  task automatic check_order(input int level, input int slot, input logic [10:0] expected [$]);
+    string seen;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int local_handle = 0; local_handle < 256; local_handle++) begin
+        listed[bank][local_handle] = 1'b0;
+      end
+    end
+    walk_slot(level, slot);
+    if (walked != expected) begin
+      seen = "";
+      foreach (walked[index]) begin
+        seen = {seen, $sformatf(" %0d.%0d", walked[index][10:8], walked[index][7:0])};
+      end
+      fail($sformatf("level %0d slot %0d holds%s, %0d elements expected", level, slot, seen, expected.size()));
     end
   endtask
 
@@ -1269,6 +1470,245 @@ module wheel_tb #(
     $display("level 3 writes held at a busy port: %0d cases", cases);
   endtask
 
+  // ENGINE HEAD HAZARDS
+  task automatic clear_again();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int local_handle = 0; local_handle < 256; local_handle++) begin
+        again_valid[bank][local_handle] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic cancel_again(input int bank, input int local_handle, input logic [31:0] tick);
+    again_valid[bank][local_handle] = 1'b1;
+    again_tick[bank][local_handle] = tick;
+    cancel(bank, local_handle);
+  endtask
+
+  // UNLINKS OF ONE LIST BACK TO BACK
+  // A list in one slot, its elements alternating between the two rows or all
+  // in the row across from the engine, is cancelled in list order, from the
+  // tail, or from both ends in turn, one cancel every gap cycles. In list
+  // order each element becomes the first only through the last field update
+  // of the unlink before it, and its slot word is decided in the cycle that
+  // update is asked for. The bank inserts every handle again at the other
+  // half's level as it pops the answer, so a self-link that arrives after
+  // the answer would cut the handle from its new list. A list of sixteen
+  // keeps its last four, whose order is checked.
+  function automatic int chain_bank(input int engine_row, input int shape, input int index);
+    if (shape == 1) begin
+      return (1 - engine_row) * SOUTH + index % SOUTH;
+    end
+    return (index % 2) * SOUTH + (index / 2) % SOUTH;
+  endfunction
+
+  task automatic test_unlink_chain();
+    int          length;
+    int          cancels;
+    int          index;
+    int          cases;
+    int          bank;
+    longint      unlinks;
+    longint      pops_before;
+    longint      chained_before;
+    longint      early_before;
+    longint      forwarded_before;
+    longint      full_before;
+    longint      pops;
+    longint      chained;
+    longint      early;
+    longint      forwarded;
+    longint      full;
+    int          cancel_order [$];
+    logic [10:0] chain [$];
+    logic [10:0] expected [$];
+    bit          gone [16];
+    cases = 0;
+    unlinks = 0;
+    pops = 0;
+    chained = 0;
+    early = 0;
+    forwarded = 0;
+    full = 0;
+    watched_answers = 0;
+    again_inserts = 0;
+    for (int level = 0; level < 4; level++) begin
+      for (int shape = 0; shape < 4; shape++) begin
+        length = (shape < 2) ? 16 : shape;
+        cancels = (shape < 2) ? 12 : length;
+        for (int order = 0; order < 3; order++) begin
+          for (int gap = 0; gap < 3; gap++) begin
+            hazard_start();
+            clear_again();
+            answer_watch = 1'b1;
+
+            // the list, in a known order
+            chain.delete();
+            for (index = 0; index < length; index++) begin
+              bank = chain_bank(level / 2, shape, index);
+              insert_settled(bank, 100 + index, tick_for(level, 60));
+              chain.push_back(11'(bank * 256 + 100 + index));
+            end
+            check_order(level, 60, chain);
+
+            // cancels in the order of the pass
+            cancel_order.delete();
+            for (index = 0; index < length; index++) begin
+              case (order)
+                0: cancel_order.push_back(index);
+                1: cancel_order.push_back(length - 1 - index);
+                default: cancel_order.push_back((index % 2 == 0) ? index / 2 : length - 1 - index / 2);
+              endcase
+            end
+            foreach (gone[index]) begin
+              gone[index] = 1'b0;
+            end
+            unlinked = 0;
+            pops_before = engine_pops;
+            chained_before = chained_pops;
+            early_before = early_steps;
+            forwarded_before = forwarded_steps;
+            full_before = answers_full;
+            for (index = 0; index < cancels; index++) begin
+              gone[cancel_order[index]] = 1'b1;
+              cancel_again(int'(chain[cancel_order[index]][10:8]), int'(chain[cancel_order[index]][7:0]),
+                           tick_for((level + 2) % 4, 90));
+              wait_cycles(gap);
+            end
+            settle(60);
+            pops += engine_pops - pops_before;
+            chained += chained_pops - chained_before;
+            early += early_steps - early_before;
+            forwarded += forwarded_steps - forwarded_before;
+            full += answers_full - full_before;
+            unlinks += cancels;
+
+            if (unlinked != cancels) begin
+              fail($sformatf("level %0d shape %0d order %0d gap %0d: %0d unlinked answers, expected %0d",
+                             level, shape, order, gap, unlinked, cancels));
+            end
+            expected.delete();
+            for (index = 0; index < length; index++) begin
+              if (!gone[index]) begin
+                expected.push_back(chain[index]);
+              end
+            end
+            check_order(level, 60, expected);
+            check_lists();
+            clear_again();
+            hazard_finish();
+            answer_watch = 1'b0;
+            cases++;
+          end
+        end
+      end
+    end
+    $display("unlink chains: %0d cases, %0d unlinks, %0d of %0d pops back to back, %0d unlink slot words beside the last write before (%0d forwarded), %0d cycles with two answers waiting, %0d answers after their self-link",
+             cases, unlinks, chained, pops, early, forwarded, full, watched_answers);
+    if (chained == 0 || forwarded == 0 || full == 0) begin
+      fail("the unlink chains did not pop back to back, forward a write to a head or fill the answer queue");
+    end
+  endtask
+
+  // INSERTS AND HEAD UNLINKS OF ONE SLOT BACK TO BACK
+  // The eight banks in turn send a request every period cycles, more than
+  // an engine can carry out: two of every three insert a new handle into one
+  // slot, and the third cancels the oldest live element there, which is
+  // first in the list or close to it. An insert then writes its slot word
+  // while the operation before it still writes, and a head unlink decides
+  // its slot word from the last write of the operation before it. Every
+  // cancelled handle is inserted again at the other half's level.
+  task automatic test_slot_stream();
+    int          bank;
+    int          cases;
+    int          target;
+    int          next_local [MAX_BANKS];
+    longint      inserts;
+    longint      unlinks;
+    longint      pops_before;
+    longint      chained_before;
+    longint      early_before;
+    longint      forwarded_before;
+    longint      insert_before;
+    longint      first_before;
+    longint      pops;
+    longint      chained;
+    longint      early;
+    longint      forwarded;
+    longint      insert_early;
+    longint      firsts;
+    logic [10:0] issued [$];
+    logic [10:0] element;
+    cases = 0;
+    inserts = 0;
+    unlinks = 0;
+    pops = 0;
+    chained = 0;
+    early = 0;
+    forwarded = 0;
+    insert_early = 0;
+    firsts = 0;
+    watched_answers = 0;
+    again_inserts = 0;
+    for (int level = 0; level < 4; level++) begin
+      for (int period = 0; period < 4; period++) begin
+        for (int phase = 0; phase < 3; phase++) begin
+          hazard_start();
+          clear_again();
+          answer_watch = 1'b1;
+          issued.delete();
+          foreach (next_local[index]) begin
+            next_local[index] = 100;
+          end
+          unlinked = 0;
+          target = 0;
+          pops_before = engine_pops;
+          chained_before = chained_pops;
+          early_before = early_steps;
+          forwarded_before = forwarded_steps;
+          insert_before = insert_steps;
+          first_before = head_unlinks;
+          for (int step = 0; step < 60; step++) begin
+            bank = (step + phase) % BANKS;
+            if ((step + phase) % 3 == 2 && issued.size() != 0) begin
+              element = issued.pop_front();
+              cancel_again(int'(element[10:8]), int'(element[7:0]), tick_for((level + 2) % 4, 90));
+              target++;
+              unlinks++;
+            end else begin
+              insert(bank, next_local[bank], tick_for(level, 60));
+              issued.push_back(11'(bank * 256 + next_local[bank]));
+              next_local[bank]++;
+              inserts++;
+            end
+            wait_cycles(period);
+          end
+          settle(60);
+          pops += engine_pops - pops_before;
+          chained += chained_pops - chained_before;
+          early += early_steps - early_before;
+          forwarded += forwarded_steps - forwarded_before;
+          insert_early += insert_steps - insert_before;
+          firsts += head_unlinks - first_before;
+          if (unlinked != target) begin
+            fail($sformatf("level %0d period %0d phase %0d: %0d unlinked answers, expected %0d",
+                           level, period, phase, unlinked, target));
+          end
+          check_lists();
+          clear_again();
+          hazard_finish();
+          answer_watch = 1'b0;
+          cases++;
+        end
+      end
+    end
+    $display("slot streams: %0d cases, %0d inserts, %0d unlinks (%0d of a first element), %0d of %0d pops back to back, slot words beside the writes before for %0d inserts and %0d unlinks (%0d forwarded), %0d answers after their self-link",
+             cases, inserts, unlinks, firsts, chained, pops, insert_early, early, forwarded, watched_answers);
+    if (chained == 0 || insert_early == 0 || early == 0) begin
+      fail("the slot streams did not pop back to back or write a slot word beside the writes before");
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "directed": begin
@@ -1288,6 +1728,8 @@ module wheel_tb #(
       "stale_word_upper": test_stale_word(1);
       "insert_unlink": test_insert_unlink();
       "far_settle": test_far_settle();
+      "unlink_chain": test_unlink_chain();
+      "slot_stream": test_slot_stream();
       default: fail({"unknown test ", name});
     endcase
   endtask
