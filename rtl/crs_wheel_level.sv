@@ -412,7 +412,7 @@ module crs_wheel_level
   end
 
   // LANE STAGE STATE
-  assign op_last = $onehot({write_prev, write_next, write_self, write_tail});
+  assign op_last = ({2'd0, write_prev} + {2'd0, write_next} + {2'd0, write_self} + {2'd0, write_tail}) == 3'd1;
   assign op_finish = (state == RUN) && op_valid && op_last && lane_grant;
   assign op_free = !op_valid || op_finish;
 
