@@ -84,6 +84,12 @@ top = "bank_pins_tb"
 files = ["tests/cases/bank/bank_pins_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Trades at, above and below the edges of a band, against stops on levels 0, 1, 30 and 31.
+[[extra_bench]]
+top = "bank_band_edge_tb"
+files = ["tests/cases/bank/bank_band_edge_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
