@@ -7,7 +7,7 @@ review of the two-level plan with eight banks (R14 to R18), in the
 review of the floorplan at the locked outline (R19 to R21), and in the
 review of the top's interconnect by row (R22 to R26), in the
 completion channel at the block's pins (R27), and in the wheel's rate at
-the block's pins (R28). Each row gives
+the block's pins (R28, R29). Each row gives
 the failing case, its severity, the fix and the bench run or layout run that
 covers it. Where the built fix differs from the one first planned, the row
 says so. Behaviour that the reviews left open is settled in the interface
@@ -517,3 +517,21 @@ record in runs/.
        RAM port and 40 owed unlinks across the wrap of the handle rotation
        while the wheel credit is withheld. Both unit benches pass. Layouts
        in record 042.
+   * - R29
+     - The workload mix from other minutes of the trading day puts up to
+       56% of the timed adds on one level (14:38:00, level 3) or 50%
+       (15:48:00, level 2). One engine carrying out one operation at a
+       time, 5.7 cycles an operation with its answer, idle and slot cycles,
+       accepts 0.771 and 0.704 requests a cycle there (record 043).
+     - serious, resolved in simulation
+     - An operation that leaves the queue holds only link-word writes, own
+       word first and field updates after it, and the next leaves in the
+       cycle its last write is granted. The head's slot word is read ahead
+       and written before it leaves, an unlink's only once the lane asks
+       for the last write before it. Answers wait in a queue of two in the
+       engine. A front reads a word that a write made stale while it held
+       it again. The layout and sign-off figures are in record 043.
+     - ``+test=workload`` from 09:30:00, 14:38:00 and 15:48:00 (1.000
+       requests a cycle from each) in both revisions, ``+test=drain``
+       (4.094) and ``+test=latency`` (9), every run of the bench passing;
+       the wheel and top unit benches. Layouts in record 043.

@@ -27,7 +27,7 @@ again; their price releases and requests go on.
 
 A timed order that leaves by price still owes the wheel an unlink, which its
 bank sends at the rate of the wheel level that holds it. After a burst of
-such releases the handles come back to the pool late, up to about 1,950
+such releases the handles come back to the pool late, up to about 1,060
 cycles after the last release in the drain of the locked bench, and a bank
 that was nearly full can answer adds with ``FULL`` until then.
 

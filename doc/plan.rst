@@ -763,17 +763,35 @@ operation in the queue of its level's engine. The engines reach the link RAMs
 through one arbiter per bank's link RAM port, with fixed priority to the lower
 levels.
 
-Each engine finishes one operation before it starts the next. An insert or an
-unlink reads no neighbour's word. An insert reads the slot word and writes it
-with the new tail, writes the new element, and then updates the old tail's
-next pointer by a field update. An unlink, once its own word is current,
-updates the previous element's next pointer and the next element's previous
-pointer by field updates, writes the slot word if the element was at an end,
-and points the element to itself. A slot word is read only when the element
-is at exactly one end of its list, because at both ends the slot simply
-becomes empty. An unlink whose word already points to itself when it reaches
-the engine, because a sweep took the element, is answered
-``WHEEL_NOT_LINKED`` without any access.
+An engine carries out the link writes of one operation at a time, and
+works out the next operation's slot word beside them. An insert or an
+unlink reads no neighbour's word, and once an operation leaves the queue it
+holds only writes of link words, which the lane asks for one a cycle. The
+next operation leaves the queue in the cycle in which the last write is
+granted.
+
+- The slot RAM reads the slot word of the operation at the head of the
+  queues in every cycle in which it is not written, and a word read is used
+  only in the next cycle.
+- Before the head leaves the queue, it writes its slot word: an insert
+  with itself as the new tail, an unlink at one end of its list with the
+  other end kept, and an unlink at both ends an empty slot. An unlink does
+  this only once the lane asks for the last write of the operation before
+  it, which its word takes in that cycle, because an earlier write may make
+  it the head or the tail of its list. From then on it stays the head.
+- An insert then writes the new element, with the old tail as its previous
+  pointer, and updates the old tail's next pointer by a field update. An
+  unlink, once its own word is current, points the element to itself and
+  updates the previous element's next pointer and the next element's
+  previous pointer by field updates. The own word goes first, because a port
+  grants nothing in the cycle after a field update, and the writes of one
+  operation touch different elements.
+- An unlink whose word already points to itself when it reaches the head,
+  because a sweep took the element, is answered ``WHEEL_NOT_LINKED`` without
+  any access.
+- Answers wait in a queue of two in the engine, in order, so that the
+  engine goes on while an answer waits for its element's write to reach
+  the other row.
 
 The link RAM of a bank sits in the bank, while the crossbar that drives its
 port sits in the spine. The port registers are the bank's input registers at
@@ -791,19 +809,22 @@ bank array. Neither is needed, because a slot list never leaves its level:
 
 - The slot words of a level and the link words of every element in that
   level's lists are written only by that level's engine.
-- The engine finishes one operation before it starts the next, and its
-  accesses reach a RAM port in the order in which it issues them. A
-  neighbour is changed only in one pointer field, at its own port, so
-  two unlinks of neighbours in one list never undo each other's pointers.
+- The engine asks for the writes of one operation before those of the
+  next, and its accesses reach a RAM port in the order in which it issues
+  them. A neighbour is changed only in one pointer field, at its own port,
+  so two unlinks of neighbours in one list never undo each other's pointers.
+- An operation's slot word is decided at the head of the queue, after the
+  slot writes of every operation before it and, for an unlink, once every
+  write of those operations has been asked for.
 - The front stage reads an unlink's link word before the operation reaches
   its engine. If a later write to that handle reaches the bank's link RAM
-  port in the meantime, the copy is marked stale, and the engine reads the
-  word again before it uses it.
+  port while the front holds the copy, the front reads the word again.
 - Once the word waits in the engine's queue, it takes the engine's own
   writes to its element from the cycle in which each write is asked for, so
   it stays current. A word pushed to the queue is marked stale if a write of
   its element is asked for in that cycle, was granted in the last two
-  cycles, or is still on its way to the other row.
+  cycles, or is still on its way to the other row, and the engine reads a
+  stale word again before it uses it.
 - An unlink waits only for a pending insert of the same handle, so that the
   element word is written before it is read.
 
@@ -865,7 +886,7 @@ figures in both revisions, and every run of the bench passes.
      - at least 1.0
      - requests accepted per cycle over the window in which ``req_valid`` is
        held high
-     - 1.000 (``+test=workload``)
+     - 1.000, the lowest of 1.000, 1.000 and 1.000 (``+test=workload``)
    * - ``drain_cycles_per_order``
      - at most 8
      - cycles from the crossing trade to the last release of the drain,
@@ -918,11 +939,21 @@ about two more, so both mixes can run at once.
 
 The drain puts every timed order on one level-2 slot, so the unlinks of its
 price releases all go to one engine. The walker does not wait for them
-(section Special cases, Owed unlinks). In the drain run the banks sent their
-512 owed unlinks from about cycle 3,434 to about 5,900 of the run, roughly
-one every 4.7 cycles on the level's one engine. The drained timed orders'
-handles therefore came back to the pool up to about 1,950 cycles after the
-last release, and until then they count against each bank's 255 handles.
+(section Special cases, Owed unlinks). In the drain run that engine carried
+the 512 owed unlinks in about 1,530 cycles, one every 3.0 cycles, against
+about 520 cycles for the 1,024 releases. The last owed unlink left the
+queue about 1,060 cycles after the last release (displays in a scratch copy
+of the RTL at ``84ada74``), so the drained timed orders' handles came back
+to the pool up to then, and until then they count against each bank's 255
+handles.
+
+With release distances drawn at random from the four levels' spans (40 to
+255, 256 to 65,535, 65,536 to 2**24 - 1 and 2**24 to 2**31 - 1 ticks), from
+20 random ticks between 2**24 and 2**24 + 2**30, a scratch copy of the bench
+took 1.000 requests a cycle in 19 runs and 0.849 in one (tick 204,620,531),
+in which the tick reached a level-1 slot boundary during the window and the
+cascade of that slot held the level 1 engine for about 680 cycles. A
+cascade is served at the rate of its engine's sweep.
 
 A burst to one bank or one wheel level is served at that resource's rate, and
 ``req_ready`` falls when the target queue is full. The market-data port has no
@@ -1041,11 +1072,11 @@ An engine issues at most one link access a cycle. A read takes 3 cycles from
 issue to data when its bank stands in the engine's row, and 5 across the
 band, which adds a crossing flop each way. A write is posted, and an
 engine's accesses reach one port in the order of issue. The counts below
-are engine cycles from taking an operation to being free for the next,
-with r the read time of the bank concerned. They are the plan's figures;
-the bench's unit runs measure the built ones. The built counts are those of
-record 033, except for the insert at a tail and the unlink, which changed
-with the field updates.
+are lane cycles of an operation once it has left the queue, when its slot
+word was written at the head beside the operation before it, with r the
+read time of the bank concerned. They are the
+plan's figures; the bench's unit runs and the displays below measure the
+built ones.
 
 .. list-table::
    :header-rows: 1
@@ -1053,26 +1084,28 @@ with the field updates.
    * - operation
      - accesses
      - cycles, planned
-     - cycles as built, in row and across
+     - cycles as built
    * - link read, issue to data
      - grant at the port, bank input register, RAM, return register
      - 3 in the row, 5 across
      - 3 and 5; measured means 3.05 and 5.11, at most 8 under contention
    * - insert into an empty slot
-     - slot word read, element write, slot word write
+     - slot word read and write at the head, element write
      - 3
-     - 3 and 5
+     - 1, and 2 when the operation before it took one cycle
    * - insert at a slot's tail
-     - slot word read and write, the element's write, the old tail's field
-       update
+     - slot word read and write at the head, the element's write, the old
+       tail's field update
      - 4
-     - not measured alone since the change
+     - 2
    * - unlink
-     - a field update of each neighbour, the element's own write with the
-       slot word at an end beside it, the answer
+     - the element's own write, a field update of each neighbour, the slot
+       word at the head when the element was at an end, the answer into the
+       engine's queue
      - 5 with both neighbours in the row, one more when they share a port
-     - about 4.7 an unlink in the drain at eight banks (``+test=drain``);
-       a word that must be read again adds about r
+     - 2 at one end of its list, 3 in the middle, 1 at both ends; a word
+       that must be read again adds about r + 3 and the wait for the lane
+       to empty
    * - time release of a slot's head
      - the next element's read ahead, its write, the element's own write,
        the slot word's write
@@ -1084,16 +1117,27 @@ with the field updates.
      - as those two
      - 5.1 to 6.0 an order in the sweep, then the insert
 
-The built engine finishes an operation, and sends its completion, only
-once its writes to the other row have reached their ports. An unlink from
-a front of the other half waits two cycles more before its first
-pending-insert check, for the handle to cross and the result to come
-back. Empty ticks start about seven cycles apart when the wheel catches up
-(320 ticks in 2,239 cycles after a jump, in a simulation of the RTL at
-``64275b9``), and each tick start holds the row stages for two cycles. The
-unit bench's throughput run (four banks, ``tests/cases/wheel``) gives 0.619
-operations a cycle with the field updates (``2c03599``), against 0.516 with
-the neighbour reads.
+In the workload run from 14:38:00, displays added to a scratch copy of the
+RTL at ``21c5d92`` (not committed) counted 1,409 operations on the level 3
+engine with 2,580 granted writes and 142 cycles of writes waiting at a
+port, so about 1.9 busy cycles an operation, and the engine's queues were
+empty in 3,503 of its 7,633 cycles. In the drain the level 2 engine carried
+the 512 owed unlinks in 1,534 cycles, one every 3.0.
+
+The engine sends an unlink's answer only once its element's write to the
+other row has reached its port; until then the answer waits in the engine's
+answer queue, and the engine goes on. An insert leaves the queue only once
+the element word of the insert before it has reached its port in the other
+row, because the two would share the engine's one pending entry that the
+fronts check. An unlink from a front of the other half waits two cycles
+more before its first pending-insert check, for the handle to cross and the
+result to come back. Empty ticks start about seven cycles apart when the
+wheel catches up (320 ticks in 2,239 cycles after a jump, in a simulation
+of the RTL at ``64275b9``), and each tick start holds the row stages for
+two cycles. The unit bench's throughput run (four banks,
+``tests/cases/wheel``) gives 0.654 operations a cycle (``21c5d92``),
+against 0.619 with one operation at a time and field updates and 0.516
+with the neighbour reads.
 
 A queue model of the workload mix was run before the RTL (record 032),
 with the neighbour reads of that time (5.0 cycles an insert and 7.5 an
@@ -1103,11 +1147,11 @@ about 30% of the lateness bound. During the cascade the other levels get
 almost nothing in the model, because each bank's wheel operations leave in
 order. The specification bounds lateness, not that rate.
 
-Both locked mixes put most of their wheel operations on one level, so one
-engine carries them. Without neighbour reads that engine keeps up with one
-request a cycle in the workload mix. In the drain its unlinks are slower
-than the banks' releases, and the unlinks wait in the banks as owed ones
-(section Throughput).
+The locked mixes put up to 56% of their timed adds on one level, so one
+engine carries them. With its writes back to back that engine keeps up
+with one request a cycle in the workload mix from each of its three start
+times. In the drain its unlinks are slower than the banks' releases, and
+the unlinks wait in the banks as owed ones (section Throughput).
 
 The gate before layout
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,8 @@ from the sign-off command's own extraction. Record 015 declares the RTL
 freeze and is not a run of the flow, record 032 is a queue model with no
 netlist, and record 027 counts wires across the
 floorplan's cuts from a netlist, with no layout. The layouts of record 040
-stop at global route.
+stop at global route, and so do the candidates of record 043 that were not
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -426,4 +427,15 @@ stop at global route.
      - +8.0 (top, sign-off), +13.8 (banks)
      - none
      - 0 by the router
+     - 98,831 (die)
+   * - `043 <043_engine_writes_back_to_back.rst>`_
+     - engines with back-to-back writes (``21c5d92``, ``84ada74``); top
+       39,460 and 39,258 cells
+     - ``21c5d92``: detailed route, 89 violations; ``84ada74``: both levels
+       and both ECOs in a fresh clone, release 1.7
+     - top +11.8 (flow), +16.8 (sign-off); bank +36.7 (sign-off)
+     - 0.0 (top, routed)
+     - +6.5 (top, sign-off), +13.8 (banks)
+     - none
+     - 89 (``21c5d92``); 0 by the router (``84ada74``)
      - 98,831 (die)
