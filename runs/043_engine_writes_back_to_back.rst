@@ -283,4 +283,12 @@ The input budgets count from the register nearest the mean arrival, which
 in the flat design takes in every bank register and lies 22 ps before the
 top's own registers' mean at SS. The top's flow and sign-off read these
 inputs from the top's own mean and pass. Release 1.6 passed the same check
-with +8.5 ps. No layout fix was tried.
+with +8.5 ps.
+
+A trial in a scratch clone, not adopted, repaired the hold of the top's 261
+core inputs once more in the eco stage with their least input delay lowered
+by 25 ps. The eco stage then ended at +9.2 ps setup and +6.7 ps hold with no
+router violation, and the flat check read +1.8 ps of hold at FF and +3.2 ps
+of setup at SS, but the same three port registers beyond 30 ps. It would
+need the layouts and the top's sign-off runs again, which did not fit this
+release.
