@@ -254,8 +254,29 @@ to 40 and every other run with seeds 2 to 8; so did mutant 14. A display in
 a copy of the engine found all 190 offers that a front passed on stale in
 the wheel unit bench also marked stale by the engine's own check at the
 push, and with the flag held at 0 in every front that bench passed. We take
-mutant 1 as equivalent by that reading, without proof. No release run was
-made.
+mutant 1 as equivalent by that reading, without proof.
+
+Release runs
+~~~~~~~~~~~~
+
+The release runs (``--release``) ran in a second fresh clone, of
+``8f05208``, from an empty build at four threads.
+
+- ``crs_bank``: SIGNOFF PASS, 28 passed, ``record`` compared.
+- ``crs_bank_eco``: the first run failed because that clone's build had not
+  made the patched bench copies (``make bank-eco-bench-copy``), which
+  ``make signoff`` makes and ``make handoff`` does not. After them, SIGNOFF
+  PASS, 29 passed.
+- ``crs_eco``: the first run started before its bank's release run had
+  finished, so ``levels`` found no run that had judged the bank's GDS and
+  ``power`` counted the banks at nothing (38.05 mW against the recorded
+  201.22 mW). It also failed ``mutants``: 25 of 30 caught by the own bench
+  alone (83.3%, at least 85), with 0, 1, 7 (the base's 6), 14 and 21
+  surviving. A second run, after the bank's, gave SIGNOFF FAIL with 30
+  passed and ``mutants`` the only failed check, ``record`` compared.
+- ``crs``: killed for memory (exit 137) with three other runs and a
+  synthesis beside it. A second run started alone had not finished when this
+  record was written.
 
 Own checks on both revisions: scan (52,988 and 52,989 flops), four-state
 outputs, layout and floorplan, and the top's IR analysis (0.938% VDD, 0.760%
