@@ -275,8 +275,8 @@ The release runs (``--release``) ran in a second fresh clone, of
   surviving. A second run, after the bank's, gave SIGNOFF FAIL with 30
   passed and ``mutants`` the only failed check, ``record`` compared.
 - ``crs``: killed for memory (exit 137) with three other runs and a
-  synthesis beside it. A second run started alone had not finished when this
-  record was written.
+  synthesis beside it. A second run gave SIGNOFF FAIL with 29 passed and
+  ``mutants`` the only failed check, ``record`` compared.
 
 Own checks on both revisions: scan (52,988 and 52,989 flops), four-state
 outputs, layout and floorplan, and the top's IR analysis (0.938% VDD, 0.760%
